@@ -1,0 +1,159 @@
+=======================
+MONAL-FST Design Review
+=======================
+
+1. Findings
+===========
+
+The plan was reviewed before any design work by working concrete cases through
+it and recomputing its budgets. Every fault was shown with a failing case, and
+the plan was corrected for each. Rows DR-1 to DR-10 come from that review and
+rows S-1 to S-4 from a second reading of the corrected plan. Each row names the
+test or run that covers the case. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - One commitment (eight words, one permutation) followed by three
+       challenges needs twelve samples. No rule permuted when the output
+       buffer ran empty, so from the ninth sample on every word differed from
+       the model. The first sample after reset returned an unpermuted zero.
+     - high
+     - An observe clears the output buffer. A sample permutes when the input
+       buffer holds words or the output buffer is empty, and a permutation
+       overwrites only the pending rate words.
+     - ``tb/monal_fst_tb.sv +test=duplex``, which samples in the first cycle
+       after reset, draws 8, 9 and 100 samples in a row, three challenges
+       after one commitment, and 40 query indices after a grind.
+   * - DR-2
+     - Tile flip-flops reset synchronously (``SDFHx1`` has no asynchronous
+       reset) and the root gates reset closed. A core reset of any length
+       gave the tiles no clock edge, so counters, contexts and chain bits
+       kept stale values and the next grind could report a stale nonce.
+     - high
+     - Every root gate is forced open during the synchronized core reset and
+       for two cycles after the tiles receive its release. The minimum core
+       reset covers the synchronizer, both pipelines and those two cycles.
+     - ``scripts/run_xprop.sh`` (four-state run with every tile flip-flop
+       unknown and a grind in the first cycle after reset),
+       ``tb/monal_fst_tb.sv +test=reset_core``.
+   * - DR-3
+     - ``core_rst_n`` falls just before an edge with ``cmd_valid`` and
+       ``cmd_ready`` high. A synchronously reset ``cmd_ready`` is still 1, so
+       the sender counts a command that the sequencer then clears. The same
+       holds for ``cmt_ready``, ``chl_valid`` and ``qry_valid``.
+     - medium
+     - The four outputs are forced low in the cycle in which the logic sees
+       the reset. The first fix, gating them with the raw reset, was replaced
+       as described in S-4.
+     - ``tb/monal_fst_tb.sv +test=reset_edge``, which asserts each reset
+       50 to 300 ps before an edge with valid and ready high and compares the
+       transfers with the model's.
+   * - DR-4
+     - ``SAMPLE_QUERIES`` with k = 31 or 32 has a threshold of 0, rejects
+       every word and never ends.
+     - medium
+     - k is 1 to 30. Any other k sets an error and ends the command before
+       any squeeze.
+     - ``tb/monal_fst_tb.sv +test=queries``, with k = 1, 24, 25 and 30
+       against the model and k = 0, 31 and 32 expecting the error within a
+       bounded time.
+   * - DR-5
+     - A core reset that arrived after the configuration side had sampled a
+       request cleared the crossing's data register, so a register read
+       returned 0.
+     - medium
+     - The crossing's data registers have no reset and load only on a
+       request. A transfer under way completes with its value from before
+       the reset.
+     - ``tb/monal_fst_tb.sv +test=reset_crossing``, which applies each reset
+       alone at its minimum length in each cycle of a register access.
+   * - DR-6
+     - Context 3 finishes the external layer of the fourth full round at
+       about cycle 265 of a batch, but the first partial round issued it at
+       cycle 259.
+       One nonce in four was tested on a stale state.
+     - medium
+     - A gap of L_E - 4 cycles precedes the first partial round, and the
+       batch is 8 x 64 + (L_E - 4) + 20 x L cycles.
+     - ``tb/fst_tile_tb.sv +test=contexts``, with four different inputs per
+       batch and an assertion that no context word is read between its entry
+       into the S-box and its write-back.
+   * - DR-7
+     - A diagonal of signed powers of two cannot hold the usual KoalaBear
+       diagonal, whose entries include 3, -3 and 1/2^k. 1/2^24 is -127 mod p,
+       not a shift.
+     - medium
+     - The usual diagonal is used, with 3x as 2x + x and x/2^k as
+       (x + p ((-x) mod 2^k)) / 2^k and one conditional subtract. The depth
+       counts in L.
+     - ``tb/fst_tile_tb.sv +test=edges``, single permutations with 0, 1 and
+       p - 1 in every lane.
+   * - DR-8
+     - A 12 um strip offers about 220 pin slots on M4 and M6 at two tracks
+       apart, against 367 west-edge pins.
+     - high
+     - The west pins are spread over about 60 um of edge on M4 and M6,
+       centred on the strip, and reach it through the end channel or over
+       the row's end tile. The east pins are placed likewise.
+     - ``make top-floorplan`` followed by global route without overflow at
+       either end, ``scripts/check_floorplan.py``.
+   * - DR-9
+     - Chain ports registered on both sides of a tile make a hop two cycles,
+       while the nonce report and the clock-gate window were counted with
+       one.
+     - high
+     - Each tile registers the chain once, at its output. The report ends in
+       the winning-nonce register, 10 cycles at 16 tiles, and the gate window
+       is counted with the real hop count.
+     - ``scripts/check_nonce_latency.sh``, with the first pass at tile 0
+       and at tile 8, failing above 24 cycles.
+   * - DR-10
+     - A tile using its full 350 ps leaves the top 245 ps, but the far tiles'
+       clock pins are about 460 um from the port, which costs about 250 ps.
+     - medium
+     - The tile's insertion is designed to 280 ps at SS, and the top's trunk
+       runs on M6 and M7 at double width and double spacing.
+     - ``make tile-cts`` (latency at SS), ``make top-cts`` on the tile's
+       Liberty, ``scripts/check_insertion.py`` on the routed top.
+   * - S-1
+     - The plan never said that a grind puts the winning nonce into the
+       transcript, so the prover's transcript would part from the
+       verifier's after every grind.
+     - high
+     - A successful grind observes the nonce and samples, consuming the
+       tested word. An exhausted grind leaves the transcript unchanged.
+     - ``tb/monal_fst_tb.sv +test=grind``, which compares the samples after
+       a successful and after an exhausted grind with the model.
+   * - S-2
+     - No stop or drain was defined for a grind, so a slot packet of an old
+       job could be taken for the result of the next one.
+     - high
+     - The dispatch sends ``STOP`` into both rows, discards packets until
+       ``STOP`` returns from both rows, and gates the clocks only after that.
+     - ``tb/monal_fst_tb.sv +test=grind_drain``, with back-to-back grinds
+       whose first result is decided early in a batch.
+   * - S-3
+     - The I/O budgets had no stated clock reference and could not be met
+       from the clock port.
+     - medium
+     - The budgets count from the mean clock arrival at the port registers.
+       The integration notes give that latency per corner, which the
+       integrator must match.
+     - ``signoff run signoff/monal_fst.toml --only timing`` on the routed
+       top.
+   * - S-4
+     - Ready and valid gated by the raw asynchronous reset switch without
+       relation to the clock and could upset running neighbours.
+     - medium
+     - The assertion of each reset is synchronized as well, and the
+       handshake outputs are forced low by the synchronized reset in the
+       cycle in which the logic sees it.
+     - ``tb/monal_fst_tb.sv +test=reset_edge``, ``scripts/run_xprop.sh``.

@@ -1,0 +1,145 @@
+=============================
+MONAL-FST Integration Notes
+=============================
+
+1. Macro
+========
+
+MONAL-FST is delivered as one hard macro, ``monal_fst``, for each proof
+pipeline of the prover ASIC. It contains ``TILES`` copies of the hardened tile
+``fst_tile`` and the top's own logic, in the ASAP7 kit with no SRAM macro.
+The die is about 500 x 240 um at 16 tiles, and the final size is
+(to be set from run top-route). The function and the ports are specified in
+the MONAL-FST Specification and the MONAL-FST Interface Specification.
+
+2. Views
+========
+
+``make handoff`` builds the views of both levels into ``build/handoff/``, with
+one folder for each level. The files of the top are listed below, and the
+tile's files follow the same pattern under ``build/handoff/fst_tile/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 48 36
+
+   * - View
+     - File
+     - Contents
+   * - GDS
+     - ``build/handoff/monal_fst/monal_fst.gds``
+     - Full layout with the tiles merged in
+   * - LEF
+     - ``build/handoff/monal_fst/monal_fst.lef``
+     - Abstract with signal and supply pins and obstructions on M1 to M7
+   * - Liberty
+     - ``build/handoff/monal_fst/monal_fst_ss_0p63v_100c.lib``
+     - SS, 0.63 V, 100 C
+   * - Liberty
+     - ``build/handoff/monal_fst/monal_fst_tt_0p70v_25c.lib``
+     - TT, 0.70 V, 25 C
+   * - Liberty
+     - ``build/handoff/monal_fst/monal_fst_ff_0p77v_0c.lib``
+     - FF, 0.77 V, 0 C
+   * - Netlist
+     - ``build/handoff/monal_fst/monal_fst.v``
+     - Gate-level Verilog, with the tiles as instances of ``fst_tile``
+   * - SPEF
+     - ``build/handoff/monal_fst/monal_fst.spef``
+     - Parasitics of the top, from the kit's one extraction set
+   * - SDC
+     - ``build/handoff/monal_fst/monal_fst_func.sdc``,
+       ``build/handoff/monal_fst/monal_fst_shift.sdc``
+     - Constraints of the functional and the scan shift mode
+
+3. Port timing
+==============
+
+The port budgets are the delays allowed outside the macro. They count from the
+mean clock arrival at the macro's port registers, not from the clock pin. The
+registers that drive or receive these ports must therefore be clocked at that
+arrival, which is the macro's insertion latency given below for each corner.
+
+=============  ======================================  ======================================  ======================================
+Clock          SS                                      TT                                      FF
+=============  ======================================  ======================================  ======================================
+``core_clk``   (to be set from run top-route)          (to be set from run top-route)          (to be set from run top-route)
+``cfg_clk``    (to be set from run top-route)          (to be set from run top-route)          (to be set from run top-route)
+=============  ======================================  ======================================  ======================================
+
+The budgets hold with the drive and load below. The maximum outside delays are
+424 ps for the ``cmt_`` and ``cmd_`` inputs and for ``chl_ready`` and
+``qry_ready``, 376 ps for the ``chl_`` and ``qry_`` outputs and for
+``cmt_ready`` and ``cmd_ready``, and 2.0 ns for the register port on
+``cfg_clk``. The minimum outside delay is 0 ps everywhere, so the macro holds
+its own hold time.
+
+=====================  ===========================
+Condition              Value
+=====================  ===========================
+Input driver           ``BUFx4_ASAP7_75t_L``
+Output load            10 fF
+Setup uncertainty      28 ps (core), 100 ps (cfg)
+Hold uncertainty       8 ps
+=====================  ===========================
+
+4. Pins
+=======
+
+The inputs, the register port, the clocks, the resets and the scan inputs are
+on the west edge (367 pins), and the outputs with their ready inputs and the
+scan outputs are on the east edge (170 pins). The signal pins use M4 and M6
+and are spread over about 60 um of each edge, centred on the strip between
+the tile rows. The exact positions are in the LEF. The macro routes on M1 to
+M7, so chip routing can cross it on M8 and above.
+
+5. Supplies
+===========
+
+``VDD`` and ``VSS`` are brought out as M7 straps over the whole macro. The
+macro's own grid uses M6 and M7 at the top level and M1, M2 and M5 inside each
+tile. Its static IR drop is held to 3% per rail, shared equally between the
+tiles and the top. The chip's grid adds its own drop above the M7 pins. The
+macro has one supply domain and no power switch.
+
+6. Clocks and resets
+====================
+
+``core_clk`` runs at up to 1.0625 GHz (941 ps) and ``cfg_clk`` at up to
+250 MHz. The two are asynchronous, and every crossing between them is inside
+the macro. Both clocks must run while a reset is asserted, because every
+register resets synchronously.
+
+``core_rst_n`` and ``cfg_rst_n`` are active low and may be asserted and
+released at any time, since the macro synchronizes both edges. ``core_rst_n``
+must be held low for at least 32 ``core_clk`` cycles and ``cfg_rst_n`` for at
+least 4 ``cfg_clk`` cycles. Either can be applied alone, as described in the
+MONAL-FST Interface Specification, section 8.
+
+7. Scan
+=======
+
+The macro has ten scan chains, from ``scan_in[9:0]`` on the west edge to
+``scan_out[9:0]`` on the east edge. Chains 0 to 7 run through the tiles and
+chains 8 and 9 hold the top's own flip-flops. In shift, both clocks run at
+250 MHz with ``scan_en`` and ``test_mode`` high. ``test_mode`` makes every clock
+gate transparent and bypasses the reset synchronizers, so the test controller
+drives both resets directly during capture. In functional operation
+``scan_en`` and ``test_mode`` must be held low. The chain lengths are
+(to be set from run top-scan).
+
+8. Power states
+===============
+
+The prover is expected to leave the macro idle between grinding calls. When no
+grind runs, the root clock gates stop every tile clock. The top's own logic
+stays clocked, and row A runs only while a transcript permutation is computed.
+Idle power must then be at most 15% of the sustained grinding power. The two
+figures are below.
+
+=====================  ======================================
+State                  Power
+=====================  ======================================
+Grinding, sustained    (to be set from run top-power)
+Idle                   (to be set from run top-power)
+=====================  ======================================

@@ -1,0 +1,819 @@
+=======================
+MONAL-FST Specification
+=======================
+
+1. Design
+=========
+
+MONAL-FST is the Fiat-Shamir transcript and proof-of-work grinding engine of one
+proof pipeline of a STARK prover. It is hardened as one ASAP7 macro that runs on
+a 941 ps core clock (1.0625 GHz) at the SS corner. The macro holds ``TILES``
+copies of the hardened Poseidon2 tile ``fst_tile`` (16 planned) and the top
+``monal_fst``, whose own logic lies in a strip between two rows of tiles. Every
+store is small enough for flip-flops, so no SRAM macro is used.
+
+The top executes a stream of 16-bit commands against a duplex sponge built on
+Poseidon2. It takes commitments in from the Merkle engine and sends challenges
+and query indices out to the query engine. Proof-of-work grinding is handed to
+the tiles, which test nonces in parallel and report the lowest passing nonce.
+Each tile computes four interleaved permutations per batch and sustains one
+permutation per 192 cycles. Between grinding runs tile 0 computes the
+transcript's own permutations. A register port on its own 250 MHz clock gives
+configuration and status.
+
+The ports, the command encoding and the register map are specified in the
+MONAL-FST Interface Specification.
+
+2. Units
+========
+
+2.1 Tile
+--------
+
+The tile contains the units below. The cell counts are planning estimates,
+which the first synthesis replaces (section 17).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 12
+
+   * - Unit
+     - Function
+     - Cells
+   * - S-box
+     - Computes x^3 as two pipelined modular multiplies (section 3).
+     - 9,000
+   * - External layer
+     - Adds the full-round constants and applies M_E to the 16 lanes of a
+       context.
+     - 5,000
+   * - Internal layer
+     - Sums the 16 lanes and applies the diagonal of M_I.
+     - 4,000
+   * - Round-constant table
+     - Holds the 148 constants of 31 bits as generated logic.
+     - 1,500
+   * - Context state
+     - Holds four contexts of 16 words and the base state of the grinding
+       job, with their read and write multiplexers.
+     - 4,500
+   * - Nonce and test
+     - Counts the nonce of each slot and tests the leading zeros of the
+       tested word.
+     - 500
+   * - Chain and control
+     - Registers the chain outputs, decodes jobs, merges slot results and
+       runs the static schedule counter.
+     - 1,500
+
+2.2 Top
+-------
+
+The top's own logic is in the units below. They are placed along the strip in
+data-flow order from west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 12
+
+   * - Unit
+     - Function
+     - Cells
+   * - Register port
+     - Serves the four-phase request/acknowledge port on ``cfg_clk``, holds
+       the registers and carries each access across to ``core_clk``.
+     - 2,000
+   * - Transcript sequencer
+     - Decodes commands, holds the duplex state (16 words), the input buffer
+       and the output buffer, and runs the transcript's permutations on
+       tile 0.
+     - 4,000
+   * - Nonce dispatch
+     - Sends grinding jobs into both rows, compares the slot packets at the
+       row ends, holds the winning-nonce register and drives the tile clock
+       enables.
+     - 2,000
+   * - Challenge packer
+     - Packs four squeezed words into one degree-4 extension element and
+       holds the challenge output register.
+     - 1,000
+   * - Query sampler
+     - Rejects squeezed words at or above the threshold, takes the index and
+       holds the query output register.
+     - 1,000
+   * - Clock and reset
+     - Contains the reset synchronizers, one root clock gate per tile with
+       its enable register, and the reset pipeline to the tiles.
+     - 1,000
+   * - Tile interface
+     - Registers the row-end chain stages and returns tile 0's output words
+       to the sequencer.
+     - 1,000
+
+3. Arithmetic
+=============
+
+All arithmetic is over the KoalaBear prime field, p = 2^31 - 2^24 + 1
+(0x7F000001). A word is a canonical value below p, held in 31 bits, and every
+result is reduced to canonical form. A multiply forms the 62-bit product and
+folds the bits above bit 30 back with 2^31 = 2^24 - 1 (mod p) until the value
+is below 2p, and one conditional subtract completes the reduction. A
+commitment word at or above p is reduced on entry by subtracting p once, which
+is enough because every 31-bit value is below 2p.
+
+4. Poseidon2
+============
+
+4.1 Permutation
+---------------
+
+The permutation is Poseidon2 ("Poseidon2: A Faster Version of the Poseidon Hash
+Function") of width 16 with the cube S-box, 8 full rounds and 20 partial
+rounds. The state is x_0 to x_15. The steps below are applied in order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Step
+     - Rounds
+     - Operation
+   * - 1
+     - Initial layer
+     - x = M_E(x).
+   * - 2
+     - Full rounds r = 0 to 3
+     - x_i = (x_i + RC_FULL[r][i])^3 for every lane, then x = M_E(x).
+   * - 3
+     - Partial rounds r = 0 to 19
+     - x_0 = (x_0 + RC_PARTIAL[r])^3, then x = M_I(x).
+   * - 4
+     - Full rounds r = 4 to 7
+     - As step 2.
+
+4.2 Linear layers
+-----------------
+
+M4 acts on a column of four lanes (y = M4 x) with the matrix below.
+
+::
+
+   M4 = | 5 7 1 3 |
+        | 4 6 1 1 |
+        | 1 3 5 7 |
+        | 1 1 4 6 |
+
+M_E splits the 16 lanes into four groups of four consecutive lanes and applies
+M4 to each group, giving y. It then adds the column sums
+s_j = y_j + y_(4+j) + y_(8+j) + y_(12+j) (j = 0 to 3), so that lane 4g + j of
+the output is y_(4g+j) + s_j.
+
+M_I forms the sum S of all 16 lanes, and lane i of the output is d_i x_i + S.
+The diagonal d is the usual KoalaBear width-16 diagonal given below. Each
+entry is built from shifts and adds. A division by 2^k is computed as
+(x + p ((-x) mod 2^k)) / 2^k, which is exact because p = 1 (mod 2^24), followed
+by one conditional subtract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 18 60
+
+   * - Lane
+     - d_i
+     - d_i mod p
+     - Computed as
+   * - 0
+     - -2
+     - 0x7EFFFFFF
+     - p - 2x
+   * - 1
+     - 1
+     - 0x00000001
+     - x
+   * - 2
+     - 2
+     - 0x00000002
+     - 2x
+   * - 3
+     - 1/2
+     - 0x3F800001
+     - x / 2
+   * - 4
+     - 3
+     - 0x00000003
+     - 2x + x
+   * - 5
+     - 4
+     - 0x00000004
+     - 4x
+   * - 6
+     - -1/2
+     - 0x3F800000
+     - p - x / 2
+   * - 7
+     - -3
+     - 0x7EFFFFFE
+     - p - (2x + x)
+   * - 8
+     - -4
+     - 0x7EFFFFFD
+     - p - 4x
+   * - 9
+     - 1/2^8
+     - 0x7E810001
+     - x / 2^8
+   * - 10
+     - 1/8
+     - 0x6F200001
+     - x / 8
+   * - 11
+     - 1/2^24
+     - 0x7EFFFF82
+     - x / 2^24
+   * - 12
+     - -1/2^8
+     - 0x007F0000
+     - p - x / 2^8
+   * - 13
+     - -1/8
+     - 0x0FE00000
+     - p - x / 8
+   * - 14
+     - -1/16
+     - 0x07F00000
+     - p - x / 16
+   * - 15
+     - -1/2^24
+     - 0x0000007F
+     - p - x / 2^24
+
+4.3 Round constants
+-------------------
+
+The 148 round constants are generated with SHAKE256 as defined in FIPS 202,
+"SHA-3 Standard: Permutation-Based Hash and Extendable-Output Functions",
+Section 6.2. The input is the ASCII string
+``MONAL-FST Poseidon2 KoalaBear t16 rf8 rp20`` without a terminator. The output
+stream is read as consecutive 4-byte little-endian words, and the low 31 bits of
+each word are kept. A value at or above p is rejected. The accepted values fill
+RC_FULL[0][0] to RC_FULL[0][15], then RC_FULL[1] to RC_FULL[7] likewise, and
+then RC_PARTIAL[0] to RC_PARTIAL[19]. The reference model writes them to
+``rtl/fst_round_constants.sv`` (package ``fst_round_constants``).
+
+The procedure reads 149 words and rejects one. The values below check an
+implementation of it.
+
+=================  ==============
+Constant           Value
+=================  ==============
+RC_FULL[0][0]      0x312E3F5A
+RC_FULL[7][15]     0x10E40A6E
+RC_PARTIAL[0]      0x798FA7F8
+RC_PARTIAL[19]     0x7660C986
+=================  ==============
+
+5. Transcript
+=============
+
+5.1 Duplex
+----------
+
+The transcript is a duplex sponge over the permutation. Its state is 16 words,
+of which lanes 0 to 7 are the rate and lanes 8 to 15 the capacity. It also has
+an input buffer and an output buffer of up to eight words each. After reset,
+and after ``RESET_TRANSCRIPT``, the state is zero and both buffers are empty.
+The three operations below define the transcript.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Operation
+     - Rule
+   * - observe(w)
+     - The output buffer is cleared and w is appended to the input buffer. A
+       duplex follows when the input buffer holds eight words.
+   * - duplex
+     - With k words pending, state lanes 0 to k-1 are overwritten by them
+       and the input buffer is cleared. The state is permuted, and the output
+       buffer is loaded with lanes 0 to 7.
+   * - sample()
+     - A duplex runs first if the input buffer is not empty or the output
+       buffer is empty. The last word of the output buffer is then returned
+       and removed, so the squeeze order is lane 7 first and lane 0 last.
+
+The sequencer runs every transcript permutation on tile 0. It sends the 16
+state words and ``START_PERM`` into row A. Tile 0 consumes ``START_PERM`` and
+returns the 16 output words as packets, which the other tiles of row A forward
+unchanged to the row end.
+
+5.2 Commitments and challenges
+------------------------------
+
+A commitment is eight words, which are observed in order from word 0. A
+challenge is four samples s_0 to s_3, taken in that order, and s_j is the
+coefficient of X^j of one degree-4 extension element. The bit positions of
+both are given in the MONAL-FST Interface Specification, section 6.
+
+5.3 Query sampling
+------------------
+
+A query index is drawn for a domain of size 2^k, with k from 1 to 30. The
+threshold is T = floor(p / 2^k) 2^k, the largest multiple of 2^k below p.
+Samples are taken until one is below T, and the index is that sample mod 2^k.
+Because p = 127 x 2^24 + 1, T is p - 1 for every k up to 24, and only the
+word p - 1 is rejected. Above 24 the rejection is real, as the table shows.
+
+====  ============  ================
+k     T             Rejected share
+====  ============  ================
+1-24  0x7F000000    < 10^-9
+25    0x7E000000    0.8%
+26    0x7C000000    2.4%
+27    0x78000000    5.5%
+28    0x70000000    11.8%
+29    0x60000000    24.4%
+30    0x40000000    49.6%
+====  ============  ================
+
+Any other k would make the command loop forever at k = 31 and above, or sample
+a domain of size one at k = 0. Such a command sets the query error, squeezes
+nothing and ends.
+
+6. Commands
+===========
+
+The sequencer executes one command at a time, in the order received, and
+accepts the next command only when the current one has ended. The commands
+and their effect on the transcript are listed below. A command that sends
+output ends when its last output has been transferred.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Command
+     - Action
+   * - ``NOP``
+     - None.
+   * - ``OBSERVE_COMMITMENT`` (n)
+     - Takes n commitments from the commitment port and observes the eight
+       words of each.
+   * - ``SAMPLE_CHALLENGE`` (n)
+     - Sends n challenges, each made of four samples.
+   * - ``GRIND`` (d)
+     - Grinds at difficulty d from the nonce in ``GRIND_START`` (section 7).
+   * - ``SAMPLE_QUERIES`` (k, n)
+     - Sends n query indices for the domain size 2^k (section 5.3).
+   * - ``RESET_TRANSCRIPT``
+     - Clears the state and empties both buffers.
+   * - Reserved opcodes
+     - Set the illegal-command error and do nothing else.
+
+The encoding and the outcome of every error are given in the MONAL-FST
+Interface Specification, sections 5 and 9.
+
+7. Grinding
+===========
+
+7.1 Job and test
+----------------
+
+A grind has a difficulty d (0 to 31) and a start nonce s, read from
+``GRIND_START`` when the grind starts. With k words pending in the input
+buffer (0 to 7), the job state J is the duplex state with lanes 0 to k-1
+overwritten by the pending words. For a nonce n, the test state is J with
+lane k replaced by n, and the tested word is lane 7 of the permuted test state.
+The nonce passes when the tested word is below 2^(31-d), that is, when its top
+d bits are zero. The grind finds the lowest passing nonce n with s <= n < p.
+
+7.2 Nonce assignment
+--------------------
+
+Row A holds tiles 0 to ``TILES``/2-1 and row B the rest. The dispatch sends
+the job into both rows at once. It consists of 16 ``STATE`` words (lanes 0 to
+15 of J), one ``SETUP`` word (k, d and the step ``TILES``) and one
+``START_GRIND`` word. The ``START_GRIND`` nonce is s for row A and
+s + ``TILES``/2 for row B. Each tile adds one to that nonce as it forwards the
+word, so no tile needs an identity pin. A tile runs four contexts per batch,
+and slot m = 4b + c is context c of batch b. Slot m of tile t tests the nonce
+
+   n = s + ``TILES`` x m + t.
+
+Slot m of the whole array therefore covers ``TILES`` consecutive nonces, from
+s + ``TILES`` x m upward, with row A holding the lower half. A nonce at or
+above p never passes.
+
+7.3 Slot packets and merge
+--------------------------
+
+A tile sends a slot packet (valid, found, 32-bit data) east on its result chain
+in the cycle in which its own test of a slot completes. Because each tile
+starts one cycle after its western neighbour and each hop is one cycle, the
+packet for slot m from upstream arrives in exactly that cycle. The tile merges
+its own outcome into that packet and keeps an upstream pass ahead of its own.
+The merge rule is given in the MONAL-FST Interface Specification, section
+11.3.
+
+At the row ends both rows deliver the packets of slot m in the same cycle.
+The first slot with a found packet decides the grind, and in that slot row A
+wins over row B. The result is the lowest passing nonce, because slots
+complete in increasing order of m, row A holds the lower nonces of a slot, and
+within a row an upstream tile holds the lower nonces.
+
+7.4 Stop and drain
+------------------
+
+Once the grind is decided, or the nonce space is exhausted, the dispatch sends
+``STOP`` into both rows. A tile cancels all contexts at once and forwards
+``STOP`` after it has stopped, so ``STOP`` leaves a row behind every packet of
+that row. The dispatch discards packets until ``STOP`` has returned from both
+row ends. Only then are the tile clocks gated and the next job started, so no
+packet of an old job can be taken for the result of the next one.
+
+7.5 Transcript update
+---------------------
+
+On success the winning nonce n is written to ``GRIND_NONCE``. The sequencer
+then performs observe(n) and sample(). The sampled word is the tested word of
+n, and it is consumed. The transcript thereby continues as though the
+verifier had observed n and drawn its proof-of-work sample.
+
+The nonce space is exhausted when the slot that contains p - 1 has returned
+from both rows without a pass, or at once when s >= p, in which case no job is
+sent. The grind then ends with the nonce-space-exhausted error and leaves the
+transcript unchanged.
+
+7.6 Winning-nonce latency
+-------------------------
+
+The winning nonce travels at most ``TILES``/2 - 1 hops to its row end. It then
+passes the row-end stage and the compare into the winning-nonce register in
+the dispatch, which is the top's output register for this report and which
+``GRIND_NONCE`` reads. The latency is ``TILES``/2 + 2 cycles, which is 10 at
+16 tiles against the limit of 24. The measured value is
+(to be set from run top-latency).
+
+8. Tile schedule
+================
+
+The schedule is static and independent of the data, so every tile completes a
+given slot at the same offset from its ``START_GRIND``. One batch is four
+permutations, one in each context, and the four contexts run the same round
+together.
+
+A full round streams 64 lanes (four contexts of 16) through the S-box in 64
+cycles, and the external layer of each context completes before that context
+starts its next round. A partial round issues lane 0 of each context in four
+cycles and then waits for the loop latency L, from the round-constant add
+through the S-box and the internal layer back to lane 0. The first partial
+round must also wait for the last external layer of context 3, which ends L_E
+cycles after its last lane was issued (L_E is the full-round latency from
+S-box entry to write-back). A gap of L_E - 4 cycles therefore precedes it. The
+initial linear layer and the nonce insertion are applied on the load path and
+the zero test on the output path, overlapped with neighbouring rounds.
+
+The batch length is
+
+   B = 8 x 64 + (L_E - 4) + 20 x L cycles.
+
+The budget is B <= 768 (one permutation per 192 cycles), which L and L_E of at
+most 12 meet with B = 760. The design target for L is 10. A transcript
+permutation uses the same batch with one live context. The values of the RTL
+are given below.
+
+================================================  ===============================
+Quantity                                          Value
+================================================  ===============================
+L                                                 (set by the RTL)
+L_E                                               (set by the RTL)
+B                                                 (set by the RTL)
+Cycles per permutation, B/4                       (to be set from run tile-bench)
+Cycles from ``START_GRIND`` to the slot 0 packet  (set by the RTL)
+Cycles between the packets of one batch           (set by the RTL)
+================================================  ===============================
+
+9. Registers
+============
+
+Every register lives in the ``core_clk`` domain, in the register port unit.
+An access crosses from ``cfg_clk`` by a level handshake with two-flop
+synchronizers in each direction. The data registers of the crossing (address,
+write data and read data) have no reset and load only on a request, so an
+access under way when one domain resets completes with its value from before
+the reset. The sequencer sets ``STATUS`` and the sticky ``ERROR`` bits, the
+dispatch reads ``GRIND_START`` when a grind starts, and ``GRIND_NONCE`` is the
+winning-nonce register. The register map is given in the MONAL-FST Interface
+Specification, section 7.
+
+10. Clock gating
+================
+
+Each tile has one root clock gate, an instance of ``fst_clock_gate`` around the
+kit's ``ICGx1_ASAP7_75t_L`` with ``test_mode`` as its test enable. The gate
+lies in the strip under the tile's clock pin. Its enable register sits beside
+it and is fed by a registered enable pipeline of depth D_E from the dispatch
+(D_E = (set by the RTL)). A tile's clock is enabled at least two cycles before
+the first job word reaches it, and it is disabled only after ``STOP`` has
+passed it, counted with the real hop count. A transcript permutation enables
+row A, because tiles 1 to ``TILES``/2-1 forward tile 0's output words.
+
+While the synchronized core reset is asserted, and for two cycles after the
+tiles receive its release, every root gate is forced open. The tiles thus see
+clock edges with their synchronous reset asserted.
+
+Inside the tile, every register bank with a load enable (for example the 16
+words of one context) has its own clock gate, with ``test_mode`` as its test
+enable. Between grinding calls all root gates are closed, which holds idle
+power to its limit (section 15).
+
+11. Reset
+=========
+
+11.1 Structure
+--------------
+
+``core_rst_n`` and ``cfg_rst_n`` are active-low asynchronous inputs. Each
+passes through a two-flop synchronizer in its own domain, on assertion as well
+as on release, and all logic uses the synchronized reset synchronously because
+the scan flop ``SDFHx1`` has no asynchronous reset. ``cmt_ready``,
+``cmd_ready``, ``chl_valid`` and ``qry_valid`` are registered and are forced
+low by the synchronized core reset in the cycle in which the logic sees it, so
+no raw asynchronous path reaches an output. The synchronized core reset
+reaches the tiles through a register pipeline of the same depth D_R to every
+tile (D_R = (set by the RTL)). In ``test_mode`` both synchronizers are
+bypassed.
+
+11.2 Effect of each reset
+-------------------------
+
+Each reset acts on its own domain as described below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n``
+     - The transcript is cleared and the command in progress is discarded.
+       ``chl_valid`` and ``qry_valid`` fall, the tiles are reset and every
+       register returns to its reset value. A register access that meets the reset completes
+       once, either before it with the value from before, or after it on the
+       reset state.
+   * - ``cfg_rst_n``
+     - Only the register-port handshake is reset. ``reg_ack`` is low during
+       the reset and the registers keep their values. A request still high
+       after the reset is a new access.
+
+11.3 Minimum lengths
+--------------------
+
+``core_rst_n`` must be held low for at least 32 ``core_clk`` cycles. The
+assertion passes through the stages below before every tile has been reset
+with its clock open. Their sum is more than the overlap of the forced-open
+window and the tile reset strictly needs, and it holds for either order of the
+two pipelines. The core side of the register crossing is cleared in the first
+reset cycle and adds nothing.
+
+=====================================  ======================
+Stage                                  Cycles
+=====================================  ======================
+Capture of the asynchronous edge       1
+Synchronizer                           2
+Reset pipeline to the tiles, D_R       (set by the RTL)
+Enable pipeline to the gates, D_E      (set by the RTL)
+Forced-open cycles after release       2
+Total, at most 32                      5 + D_R + D_E
+=====================================  ======================
+
+``cfg_rst_n`` must be held low for at least 4 ``cfg_clk`` cycles. One cycle
+captures the asynchronous edge, two pass the synchronizer, and in the fourth
+the handshake registers and ``reg_ack`` are cleared.
+
+12. Scan
+========
+
+The design is full scan with the kit's scan flop ``SDFHx1``. Each tile has four
+chains, from ``scan_in[j]`` to ``scan_out[j]``, which the flow stitches after
+synthesis. The top has ten chains, assembled as follows.
+
+======  =====================================================================
+Chain   Contents
+======  =====================================================================
+0-3     Chain j of every row A tile, from tile 0 to tile ``TILES``/2-1
+4-7     Chain j-4 of every row B tile, from tile ``TILES``/2 to ``TILES``-1
+8-9     The top's own flip-flops
+======  =====================================================================
+
+The flow stitches the top's own chains as well. In the ``shift`` mode both
+clocks run at 250 MHz and ``scan_en`` is high. ``test_mode`` makes every clock
+gate transparent and bypasses the reset synchronizers, so both resets come
+straight from their ports. The chain lengths are (to be set from run top-scan).
+
+13. Floorplan
+=============
+
+13.1 Tile
+---------
+
+The tile is a 1:2 rectangle (width to height) at 60% starting utilization,
+routed on M1 to M5. From the cell area A_c, its width and height are
+
+   W = sqrt(A_c / (0.6 x 2)),  H = 2 W.
+
+The plan's estimate of about 3,900 um^2 of cells gives 6,500 um^2 and about
+57 x 114 um. The first synthesis sets A_c = (to be set from run tile-synth)
+and W x H = (to be set from run tile-synth).
+
+The 70 chain pins of each side use M4 in the third of the west and east edges
+nearest the strip, so row-end routes stay short. The east pins lie at exactly
+the offsets, layers and order of the west pins, so neighbours in a row abut
+straight across. ``core_clk``, ``core_rst_n`` and the scan pins are on the
+south edge, which faces the strip. The datapath is placed from the chain pins
+upward in the order state, S-box, linear layers.
+
+13.2 Top
+--------
+
+The top is two rows of ``TILES``/2 tiles with the strip between them. Row A
+(north) holds tiles 0 to ``TILES``/2-1 in R0 and row B (south) holds the rest
+in MX,
+so both rows face the strip with their south edge and the chain runs west to
+east in both. Adjacent tiles are separated by a plain channel of 4 um, which
+the chain wires cross straight. The plain channels between the row ends and
+the die edges are W_end wide, at most 12 um. The top routes on M1 to M7, and
+its M6 and M7 routing also runs over the tiles. The die size follows from
+
+   W_die = (``TILES``/2) W + (``TILES``/2 - 1) x 4 um + 2 W_end,
+   H_die = 2 H + H_strip.
+
+At 16 tiles a row is 8 x 57 + 7 x 4 = 484 um long. The plan takes the strip
+as 12 um (44 rows), which holds about 3,500 um^2 of cells at 60%. The die is
+then about 500 x 240 um. The first synthesis sets the top's cell area
+(to be set from run top-synth) and the die (to be set from run top-floorplan).
+
+13.3 Pins
+---------
+
+The input interfaces, the register port, the clocks, the resets and the scan
+inputs are on the west edge, and the output interfaces and the scan outputs on
+the east edge. The counts are given below.
+
+=====  ============================================================  =====
+Edge   Ports                                                         Pins
+=====  ============================================================  =====
+West   ``cmt_``, ``cmd_``, ``reg_``, clocks, resets, scan inputs     367
+East   ``chl_``, ``qry_``, ``scan_out``                              170
+=====  ============================================================  =====
+
+Pins are placed two tracks apart on M4 (0.096 um) and M6 (0.128 um), which
+gives about 18 slots per micrometre of edge. The 12 um strip alone offers
+about 220 slots, too few for the west edge. The west pins are therefore spread
+over about 60 um of edge on M4 and M6, centred on the strip, which gives about
+1,090 slots. Pins beside a row reach the strip through the end channel, or over
+the row's end tile on M6 and M7. The east pins are placed the same way.
+
+14. Clock tree
+==============
+
+``core_clk`` enters on the west edge at the strip. A trunk on M6 and M7, routed
+at double width and double spacing, runs along the strip and feeds the root
+gate of each tile and balanced branches to the top's own registers. The
+top's branches are delayed to match the tiles, because the skew limit covers
+every core register of the flat design. ``cfg_clk`` drives only the register
+port and its side of the crossings.
+
+The insertion delay is at most 350 ps inside a tile (skew 80 ps) and at most
+595 ps from the port to any register of the flat design (skew 100 ps). If a
+tile used its full 350 ps, the top would keep 245 ps, less than the far tiles
+need. The tile's own insertion is therefore designed to 280 ps at SS, and the
+top keeps 315 ps, as the budget to the farthest tile shows.
+
+========================================================  ==========
+Part                                                      SS budget
+========================================================  ==========
+Port driver and root clock gate                           60 ps
+Buffered M6 trunk to the far clock pins (about 460 um)    190 ps
+Top, port to tile clock pin (sum of the above)            250 ps
+Tile, clock pin to register                               280 ps
+Total against 595 ps                                      530 ps
+========================================================  ==========
+
+Chain hops and the root gates' enables cross a channel in one cycle against the
+skew between adjacent tiles, so the tree keeps adjacent tiles close. The
+measured tile insertion is (to be set from run tile-cts) and the flat
+insertion and skew are (to be set from run top-route).
+
+15. Power
+=========
+
+The supply grid is built per level as listed below.
+
+=====  ========================================================  ==========
+Level  Grid                                                      IR budget
+=====  ========================================================  ==========
+Tile   M1 and M2 rails, M5 straps, which are its supply pins     1.5%
+Top    M6 and M7 straps over the die, joined to the tiles'       1.5%
+       M5 straps from M6, supply pins on M7
+=====  ========================================================  ==========
+
+The drops of the two levels add, so the 3% per rail is shared equally between
+them. Flip-flops and clock buffers use LVT. SLVT is used only on paths that
+need it and is held to at most 32% of cells, and RVT may recover leakage on
+paths with slack. The root gates close every tile clock between grinding
+calls, which holds idle power to at most 15% of sustained grinding power. The
+figures are (to be set from run top-power).
+
+16. Tile port budgets
+=====================
+
+A chain hop is one cycle. The launching tile's output path, the channel wire,
+the receiving tile's input path and its setup time must fit in 941 ps less the
+28 ps uncertainty and the clock skew between adjacent tiles. The hold check of
+the same path must also cover that skew. Budgets count from the mean clock
+arrival at the tile's port registers. ``test_mode`` is constant in each mode
+and has no budget. The values are given below.
+
+=====================================  ===============================  ===============================
+Ports                                  Maximum delay outside the tile   Minimum delay outside the tile
+=====================================  ===============================  ===============================
+``chain_in_*`` (input)                 (to be set from run tile-synth)  (to be set from run tile-synth)
+``chain_out_*`` (output)               (to be set from run tile-synth)  (to be set from run tile-synth)
+``core_rst_n`` (input)                 (to be set from run tile-synth)  (to be set from run tile-synth)
+``scan_en``, ``scan_in`` (shift)       (to be set from run tile-synth)  (to be set from run tile-synth)
+``scan_out`` (shift)                   (to be set from run tile-synth)  (to be set from run tile-synth)
+=====================================  ===============================  ===============================
+
+17. Sizing
+==========
+
+``TILES`` is a parameter of ``monal_fst``. It is even, from 12 to 16, and 16 is
+planned. The array tests ``TILES`` nonces per 192 cycles, so it tests a nonce
+every 12 cycles at 16 tiles and every 16 cycles at 12 tiles. The
+winning-nonce latency is ``TILES``/2 + 2 cycles, and the die width scales with
+``TILES``/2. The count is set once after the first synthesis, from the counts
+below.
+
+=====================  ==============  ================================
+Level                  Planned cells   Synthesized cells
+=====================  ==============  ================================
+Tile, each             26,000          (to be set from run tile-synth)
+Top, own logic         12,000          (to be set from run top-synth)
+Macro, 16 tiles        428,000         (to be set from run top-synth)
+=====================  ==============  ================================
+
+18. Targets
+===========
+
+The targets below hold at the SS corner (0.63 V, 100 C), with hold checked at
+FF as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Target
+     - Limit
+   * - Core clock
+     - 1.0625 GHz (941 ps)
+   * - Configuration clock
+     - 250 MHz, asynchronous to the core clock
+   * - Uncertainty
+     - Setup 28 ps (core) and 100 ps (configuration), hold 8 ps
+   * - Commitment and command inputs
+     - 424 ps
+   * - Challenge and query outputs
+     - 376 ps
+   * - Register port
+     - 2.0 ns on ``cfg_clk``
+   * - Modes
+     - Functional, and scan shift at 250 MHz, with full scan and clock gating
+   * - Tile shape and routing
+     - Rectangle of 1:2 width to height, 60% starting utilization, M1 to M5
+   * - Tile chain pins
+     - West in and east out at identical offsets, layers and order
+   * - Tile clock
+     - Insertion at most 350 ps, skew within 80 ps
+   * - Top shape and routing
+     - Two equal tile rows with the top's logic in a strip between them,
+       plain channels at most 12 um, M1 to M7
+   * - Top pin sides
+     - Inputs and register port west, outputs east
+   * - Top clock
+     - Insertion at most 595 ps, skew within 100 ps
+   * - SLVT share
+     - At most 32% of cells, LVT unrestricted
+   * - Static IR drop
+     - At most 3% per rail
+   * - Idle power
+     - At most 15% of sustained grinding power (standard cells)
+   * - Winning-nonce report
+     - At most 24 cycles from the deciding tile test to the top's output
+       register
+   * - Hierarchical timing
+     - Top timing on the tile's Liberty within 10 ps of flat timing on every
+       tile-port path
+   * - Throughput
+     - One permutation per 192 cycles per tile, a nonce every 12 cycles at 16
+       tiles
