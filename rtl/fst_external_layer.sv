@@ -1,0 +1,332 @@
+// =============================================================================
+// fst_external_layer.sv
+// Streaming external matrix with a parallel write-back
+// =============================================================================
+
+module fst_external_layer (
+  input  logic        clk,
+  input  logic        core_rst_n,
+  input  logic        flush,
+  input  logic        test_mode,
+
+  input  logic        in_valid,
+  input  logic [3:0]  in_lane,
+  input  logic [2:0]  in_target,
+  input  logic        in_last,
+  input  logic [32:0] in_word,
+
+  output logic        write_enable,
+  output logic [2:0]  write_target,
+  output logic        write_last,
+  output logic [32:0] write_words [16]
+);
+
+  // Lanes arrive one per cycle. Each group of four passes the 4x4 matrix
+  // and is reduced to canonical form; with y_g the group results and s' the
+  // column sums of groups 0 to 2, the outputs are (y_g + s') + y_3 for
+  // g < 3 and s' + 2 * y_3 for group 3. The first three sums are formed in
+  // the spare cycles before y_3 arrives, so the last lane adds one stage.
+
+  localparam logic [33:0] MINUS_PRIME  = 34'h380FFFFFF;
+  localparam logic [33:0] MINUS_DOUBLE = 34'h301FFFFFE;
+
+  function automatic logic [30:0] add_mod(logic [30:0] first, logic [30:0] second);
+    logic [30:0] plain;
+    logic [31:0] reduced;
+    plain   = first + second;
+    reduced = 32'(first) + 32'(second) + MINUS_PRIME[31:0];
+    return reduced[31] ? plain : reduced[30:0];
+  endfunction
+
+  // ===========================================================================
+  // Group buffer
+  // ===========================================================================
+
+  logic [32:0] first_word_q;
+  logic [32:0] second_word_q;
+  logic [32:0] third_word_q;
+  logic [33:0] pair_q;
+
+  always_ff @(posedge clk) begin
+    if (in_valid && in_lane[1:0] == 2'd0) begin
+      first_word_q <= in_word;
+    end
+    if (in_valid && in_lane[1:0] == 2'd1) begin
+      second_word_q <= in_word;
+      pair_q        <= 34'(first_word_q) + 34'(in_word);
+    end
+    if (in_valid && in_lane[1:0] == 2'd2) begin
+      third_word_q <= in_word;
+    end
+  end
+
+  // ===========================================================================
+  // Matrix, first half
+  // ===========================================================================
+
+  // t0 = x0 + x1, t1 = x2 + x3, t2 = 2 x1 + t1, t3 = 2 x3 + t0
+
+  logic        group_end;
+  logic [35:0] half_rows [3];
+  logic [35:0] half_sum;
+  logic [35:0] half_carry;
+
+  assign group_end = in_valid && in_lane[1:0] == 2'd3;
+
+  assign half_rows[0] = {2'b0, second_word_q, 1'b0};
+  assign half_rows[1] = 36'(third_word_q);
+  assign half_rows[2] = 36'(in_word);
+
+  fst_csa_tree #(.ROWS(3), .WIDTH(36)) u_half_tree (
+    .rows  (half_rows),
+    .sum   (half_sum),
+    .carry (half_carry)
+  );
+
+  logic        half_valid_q;
+  logic [1:0]  half_group_q;
+  logic [2:0]  half_target_q;
+  logic        half_last_q;
+  logic [33:0] term0_q;
+  logic [33:0] term1_q;
+  logic [35:0] term2_q;
+  logic [35:0] term3_q;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n || flush) begin
+      half_valid_q <= 1'b0;
+    end else begin
+      half_valid_q <= group_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    half_group_q  <= in_lane[3:2];
+    half_target_q <= in_target;
+    half_last_q   <= in_last;
+    term0_q       <= pair_q;
+    term1_q       <= 34'(third_word_q) + 34'(in_word);
+    term2_q       <= half_sum + half_carry;
+    term3_q       <= 36'(pair_q) + {2'b0, in_word, 1'b0};
+  end
+
+  // ===========================================================================
+  // Matrix, second half
+  // ===========================================================================
+
+  // t4 = 4 t1 + t3, t5 = 4 t0 + t2, t6 = t3 + t5, t7 = t2 + t4
+  // rows of the 4x4 matrix: t6, t5, t7, t4
+
+  logic [36:0] row0_rows [3];
+  logic [36:0] row2_rows [3];
+  logic [36:0] row0_sum;
+  logic [36:0] row0_carry;
+  logic [36:0] row2_sum;
+  logic [36:0] row2_carry;
+
+  assign row0_rows[0] = 37'(term3_q);
+  assign row0_rows[1] = {1'b0, term0_q, 2'b0};
+  assign row0_rows[2] = 37'(term2_q);
+  assign row2_rows[0] = 37'(term2_q);
+  assign row2_rows[1] = {1'b0, term1_q, 2'b0};
+  assign row2_rows[2] = 37'(term3_q);
+
+  fst_csa_tree #(.ROWS(3), .WIDTH(37)) u_row0_tree (
+    .rows  (row0_rows),
+    .sum   (row0_sum),
+    .carry (row0_carry)
+  );
+
+  fst_csa_tree #(.ROWS(3), .WIDTH(37)) u_row2_tree (
+    .rows  (row2_rows),
+    .sum   (row2_sum),
+    .carry (row2_carry)
+  );
+
+  logic        matrix_valid_q;
+  logic [1:0]  matrix_group_q;
+  logic [2:0]  matrix_target_q;
+  logic        matrix_last_q;
+  logic [36:0] matrix_q [4];
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n || flush) begin
+      matrix_valid_q <= 1'b0;
+    end else begin
+      matrix_valid_q <= half_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    matrix_group_q  <= half_group_q;
+    matrix_target_q <= half_target_q;
+    matrix_last_q   <= half_last_q;
+    matrix_q[0]     <= row0_sum + row0_carry;
+    matrix_q[1]     <= {1'b0, term0_q, 2'b0} + 37'(term2_q);
+    matrix_q[2]     <= row2_sum + row2_carry;
+    matrix_q[3]     <= {1'b0, term1_q, 2'b0} + 37'(term3_q);
+  end
+
+  // ===========================================================================
+  // Canonical reduction
+  // ===========================================================================
+
+  // f = l + h * (2^24 - 1) is below 2^32, under 3p, so one of f, f - p and
+  // f - 2p is canonical.
+
+  logic        group_valid_q;
+  logic [1:0]  group_index_q;
+  logic [2:0]  group_target_q;
+  logic        group_last_q;
+  logic [30:0] group_word_q [4];
+  logic [30:0] group_word [4];
+
+  for (genvar row = 0; row < 4; row++) begin : gen_reduce
+    logic [5:0]  high;
+    logic [33:0] high_folded;
+    logic [33:0] folded;
+    logic [33:0] less_rows [3];
+    logic [33:0] less_sum;
+    logic [33:0] less_carry;
+    logic [33:0] less_prime;
+    logic [33:0] less_double_rows [3];
+    logic [33:0] less_double_sum;
+    logic [33:0] less_double_carry;
+    logic [33:0] less_double;
+
+    assign high        = matrix_q[row][36:31];
+    assign high_folded = {4'b0, high, 24'b0} - 34'(high);
+    assign folded      = 34'(matrix_q[row][30:0]) + high_folded;
+
+    assign less_rows[0] = 34'(matrix_q[row][30:0]);
+    assign less_rows[1] = high_folded;
+    assign less_rows[2] = MINUS_PRIME;
+
+    fst_csa_tree #(.ROWS(3), .WIDTH(34)) u_less_tree (
+      .rows  (less_rows),
+      .sum   (less_sum),
+      .carry (less_carry)
+    );
+
+    assign less_double_rows[0] = 34'(matrix_q[row][30:0]);
+    assign less_double_rows[1] = high_folded;
+    assign less_double_rows[2] = MINUS_DOUBLE;
+
+    fst_csa_tree #(.ROWS(3), .WIDTH(34)) u_less_double_tree (
+      .rows  (less_double_rows),
+      .sum   (less_double_sum),
+      .carry (less_double_carry)
+    );
+
+    assign less_prime  = less_sum + less_carry;
+    assign less_double = less_double_sum + less_double_carry;
+
+    logic unused_high_bits;
+    assign unused_high_bits = ^{folded[33:31], less_prime[32:31], less_double[32:31]};
+
+    always_comb begin
+      if (!less_double[33]) begin
+        group_word[row] = less_double[30:0];
+      end else if (!less_prime[33]) begin
+        group_word[row] = less_prime[30:0];
+      end else begin
+        group_word[row] = folded[30:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n || flush) begin
+      group_valid_q <= 1'b0;
+    end else begin
+      group_valid_q <= matrix_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    group_index_q  <= matrix_group_q;
+    group_target_q <= matrix_target_q;
+    group_last_q   <= matrix_last_q;
+    group_word_q   <= group_word;
+  end
+
+  // ===========================================================================
+  // Column sums and partial outputs
+  // ===========================================================================
+
+  // After group 2 the three stored groups are replaced one per cycle by
+  // y_g + s', ready when group 3 arrives four cycles after group 2.
+
+  logic        store_clock;
+  logic        store_enable;
+  logic [30:0] stored_q [3][4];
+  logic [30:0] column_q [4];
+  logic [1:0]  merge_step_q;
+  logic        merge_active;
+  logic [1:0]  merge_index;
+
+  assign merge_active = merge_step_q != 2'd0;
+  assign merge_index  = merge_step_q - 2'd1;
+  assign store_enable = (group_valid_q && group_index_q != 2'd3) || merge_active;
+
+  fst_clock_gate u_store_gate (
+    .clk         (clk),
+    .enable      (store_enable),
+    .test_enable (test_mode),
+    .gated_clk   (store_clock)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n || flush) begin
+      merge_step_q <= 2'd0;
+    end else if (group_valid_q && group_index_q == 2'd2) begin
+      merge_step_q <= 2'd1;
+    end else if (merge_active) begin
+      merge_step_q <= (merge_step_q == 2'd3) ? 2'd0 : merge_step_q + 2'd1;
+    end
+  end
+
+  // One modular adder per column serves both the column sums and the merge.
+
+  logic [30:0] merge_first [4];
+  logic [30:0] merge_second [4];
+  logic [30:0] merge_result [4];
+
+  for (genvar column = 0; column < 4; column++) begin : gen_merge
+    assign merge_first[column]  = merge_active ? stored_q[merge_index][column] : column_q[column];
+    assign merge_second[column] = merge_active ? column_q[column] : group_word_q[column];
+    assign merge_result[column] = add_mod(merge_first[column], merge_second[column]);
+  end
+
+  always_ff @(posedge store_clock) begin
+    if (merge_active) begin
+      stored_q[merge_index] <= merge_result;
+    end else begin
+      stored_q[group_index_q] <= group_word_q;
+      if (group_index_q == 2'd0) begin
+        column_q <= group_word_q;
+      end else begin
+        column_q <= merge_result;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Write-back
+  // ===========================================================================
+
+  for (genvar group = 0; group < 4; group++) begin : gen_output
+    for (genvar column = 0; column < 4; column++) begin : gen_column
+      if (group < 3) begin : gen_merged
+        assign write_words[4*group+column] = 33'(stored_q[group][column]) + 33'(group_word_q[column]);
+      end else begin : gen_last
+        assign write_words[4*group+column] = 33'(column_q[column]) + {1'b0, group_word_q[column], 1'b0};
+      end
+    end
+  end
+
+  assign write_enable = group_valid_q && group_index_q == 2'd3;
+  assign write_target = group_target_q;
+  assign write_last   = group_last_q;
+
+endmodule
