@@ -1,0 +1,90 @@
+// =============================================================================
+// fst_reset_control.sv
+// Reset synchronizers, tile reset pipeline, gate forcing
+// =============================================================================
+
+module fst_reset_control #(
+  parameter int TILES = 16
+) (
+  input  logic             core_clk,
+  input  logic             cfg_clk,
+  input  logic             core_rst_n,
+  input  logic             cfg_rst_n,
+  input  logic             test_mode,
+
+  output logic             core_reset_n,
+  output logic             core_port_enable,
+  output logic             cfg_reset_n,
+  output logic             cfg_port_enable,
+
+  output logic [TILES-1:0] tile_reset_n,
+  output logic             gate_force,
+  output logic             tiles_ready
+);
+
+  // The tile reset pipeline is three registers deep, and the gate enable
+  // register adds one more. Forcing the gates open for four cycles after the
+  // synchronized release gives every tile its release edge and at least two
+  // further edges.
+  localparam int HISTORY = 4;
+
+  // ===========================================================================
+  // Synchronizers
+  // ===========================================================================
+
+  logic core_sync_n;
+  logic cfg_sync_n;
+
+  fst_sync u_core_sync (
+    .clk (core_clk),
+    .d   (core_rst_n),
+    .q   (core_sync_n)
+  );
+
+  fst_sync u_cfg_sync (
+    .clk (cfg_clk),
+    .d   (cfg_rst_n),
+    .q   (cfg_sync_n)
+  );
+
+  // Scan bypass
+  assign core_reset_n = test_mode ? core_rst_n : core_sync_n;
+  assign cfg_reset_n  = test_mode ? cfg_rst_n : cfg_sync_n;
+
+  // Port gating takes the synchronizer output itself, so no path from a
+  // reset port reaches an output port even with test_mode set.
+  assign core_port_enable = core_sync_n;
+  assign cfg_port_enable  = cfg_sync_n;
+
+  // ===========================================================================
+  // Tile reset pipeline
+  // ===========================================================================
+
+  logic             reset_stage_a_n;
+  logic [TILES-1:0] reset_stage_b_n;
+  logic [TILES-1:0] reset_stage_c_n;
+
+  always_ff @(posedge core_clk) begin
+    reset_stage_a_n <= core_reset_n;
+    reset_stage_b_n <= {TILES{reset_stage_a_n}};
+    reset_stage_c_n <= reset_stage_b_n;
+  end
+
+  assign tile_reset_n = reset_stage_c_n;
+
+  // ===========================================================================
+  // Gate forcing
+  // ===========================================================================
+
+  logic [HISTORY-1:0] reset_history_n;
+  logic               gate_force_q;
+
+  always_ff @(posedge core_clk) begin
+    reset_history_n <= {reset_history_n[HISTORY-2:0], core_reset_n};
+    gate_force_q    <= ~(core_reset_n & (&reset_history_n));
+  end
+
+  assign gate_force  = gate_force_q;
+  assign tiles_ready = ~gate_force_q;
+
+endmodule

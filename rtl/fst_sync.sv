@@ -1,0 +1,19 @@
+// =============================================================================
+// fst_sync.sv
+// Two-flop synchronizer
+// =============================================================================
+
+module fst_sync (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic meta;
+
+  always_ff @(posedge clk) begin
+    meta <= d;
+    q    <= meta;
+  end
+
+endmodule
