@@ -11,14 +11,14 @@ module fst_context_state (
   input  logic [2:0]  write_target,
   input  logic [32:0] write_words [16],
 
-  input  logic [1:0]  word_context,
-  input  logic [3:0]  word_lane,
+  input  logic [3:0]  word_context_select,
+  input  logic [15:0] word_lane_select,
   output logic [32:0] word,
 
   input  logic [3:0]  base_lane,
   output logic [32:0] base_word,
 
-  input  logic [1:0]  shared_context,
+  input  logic [3:0]  shared_select,
   output logic [32:0] shared_words [16]
 );
 
@@ -69,9 +69,34 @@ module fst_context_state (
 
   // Lane 0 has a port of its own, so a lane-0 issue can meet an internal
   // layer read of another context. Every other issue uses the shared port.
+  // The selects arrive one-hot from registers and the ports are AND-OR
+  // trees, to keep the select decode out of the issue path.
 
-  assign shared_words = context_words[shared_context];
-  assign word         = (word_lane == 4'd0) ? context_words[word_context][0] : shared_words[word_lane];
-  assign base_word    = base_q[base_lane];
+  logic [32:0] lane_zero_word;
+
+  always_comb begin
+    lane_zero_word = '0;
+    for (int bank = 0; bank < 4; bank++) begin
+      lane_zero_word = lane_zero_word | (context_words[bank][0] & {33{word_context_select[bank]}});
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 16; lane++) begin
+      shared_words[lane] = '0;
+      for (int bank = 0; bank < 4; bank++) begin
+        shared_words[lane] = shared_words[lane] | (context_words[bank][lane] & {33{shared_select[bank]}});
+      end
+    end
+  end
+
+  always_comb begin
+    word = lane_zero_word & {33{word_lane_select[0]}};
+    for (int lane = 1; lane < 16; lane++) begin
+      word = word | (shared_words[lane] & {33{word_lane_select[lane]}});
+    end
+  end
+
+  assign base_word = base_q[base_lane];
 
 endmodule

@@ -30,11 +30,18 @@ module fst_external_layer (
   localparam logic [33:0] MINUS_PRIME  = 34'h380FFFFFF;
   localparam logic [33:0] MINUS_DOUBLE = 34'h301FFFFFE;
 
+  // The three-operand sum goes through a carry-save row first, because
+  // synthesis would otherwise chain two carry-propagate adds.
+
   function automatic logic [30:0] add_mod(logic [30:0] first, logic [30:0] second);
     logic [30:0] plain;
+    logic [31:0] partial_sum;
+    logic [30:0] majority;
     logic [31:0] reduced;
-    plain   = first + second;
-    reduced = 32'(first) + 32'(second) + MINUS_PRIME[31:0];
+    plain       = first + second;
+    partial_sum = 32'(first) ^ 32'(second) ^ MINUS_PRIME[31:0];
+    majority    = (first & second) | ((first | second) & MINUS_PRIME[30:0]);
+    reduced     = partial_sum + {majority, 1'b0};
     return reduced[31] ? plain : reduced[30:0];
   endfunction
 
@@ -172,7 +179,12 @@ module fst_external_layer (
   // ===========================================================================
 
   // f = l + h * (2^24 - 1) is below 2^32, under 3p, so one of f, f - p and
-  // f - 2p is canonical.
+  // f - 2p is canonical. The fold enters as the row {h, 0, ~h} and a
+  // constant of -63, so every candidate takes a single carry-propagate add.
+
+  localparam logic [33:0] FOLD_OFFSET        = 34'h3FFFFFFC1;
+  localparam logic [33:0] FOLD_LESS_PRIME    = MINUS_PRIME + FOLD_OFFSET;
+  localparam logic [33:0] FOLD_LESS_DOUBLE   = MINUS_DOUBLE + FOLD_OFFSET;
 
   logic        group_valid_q;
   logic [1:0]  group_index_q;
@@ -183,7 +195,10 @@ module fst_external_layer (
 
   for (genvar row = 0; row < 4; row++) begin : gen_reduce
     logic [5:0]  high;
-    logic [33:0] high_folded;
+    logic [33:0] high_row;
+    logic [33:0] folded_rows [3];
+    logic [33:0] folded_sum;
+    logic [33:0] folded_carry;
     logic [33:0] folded;
     logic [33:0] less_rows [3];
     logic [33:0] less_sum;
@@ -194,13 +209,22 @@ module fst_external_layer (
     logic [33:0] less_double_carry;
     logic [33:0] less_double;
 
-    assign high        = matrix_q[row][36:31];
-    assign high_folded = {4'b0, high, 24'b0} - 34'(high);
-    assign folded      = 34'(matrix_q[row][30:0]) + high_folded;
+    assign high     = matrix_q[row][36:31];
+    assign high_row = {4'b0, high, 18'b0, ~high};
+
+    assign folded_rows[0] = 34'(matrix_q[row][30:0]);
+    assign folded_rows[1] = high_row;
+    assign folded_rows[2] = FOLD_OFFSET;
+
+    fst_csa_tree #(.ROWS(3), .WIDTH(34)) u_folded_tree (
+      .rows  (folded_rows),
+      .sum   (folded_sum),
+      .carry (folded_carry)
+    );
 
     assign less_rows[0] = 34'(matrix_q[row][30:0]);
-    assign less_rows[1] = high_folded;
-    assign less_rows[2] = MINUS_PRIME;
+    assign less_rows[1] = high_row;
+    assign less_rows[2] = FOLD_LESS_PRIME;
 
     fst_csa_tree #(.ROWS(3), .WIDTH(34)) u_less_tree (
       .rows  (less_rows),
@@ -209,8 +233,8 @@ module fst_external_layer (
     );
 
     assign less_double_rows[0] = 34'(matrix_q[row][30:0]);
-    assign less_double_rows[1] = high_folded;
-    assign less_double_rows[2] = MINUS_DOUBLE;
+    assign less_double_rows[1] = high_row;
+    assign less_double_rows[2] = FOLD_LESS_DOUBLE;
 
     fst_csa_tree #(.ROWS(3), .WIDTH(34)) u_less_double_tree (
       .rows  (less_double_rows),
@@ -218,6 +242,7 @@ module fst_external_layer (
       .carry (less_double_carry)
     );
 
+    assign folded      = folded_sum + folded_carry;
     assign less_prime  = less_sum + less_carry;
     assign less_double = less_double_sum + less_double_carry;
 
@@ -254,20 +279,18 @@ module fst_external_layer (
   // Column sums and partial outputs
   // ===========================================================================
 
-  // After group 2 the three stored groups are replaced one per cycle by
-  // y_g + s', ready when group 3 arrives four cycles after group 2.
+  // After group 2 the three stored groups pass one per cycle through the
+  // merge adder and rotate, so that after three steps they hold y_g + s' in
+  // their own places, ready when group 3 arrives four cycles after group 2.
 
   logic        store_clock;
   logic        store_enable;
   logic [30:0] stored_q [3][4];
   logic [30:0] column_q [4];
-  logic [1:0]  merge_step_q;
-  logic        merge_active;
-  logic [1:0]  merge_index;
+  logic        merge_active_q;
+  logic [1:0]  merge_count_q;
 
-  assign merge_active = merge_step_q != 2'd0;
-  assign merge_index  = merge_step_q - 2'd1;
-  assign store_enable = (group_valid_q && group_index_q != 2'd3) || merge_active;
+  assign store_enable = (group_valid_q && group_index_q != 2'd3) || merge_active_q;
 
   fst_clock_gate u_store_gate (
     .clk         (clk),
@@ -278,35 +301,44 @@ module fst_external_layer (
 
   always_ff @(posedge clk) begin
     if (!core_rst_n || flush) begin
-      merge_step_q <= 2'd0;
+      merge_active_q <= 1'b0;
+      merge_count_q  <= 2'd0;
     end else if (group_valid_q && group_index_q == 2'd2) begin
-      merge_step_q <= 2'd1;
-    end else if (merge_active) begin
-      merge_step_q <= (merge_step_q == 2'd3) ? 2'd0 : merge_step_q + 2'd1;
+      merge_active_q <= 1'b1;
+      merge_count_q  <= 2'd0;
+    end else if (merge_active_q) begin
+      merge_active_q <= merge_count_q != 2'd2;
+      merge_count_q  <= merge_count_q + 2'd1;
     end
   end
 
-  // One modular adder per column serves both the column sums and the merge.
+  // The column sums and the merge have adders of their own, so that no
+  // operand select sits in front of either.
 
-  logic [30:0] merge_first [4];
-  logic [30:0] merge_second [4];
+  logic [30:0] column_sum [4];
   logic [30:0] merge_result [4];
 
   for (genvar column = 0; column < 4; column++) begin : gen_merge
-    assign merge_first[column]  = merge_active ? stored_q[merge_index][column] : column_q[column];
-    assign merge_second[column] = merge_active ? column_q[column] : group_word_q[column];
-    assign merge_result[column] = add_mod(merge_first[column], merge_second[column]);
+    assign column_sum[column]   = add_mod(group_word_q[column], column_q[column]);
+    assign merge_result[column] = add_mod(stored_q[0][column], column_q[column]);
+  end
+
+  for (genvar group = 0; group < 3; group++) begin : gen_store
+    always_ff @(posedge store_clock) begin
+      if (merge_active_q) begin
+        stored_q[group] <= (group == 2) ? merge_result : stored_q[(group + 1) % 3];
+      end else if (group_index_q == 2'(group)) begin
+        stored_q[group] <= group_word_q;
+      end
+    end
   end
 
   always_ff @(posedge store_clock) begin
-    if (merge_active) begin
-      stored_q[merge_index] <= merge_result;
-    end else begin
-      stored_q[group_index_q] <= group_word_q;
+    if (!merge_active_q) begin
       if (group_index_q == 2'd0) begin
         column_q <= group_word_q;
       end else begin
-        column_q <= merge_result;
+        column_q <= column_sum;
       end
     end
   end

@@ -271,13 +271,29 @@ module fst_internal_layer (
   // ===========================================================================
 
   // v = h * 2^31 + l folds to l + h * (2^24 - 1), below 2^32 for h < 128.
+  // The fold enters as the row {h, 0, ~h} and a constant of -127, so it
+  // takes a single carry-propagate add.
+
+  localparam logic [32:0] FOLD_OFFSET = 33'h1FFFFFF81;
 
   for (genvar lane = 0; lane < 16; lane++) begin : gen_fold
     logic [6:0]  high;
-    logic [31:0] high_folded;
-    assign high        = lane_value_q[lane][37:31];
-    assign high_folded = {1'b0, high, 24'b0} - 32'(high);
-    assign write_words[lane] = 33'(lane_value_q[lane][30:0]) + 33'(high_folded);
+    logic [32:0] fold_rows [3];
+    logic [32:0] fold_sum;
+    logic [32:0] fold_carry;
+
+    assign high         = lane_value_q[lane][37:31];
+    assign fold_rows[0] = 33'(lane_value_q[lane][30:0]);
+    assign fold_rows[1] = {2'b0, high, 17'b0, ~high};
+    assign fold_rows[2] = FOLD_OFFSET;
+
+    fst_csa_tree #(.ROWS(3), .WIDTH(33)) u_fold_tree (
+      .rows  (fold_rows),
+      .sum   (fold_sum),
+      .carry (fold_carry)
+    );
+
+    assign write_words[lane] = fold_sum + fold_carry;
   end
 
   assign write_enable  = lane_valid_q;

@@ -62,11 +62,27 @@ module fst_load_path (
   // Fold to 32 bits
   // ===========================================================================
 
-  logic [5:0]  high;
-  logic [33:0] high_folded;
+  // The fold enters as the row {h, 0, ~h} and a constant of -63, so it
+  // takes a single carry-propagate add.
 
-  assign high        = total_q[36:31];
-  assign high_folded = {4'b0, high, 24'b0} - 34'(high);
-  assign value       = 34'(total_q[30:0]) + high_folded;
+  localparam logic [33:0] FOLD_OFFSET = 34'h3FFFFFFC1;
+
+  logic [5:0]  high;
+  logic [33:0] fold_rows [3];
+  logic [33:0] fold_sum;
+  logic [33:0] fold_carry;
+
+  assign high         = total_q[36:31];
+  assign fold_rows[0] = 34'(total_q[30:0]);
+  assign fold_rows[1] = {4'b0, high, 18'b0, ~high};
+  assign fold_rows[2] = FOLD_OFFSET;
+
+  fst_csa_tree #(.ROWS(3), .WIDTH(34)) u_fold_tree (
+    .rows  (fold_rows),
+    .sum   (fold_sum),
+    .carry (fold_carry)
+  );
+
+  assign value = fold_sum + fold_carry;
 
 endmodule

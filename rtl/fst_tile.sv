@@ -52,6 +52,9 @@ module fst_tile (
   logic        issue_output;
   logic [1:0]  issue_context;
   logic [3:0]  issue_lane;
+  logic [3:0]  issue_context_select;
+  logic [15:0] issue_lane_select;
+  logic [3:0]  shared_select;
   logic [31:0] scale_value;
   logic        cube_external;
   logic        cube_internal;
@@ -62,36 +65,39 @@ module fst_tile (
   logic        cube_last;
 
   fst_tile_control u_control (
-    .clk                (core_clk),
-    .core_rst_n         (core_rst_n),
-    .test_mode          (test_mode),
-    .chain_in_job_valid (chain_in_job_valid),
-    .chain_in_job_kind  (chain_in_job_kind),
-    .chain_in_job_data  (chain_in_job_data),
-    .flush              (flush),
-    .grinding_q         (grinding),
-    .start_load         (start_load),
-    .start_value        (start_value),
-    .step_q             (step),
-    .difficulty_q       (difficulty),
-    .constant_index     (constant_index),
-    .base_lane          (base_lane),
-    .coefficient        (coefficient),
-    .advance            (advance),
-    .issue_load         (issue_load),
-    .issue_read         (issue_read),
-    .issue_scale        (issue_scale),
-    .issue_output       (issue_output),
-    .issue_context      (issue_context),
-    .issue_lane         (issue_lane),
-    .scale_value        (scale_value),
-    .cube_external      (cube_external),
-    .cube_internal      (cube_internal),
-    .cube_start         (cube_start),
-    .cube_step          (cube_step),
-    .cube_target        (cube_target),
-    .cube_lane          (cube_lane),
-    .cube_last          (cube_last)
+    .clk                  (core_clk),
+    .core_rst_n           (core_rst_n),
+    .test_mode            (test_mode),
+    .chain_in_job_valid   (chain_in_job_valid),
+    .chain_in_job_kind    (chain_in_job_kind),
+    .chain_in_job_data    (chain_in_job_data),
+    .flush                (flush),
+    .grinding_q           (grinding),
+    .start_load           (start_load),
+    .start_value          (start_value),
+    .step_q               (step),
+    .difficulty_q         (difficulty),
+    .constant_index       (constant_index),
+    .base_lane            (base_lane),
+    .coefficient          (coefficient),
+    .advance              (advance),
+    .issue_load           (issue_load),
+    .issue_read           (issue_read),
+    .issue_scale          (issue_scale),
+    .issue_output         (issue_output),
+    .issue_context        (issue_context),
+    .issue_lane           (issue_lane),
+    .issue_context_select (issue_context_select),
+    .issue_lane_select    (issue_lane_select),
+    .shared_select        (shared_select),
+    .scale_value          (scale_value),
+    .cube_external        (cube_external),
+    .cube_internal        (cube_internal),
+    .cube_start           (cube_start),
+    .cube_step            (cube_step),
+    .cube_target          (cube_target),
+    .cube_lane            (cube_lane),
+    .cube_last            (cube_last)
   );
 
   // ===========================================================================
@@ -108,18 +114,18 @@ module fst_tile (
   logic [32:0] shared_words [16];
 
   fst_context_state u_state (
-    .clk            (core_clk),
-    .test_mode      (test_mode),
-    .write_enable   (state_write_enable),
-    .write_target   (state_write_target),
-    .write_words    (state_write_words),
-    .word_context   (issue_context),
-    .word_lane      (issue_lane),
-    .word           (issue_word),
-    .base_lane      (base_lane),
-    .base_word      (base_word),
-    .shared_context (lane_read ? lane_context : issue_context),
-    .shared_words   (shared_words)
+    .clk                 (core_clk),
+    .test_mode           (test_mode),
+    .write_enable        (state_write_enable),
+    .write_target        (state_write_target),
+    .write_words         (state_write_words),
+    .word_context_select (issue_context_select),
+    .word_lane_select    (issue_lane_select),
+    .word                (issue_word),
+    .base_lane           (base_lane),
+    .base_word           (base_word),
+    .shared_select       (shared_select),
+    .shared_words        (shared_words)
   );
 
   // ===========================================================================

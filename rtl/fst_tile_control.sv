@@ -30,6 +30,9 @@ module fst_tile_control (
   output logic        issue_output,
   output logic [1:0]  issue_context,
   output logic [3:0]  issue_lane,
+  output logic [3:0]  issue_context_select,
+  output logic [15:0] issue_lane_select,
+  output logic [3:0]  shared_select,
   output logic [31:0] scale_value,
 
 
@@ -375,6 +378,7 @@ module fst_tile_control (
   assign issue_context = context_q[2];
   assign issue_lane    = lane_q[2];
 
+
   always_comb begin
     case (mode_q[2])
       MODE_START: scale_value = start_q;
@@ -430,5 +434,32 @@ module fst_tile_control (
   assign cube_target   = (tag_mode_q[6] == MODE_BASE) ? 3'd4 : {1'b0, tag_context_q[6]};
   assign cube_lane     = tag_lane_q[6];
   assign cube_last     = tag_last_q[6];
+
+  // ===========================================================================
+  // Read selects
+  // ===========================================================================
+
+  // One-hot copies of the issue and shared-port selects are registered one
+  // stage early. The shared port serves the internal layer read in the
+  // cycle of a partial-round cube, else the issue.
+
+  logic [3:0]  issue_context_select_q;
+  logic [15:0] issue_lane_select_q;
+  logic [3:0]  shared_select_q;
+  logic        next_lane_read;
+  logic [1:0]  next_shared_context;
+
+  assign next_lane_read      = core_rst_n && !flush && tag_mode_q[5] == MODE_PART;
+  assign next_shared_context = next_lane_read ? tag_context_q[5] : context_q[1];
+
+  always_ff @(posedge clk) begin
+    issue_context_select_q <= 4'b1 << context_q[1];
+    issue_lane_select_q    <= 16'b1 << lane_q[1];
+    shared_select_q        <= 4'b1 << next_shared_context;
+  end
+
+  assign issue_context_select = issue_context_select_q;
+  assign issue_lane_select    = issue_lane_select_q;
+  assign shared_select        = shared_select_q;
 
 endmodule
