@@ -451,8 +451,8 @@ The winning nonce travels at most ``TILES``/2 - 1 hops to its row end. It then
 passes the row-end stage and the compare into the winning-nonce register in
 the dispatch, which is the top's output register for this report and which
 ``GRIND_NONCE`` reads. The latency is ``TILES``/2 + 2 cycles, which is 10 at
-16 tiles against the limit of 24. The measured value is
-(to be set from run top-latency).
+16 tiles against the limit of 24. The measured value is 10 cycles at tiles 0 and 8 and 3 cycles at tiles 7 and 15
+(scripts/check_nonce_latency.sh).
 
 8. Tile schedule
 ================
@@ -485,12 +485,12 @@ are given below.
 ================================================  ===============================
 Quantity                                          Value
 ================================================  ===============================
-L                                                 (set by the RTL)
-L_E                                               (set by the RTL)
-B                                                 (set by the RTL)
-Cycles per permutation, B/4                       (to be set from run tile-bench)
-Cycles from ``START_GRIND`` to the slot 0 packet  (set by the RTL)
-Cycles between the packets of one batch           (set by the RTL)
+L                                                 10
+L_E                                               11
+B                                                 719
+Cycles per permutation, B/4                       179.75 (tile bench: 180)
+Cycles from ``START_GRIND`` to the slot 0 packet  720
+Cycles between the packets of one batch           16
 ================================================  ===============================
 
 9. Registers
@@ -513,7 +513,7 @@ Each tile has one root clock gate, an instance of ``fst_clock_gate`` around the
 kit's ``ICGx1_ASAP7_75t_L`` with ``test_mode`` as its test enable. The gate
 lies in the strip under the tile's clock pin. Its enable register sits beside
 it and is fed by a registered enable pipeline of depth D_E from the dispatch
-(D_E = (set by the RTL)). A tile's clock is enabled at least two cycles before
+(D_E = 1 + r for the tile at row position r, at most ``TILES``/2). A tile's clock is enabled at least two cycles before
 the first job word reaches it, and it is disabled only after ``STOP`` has
 passed it, counted with the real hop count. A transcript permutation enables
 row A, because tiles 1 to ``TILES``/2-1 forward tile 0's output words.
@@ -541,7 +541,7 @@ the scan flop ``SDFHx1`` has no asynchronous reset. ``cmt_ready``,
 low by the synchronized core reset in the cycle in which the logic sees it, so
 no raw asynchronous path reaches an output. The synchronized core reset
 reaches the tiles through a register pipeline of the same depth D_R to every
-tile (D_R = (set by the RTL)). In ``test_mode`` both synchronizers are
+tile (D_R = 3). In ``test_mode`` both synchronizers are
 bypassed.
 
 11.2 Effect of each reset
@@ -581,10 +581,10 @@ Stage                                  Cycles
 =====================================  ======================
 Capture of the asynchronous edge       1
 Synchronizer                           2
-Reset pipeline to the tiles, D_R       (set by the RTL)
-Enable pipeline to the gates, D_E      (set by the RTL)
+Reset pipeline to the tiles, D_R       3
+Enable pipeline to the gates, D_E      at most 8
 Forced-open cycles after release       2
-Total, at most 32                      5 + D_R + D_E
+Total, at most 32                      16
 =====================================  ======================
 
 ``cfg_rst_n`` must be held low for at least 4 ``cfg_clk`` cycles. One cycle
