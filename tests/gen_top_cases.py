@@ -114,6 +114,33 @@ def find_start(transcript, d, distance, base, limit=200000):
     raise RuntimeError(f"no gap of {distance} at d = {d} from {base:#x}")
 
 
+def place_winner(transcript, tile, slot, rng, d=None, pair=False, limit=60000):
+    """Start and difficulty whose lowest passing nonce is tested by one tile in one slot.
+
+    Slot m of tile t tests s + TILES * m + t, so the winner lies exactly that far above
+    the start and every nonce below it fails. With pair set, a row A winner also has a
+    passing nonce in row B of the same slot, which row A must beat."""
+    distance = TILES * slot + tile
+    if d is None:
+        d = max(2, distance.bit_length() - 1)
+    job, k = transcript.job_state()
+    base = rng.randrange(P - limit - 2 * SLOT_NONCES)
+    last_pass = base - 1
+    for nonce in range(base, base + limit):
+        if not model.leading_zero_pass(model.tested_word(job, k, nonce), d):
+            continue
+        start = nonce - distance
+        if start > last_pass:
+            if not pair or tile >= TILES // 2:
+                return start, nonce, d
+            row_b = start + TILES * slot + TILES // 2
+            if any(model.leading_zero_pass(model.tested_word(job, k, n), d)
+                   for n in range(row_b, row_b + TILES // 2)):
+                return start, nonce, d
+        last_pass = nonce
+    raise RuntimeError(f"no start for tile {tile} slot {slot} at d = {d}")
+
+
 def first_pass(transcript, d, start, limit):
     job, k = transcript.job_state()
     return model.grind_first_pass(job, k, d, start, limit)
@@ -176,6 +203,7 @@ class Run:
         self.name = name
         self.engine = model.Engine(tiles=TILES)
         self.rng = random.Random(seed)
+        self.place_rng = random.Random(seed + 5000)
         self.start = len(store.script)
         store.index[name] = (self.start, watchdog)
         self.skip()
@@ -262,6 +290,16 @@ class Run:
     def mid_grind_status(self):
         return model.STATUS_BUSY | model.STATUS_GRINDING | self.engine.status
 
+    def targeted_grind(self, tile, slot, pair=False):
+        """Grind whose winner lies in one tile and slot, followed by a check of the transcript."""
+        start, winner, d = place_winner(self.transcript, tile, slot, self.place_rng, pair=pair)
+        self.wr(ADDR_GRIND_START, start)
+        self.run([grind(d, self.place_rng.randrange(128)), challenge(1)])
+        assert self.engine.grind_nonce == winner
+        self.rd(ADDR_GRIND_NONCE)
+        self.rd(ADDR_STATUS)
+        return winner
+
 # ==============================================================================
 # Runs
 # ==============================================================================
@@ -344,7 +382,7 @@ def run_duplex(store):
 
 
 def run_grind(store):
-    r = Run(store, "grind", 303, 60000)
+    r = Run(store, "grind", 303, 160000)
     rng = r.rng
     r.stall(cmd=80, cmt=80, chl=70, qry=70, reg_gap=1)
     r.run([(observe(1), [random_commitment(rng)])])
@@ -422,7 +460,51 @@ def run_grind(store):
     assert r.engine.grind_nonce == winner2
     r.check_registers()
     r.run([challenge(2)])
+
+    # Winner in every tile, in each context and in a later batch; a mutation in a tile changes
+    # almost every word it tests, so only a winner of its own shows it
+    for tile in range(TILES):
+        r.targeted_grind(tile, tile % 4, pair=tile % 2 == 0)
+    for tile in range(TILES):
+        r.targeted_grind(tile, (tile + 1) % 4 + 4 * (tile % 2))
+
+    # Last slot with passing words at nonces at or above p
+    near_prime_grinds(r)
+    r.run([challenge(1)])
     r.end()
+
+
+def near_prime_grinds(r, limit=6):
+    """Starts just below p whose slot puts tiles on nonces p, p + 1, ...
+
+    A nonce n >= p is tested as n - p, so these tiles see passing words, which must never
+    count. A new commitment changes the words until most tiles have been covered."""
+    covered = set()
+    grinds = 0
+    while grinds < limit and len(covered) < TILES - 3:
+        job, k = r.transcript.job_state()
+        below = {j: model.tested_word(job, k, P - j) for j in range(1, TILES)}
+        wrapped = [model.tested_word(job, k, n) for n in range(TILES)]
+        best = None
+        for j in range(1, TILES):
+            for d in (1, 2, 3):
+                if any(model.leading_zero_pass(below[i], d) for i in range(1, j + 1)):
+                    continue
+                tiles = {t for t in range(j, TILES) if model.leading_zero_pass(wrapped[t - j], d)}
+                if best is None or len(tiles - covered) > len(best[2] - covered):
+                    best = (j, d, tiles)
+        if best is None or len(best[2] - covered) < 2:
+            r.run([(observe(1), [random_commitment(r.place_rng)])])
+            continue
+        j, d, tiles = best
+        covered |= tiles
+        grinds += 1
+        r.wr(ADDR_GRIND_START, P - j)
+        r.run([grind(d)])
+        assert r.engine.status & model.STATUS_EXHAUSTED
+        r.check_registers()
+        r.clear_errors()
+    assert len(covered) >= TILES - 3, f"only tiles {sorted(covered)} see passing words above p"
 
 
 def run_grind_drain(store):
@@ -457,6 +539,24 @@ def run_grind_drain(store):
     r.run([grind(9), grind(0), challenge(1)])
     assert r.engine.grind_nonce == start
     r.check_registers()
+
+    # Back-to-back grinds, the first decided in row B; the second one's start is written
+    # while the first runs and its winner is placed in a tile of its own
+    for pair in range(TILES // 2):
+        first_tile = TILES // 2 + pair
+        start1, winner1, d1 = place_winner(r.transcript, first_tile, (first_tile + 3) % 4, r.place_rng)
+        r.wr(ADDR_GRIND_START, start1)
+        r.seg([grind(d1)])
+        assert r.engine.grind_nonce == winner1
+        r.idle(120)
+        second_tile = (pair * 3) % (TILES // 2)
+        start2, winner2, d2 = place_winner(r.transcript, second_tile, (second_tile + 3) % 4, r.place_rng)
+        r.wr(ADDR_GRIND_START, start2)
+        r.seg([grind(d2), challenge(1)])
+        r.drain()
+        assert r.engine.grind_nonce == winner2
+        r.rd(ADDR_GRIND_NONCE)
+        r.rd(ADDR_STATUS)
     r.end()
 
 
@@ -640,6 +740,17 @@ def run_reset_core(store):
         assert r.engine.grind_nonce == winner
         r.check_registers()
         r.run([challenge(1)])
+
+    # Resets at other points of a grind, each followed by winners in high tiles first
+    order = [15, 11, 8, 14, 10, 13, 9, 12, 3, 6, 1, 4, 7, 2, 5, 0]
+    for number, delay in enumerate((30, 250, 745, 770, 1470)):
+        r.wr(ADDR_GRIND_START, r.place_rng.randrange(P >> 1))
+        r.run([(observe(1), [random_commitment(r.place_rng)])])
+        r.seg([grind(31 if number % 2 == 0 else 1)], model_on=False)
+        r.idle(delay)
+        r.core_reset(32)
+        for tile in order[number * 3:number * 3 + (4 if number == 4 else 3)]:
+            r.targeted_grind(tile, (tile + 2) % 4)
 
     # Reset during challenges, queries and commitments
     r.seg([(observe(1), [random_commitment(rng)]), challenge(20)])
