@@ -27,7 +27,6 @@ module fst_chain_port (
   output logic [31:0] chain_out_result_data
 );
 
-  localparam logic [2:0] KIND_START_GRIND = 3'd3;
   localparam logic [2:0] KIND_START_PERM  = 3'd4;
 
   // ===========================================================================
@@ -42,13 +41,17 @@ module fst_chain_port (
     end
   end
 
+  logic [31:0] job_next;
+
+  fst_job_increment u_increment (
+    .data      (chain_in_job_data),
+    .kind      (chain_in_job_kind),
+    .next_data (job_next)
+  );
+
   always_ff @(posedge clk) begin
     chain_out_job_kind <= chain_in_job_kind;
-    if (chain_in_job_kind == KIND_START_GRIND) begin
-      chain_out_job_data <= chain_in_job_data + 32'd1;
-    end else begin
-      chain_out_job_data <= chain_in_job_data;
-    end
+    chain_out_job_data <= job_next;
   end
 
   // ===========================================================================

@@ -29,6 +29,30 @@ module fst_context_state (
   // Banks
   // ===========================================================================
 
+  // The write data is registered ahead of the banks, so the banks load one
+  // cycle after write_enable and the wide store fanout starts at a flop.
+
+  logic        write_clock;
+  logic        write_enable_q;
+  logic [2:0]  write_target_q;
+  logic [32:0] write_words_q [16];
+
+  fst_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (test_mode),
+    .gated_clk   (write_clock)
+  );
+
+  always_ff @(posedge clk) begin
+    write_enable_q <= write_enable;
+  end
+
+  always_ff @(posedge write_clock) begin
+    write_target_q <= write_target;
+    write_words_q  <= write_words;
+  end
+
   logic [32:0] context_words [4][16];
   logic [32:0] base_q [16];
 
@@ -38,13 +62,13 @@ module fst_context_state (
 
     fst_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write_enable && write_target == 3'(bank)),
+      .enable      (write_enable_q && write_target_q == 3'(bank)),
       .test_enable (test_mode),
       .gated_clk   (bank_clock)
     );
 
     always_ff @(posedge bank_clock) begin
-      bank_q <= write_words;
+      bank_q <= write_words_q;
     end
 
     assign context_words[bank] = bank_q;
@@ -54,13 +78,13 @@ module fst_context_state (
 
   fst_clock_gate u_base_gate (
     .clk         (clk),
-    .enable      (write_enable && write_target == 3'd4),
+    .enable      (write_enable_q && write_target_q == 3'd4),
     .test_enable (test_mode),
     .gated_clk   (base_clock)
   );
 
   always_ff @(posedge base_clock) begin
-    base_q <= write_words;
+    base_q <= write_words_q;
   end
 
   // ===========================================================================

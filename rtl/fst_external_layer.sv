@@ -315,12 +315,17 @@ module fst_external_layer (
   // The column sums and the merge have adders of their own, so that no
   // operand select sits in front of either.
 
+  // Group 0 starts the column sums by adding zero, so no select follows
+  // the adder.
+
+  logic [30:0] column_addend [4];
   logic [30:0] column_sum [4];
   logic [30:0] merge_result [4];
 
   for (genvar column = 0; column < 4; column++) begin : gen_merge
-    assign column_sum[column]   = add_mod(group_word_q[column], column_q[column]);
-    assign merge_result[column] = add_mod(stored_q[0][column], column_q[column]);
+    assign column_addend[column] = (group_index_q == 2'd0) ? 31'b0 : column_q[column];
+    assign column_sum[column]    = add_mod(group_word_q[column], column_addend[column]);
+    assign merge_result[column]  = add_mod(stored_q[0][column], column_q[column]);
   end
 
   for (genvar group = 0; group < 3; group++) begin : gen_store
@@ -335,11 +340,7 @@ module fst_external_layer (
 
   always_ff @(posedge store_clock) begin
     if (!merge_active_q) begin
-      if (group_index_q == 2'd0) begin
-        column_q <= group_word_q;
-      end else begin
-        column_q <= column_sum;
-      end
+      column_q <= column_sum;
     end
   end
 

@@ -158,7 +158,8 @@ module fst_internal_layer (
   logic        lane_valid_q;
   logic [1:0]  lane_context_q;
   logic        lane_clock;
-  logic [37:0] lane_value_q [16];
+  logic [37:0] lane_sum_q [16];
+  logic [37:0] lane_carry_q [16];
 
   fst_clock_gate u_lane_gate (
     .clk         (clk),
@@ -250,7 +251,8 @@ module fst_internal_layer (
     );
 
     always_ff @(posedge lane_clock) begin
-      lane_value_q[lane] <= lane_sum + lane_carry;
+      lane_sum_q[lane]   <= lane_sum;
+      lane_carry_q[lane] <= lane_carry;
     end
   end
 
@@ -264,6 +266,40 @@ module fst_internal_layer (
 
   always_ff @(posedge clk) begin
     lane_context_q <= total_context_q;
+  end
+
+  // ===========================================================================
+  // Lane sums
+  // ===========================================================================
+
+  logic        value_valid_q;
+  logic [1:0]  value_context_q;
+  logic        value_clock;
+  logic [37:0] lane_value_q [16];
+
+  fst_clock_gate u_value_gate (
+    .clk         (clk),
+    .enable      (lane_valid_q),
+    .test_enable (test_mode),
+    .gated_clk   (value_clock)
+  );
+
+  always_ff @(posedge value_clock) begin
+    for (int lane = 0; lane < 16; lane++) begin
+      lane_value_q[lane] <= lane_sum_q[lane] + lane_carry_q[lane];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n || flush) begin
+      value_valid_q <= 1'b0;
+    end else begin
+      value_valid_q <= lane_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    value_context_q <= lane_context_q;
   end
 
   // ===========================================================================
@@ -296,7 +332,7 @@ module fst_internal_layer (
     assign write_words[lane] = fold_sum + fold_carry;
   end
 
-  assign write_enable  = lane_valid_q;
-  assign write_context = lane_context_q;
+  assign write_enable  = value_valid_q;
+  assign write_context = value_context_q;
 
 endmodule

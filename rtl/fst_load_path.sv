@@ -12,7 +12,8 @@ module fst_load_path (
   input  logic [32:0] scaled_nonce,
   input  logic [30:0] round_constant,
 
-  output logic [33:0] value
+  output logic [33:0] value_sum,
+  output logic [33:0] value_carry
 );
 
   // The base state already holds the external layer of the job state with
@@ -62,15 +63,13 @@ module fst_load_path (
   // Fold to 32 bits
   // ===========================================================================
 
-  // The fold enters as the row {h, 0, ~h} and a constant of -63, so it
-  // takes a single carry-propagate add.
+  // The fold enters as the row {h, 0, ~h} and a constant of -63. Its two
+  // rows leave in carry-save form and share the issue adder.
 
   localparam logic [33:0] FOLD_OFFSET = 34'h3FFFFFFC1;
 
   logic [5:0]  high;
   logic [33:0] fold_rows [3];
-  logic [33:0] fold_sum;
-  logic [33:0] fold_carry;
 
   assign high         = total_q[36:31];
   assign fold_rows[0] = 34'(total_q[30:0]);
@@ -79,10 +78,8 @@ module fst_load_path (
 
   fst_csa_tree #(.ROWS(3), .WIDTH(34)) u_fold_tree (
     .rows  (fold_rows),
-    .sum   (fold_sum),
-    .carry (fold_carry)
+    .sum   (value_sum),
+    .carry (value_carry)
   );
-
-  assign value = fold_sum + fold_carry;
 
 endmodule

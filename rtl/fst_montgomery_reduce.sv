@@ -30,8 +30,11 @@ module fst_montgomery_reduce #(
   localparam logic [30:0] FOLD_TWO = fold_constant(2);
 
   // ===========================================================================
-  // First fold
+  // Both folds
   // ===========================================================================
+
+  // The second fold works on the carry-save rows of the first, so both
+  // trees share one stage and the carry-propagate add has the next alone.
 
   logic [44:0] fold_one_rows [3*ROWS+1];
   logic [44:0] fold_one_sum;
@@ -51,28 +54,16 @@ module fst_montgomery_reduce #(
     .carry (fold_one_carry)
   );
 
-  logic [44:0] fold_one_sum_q;
-  logic [44:0] fold_one_carry_q;
-
-  always_ff @(posedge clk) begin
-    fold_one_sum_q   <= fold_one_sum;
-    fold_one_carry_q <= fold_one_carry;
-  end
-
-  // ===========================================================================
-  // Second fold and carry-propagate add
-  // ===========================================================================
-
   logic [32:0] fold_two_rows [7];
   logic [32:0] fold_two_sum;
   logic [32:0] fold_two_carry;
 
-  assign fold_two_rows[0] = {12'b0, fold_one_sum_q[44:24]};
-  assign fold_two_rows[1] = {9'b0, fold_one_sum_q[23:0]};
-  assign fold_two_rows[2] = {2'b0, ~fold_one_sum_q[23:0], 7'h7F};
-  assign fold_two_rows[3] = {12'b0, fold_one_carry_q[44:24]};
-  assign fold_two_rows[4] = {9'b0, fold_one_carry_q[23:0]};
-  assign fold_two_rows[5] = {2'b0, ~fold_one_carry_q[23:0], 7'h7F};
+  assign fold_two_rows[0] = {12'b0, fold_one_sum[44:24]};
+  assign fold_two_rows[1] = {9'b0, fold_one_sum[23:0]};
+  assign fold_two_rows[2] = {2'b0, ~fold_one_sum[23:0], 7'h7F};
+  assign fold_two_rows[3] = {12'b0, fold_one_carry[44:24]};
+  assign fold_two_rows[4] = {9'b0, fold_one_carry[23:0]};
+  assign fold_two_rows[5] = {2'b0, ~fold_one_carry[23:0], 7'h7F};
   assign fold_two_rows[6] = {2'b0, FOLD_TWO};
 
   fst_csa_tree #(.ROWS(7), .WIDTH(33)) u_fold_two_tree (
@@ -81,11 +72,23 @@ module fst_montgomery_reduce #(
     .carry (fold_two_carry)
   );
 
+  logic [32:0] fold_two_sum_q;
+  logic [32:0] fold_two_carry_q;
+
+  always_ff @(posedge clk) begin
+    fold_two_sum_q   <= fold_two_sum;
+    fold_two_carry_q <= fold_two_carry;
+  end
+
+  // ===========================================================================
+  // Carry-propagate add
+  // ===========================================================================
+
   always_ff @(posedge clk) begin
     if (replace) begin
       product <= replacement;
     end else begin
-      product <= fold_two_sum + fold_two_carry;
+      product <= fold_two_sum_q + fold_two_carry_q;
     end
   end
 

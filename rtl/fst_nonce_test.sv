@@ -40,9 +40,11 @@ module fst_nonce_test (
   // ===========================================================================
 
   // The load path adds the nonce as n * 2^48 mod p. The next value is kept
-  // ready two cycles after every change, far inside the 16 cycles per slot.
+  // ready three cycles after every change, far inside the 16 cycles per slot.
+  // The adder reads a delayed copy, away from the load-path fanout.
 
   logic [32:0] scaled_step_q;
+  logic [32:0] scaled_copy_q;
   logic [33:0] scaled_sum_q;
   logic [32:0] scaled_next_q;
   logic [2:0]  scaled_high;
@@ -63,7 +65,8 @@ module fst_nonce_test (
   assign scaled_high_folded = {5'b0, scaled_high, 24'b0} - 32'(scaled_high);
 
   always_ff @(posedge clk) begin
-    scaled_sum_q  <= 34'(scaled_nonce) + 34'(scaled_step_q);
+    scaled_copy_q <= scaled_nonce;
+    scaled_sum_q  <= 34'(scaled_copy_q) + 34'(scaled_step_q);
     scaled_next_q <= 33'(scaled_sum_q[30:0]) + 33'(scaled_high_folded);
   end
 
@@ -117,9 +120,17 @@ module fst_nonce_test (
 
   logic        first_valid_q;
   logic        first_permutation_q;
+  logic [32:0] first_sum_q;
+  logic [32:0] first_carry_q;
+  logic        first_word_valid_q;
+  logic        first_word_permutation_q;
   logic [32:0] first_word_q;
   logic        second_valid_q;
   logic        second_permutation_q;
+  logic [32:0] second_sum_q;
+  logic [32:0] second_carry_q;
+  logic        second_word_valid_q;
+  logic        second_word_permutation_q;
   logic [32:0] second_word_q;
   logic        canonical_valid_q;
   logic        canonical_permutation_q;
@@ -176,23 +187,33 @@ module fst_nonce_test (
 
   always_ff @(posedge clk) begin
     if (!core_rst_n || flush) begin
-      first_valid_q     <= 1'b0;
-      second_valid_q    <= 1'b0;
-      canonical_valid_q <= 1'b0;
+      first_valid_q       <= 1'b0;
+      first_word_valid_q  <= 1'b0;
+      second_valid_q      <= 1'b0;
+      second_word_valid_q <= 1'b0;
+      canonical_valid_q   <= 1'b0;
     end else begin
-      first_valid_q     <= tap_valid_q;
-      second_valid_q    <= first_valid_q;
-      canonical_valid_q <= second_valid_q;
+      first_valid_q       <= tap_valid_q;
+      first_word_valid_q  <= first_valid_q;
+      second_valid_q      <= first_word_valid_q;
+      second_word_valid_q <= second_valid_q;
+      canonical_valid_q   <= second_word_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    first_permutation_q     <= tap_permutation_q;
-    first_word_q            <= first_sum + first_carry;
-    second_permutation_q    <= first_permutation_q;
-    second_word_q           <= second_sum + second_carry;
-    canonical_permutation_q <= second_permutation_q;
-    canonical_word_q        <= canonical_word;
+    first_permutation_q       <= tap_permutation_q;
+    first_sum_q               <= first_sum;
+    first_carry_q             <= first_carry;
+    first_word_permutation_q  <= first_permutation_q;
+    first_word_q              <= first_sum_q + first_carry_q;
+    second_permutation_q      <= first_word_permutation_q;
+    second_sum_q              <= second_sum;
+    second_carry_q            <= second_carry;
+    second_word_permutation_q <= second_permutation_q;
+    second_word_q             <= second_sum_q + second_carry_q;
+    canonical_permutation_q   <= second_word_permutation_q;
+    canonical_word_q          <= canonical_word;
   end
 
   // ===========================================================================

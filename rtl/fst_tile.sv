@@ -135,7 +135,8 @@ module fst_tile (
   logic [30:0] round_constant;
   logic [30:0] issue_constant_q;
   logic [32:0] scaled_nonce;
-  logic [33:0] load_value;
+  logic [33:0] load_sum;
+  logic [33:0] load_carry;
 
   fst_round_constant_table u_constants (
     .clk        (core_clk),
@@ -153,25 +154,36 @@ module fst_tile (
     .coefficient    (coefficient),
     .scaled_nonce   (scaled_nonce),
     .round_constant (round_constant),
-    .value          (load_value)
+    .value_sum      (load_sum),
+    .value_carry    (load_carry)
   );
 
   // ===========================================================================
   // Issue and S-box
   // ===========================================================================
 
+  // The operands are selected ahead of one shared adder, so the load path
+  // and the context read each pass a single carry-propagate add.
+
+  logic [33:0] issue_first;
+  logic [33:0] issue_second;
   logic [33:0] issue_value;
   logic [32:0] cube;
 
   always_comb begin
     if (issue_load) begin
-      issue_value = load_value;
+      issue_first  = load_sum;
+      issue_second = load_carry;
     end else if (issue_scale) begin
-      issue_value = 34'(scale_value);
+      issue_first  = 34'(scale_value);
+      issue_second = '0;
     end else begin
-      issue_value = 34'(issue_word) + 34'(issue_constant_q);
+      issue_first  = 34'(issue_word);
+      issue_second = 34'(issue_constant_q);
     end
   end
+
+  assign issue_value = issue_first + issue_second;
 
   fst_sbox u_sbox (
     .clk   (core_clk),
@@ -293,14 +305,24 @@ module fst_tile (
   // back. The schedule must never read a pending word again, neither for
   // the next issue nor as an input of the internal layer.
 
+  // The store registers its write data, so a bank changes one cycle after
+  // state_write_enable.
+
   logic [3:0][15:0] pending_q;
+  logic             stored_enable_q;
+  logic [2:0]       stored_target_q;
+
+  always_ff @(posedge core_clk) begin
+    stored_enable_q <= state_write_enable;
+    stored_target_q <= state_write_target;
+  end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n || flush) begin
       pending_q <= '0;
     end else begin
       for (int bank = 0; bank < 4; bank++) begin
-        if (state_write_enable && state_write_target == 3'(bank)) begin
+        if (stored_enable_q && stored_target_q == 3'(bank)) begin
           pending_q[bank] <= 16'b0;
         end
       end

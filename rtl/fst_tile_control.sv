@@ -52,12 +52,12 @@ module fst_tile_control (
   // LOOP is the partial-round loop latency L, EXTERNAL the full-round latency
   // L_E, both from issue to the cycle in which the result can be read.
 
-  localparam int LOOP          = 10;
-  localparam int EXTERNAL      = 11;
+  localparam int LOOP          = 12;
+  localparam int EXTERNAL      = 12;
   localparam int PARTIAL_START = 256 + EXTERNAL - 4;
   localparam int SECOND_FULL   = PARTIAL_START + 20 * LOOP;
   localparam int BATCH         = SECOND_FULL + 256;
-  localparam int SETUP         = 30;
+  localparam int SETUP         = 32;
 
   localparam logic [2:0] KIND_STATE       = 3'd1;
   localparam logic [2:0] KIND_SETUP       = 3'd2;
