@@ -478,18 +478,20 @@ The batch length is
    B = 8 x 64 + (L_E - 4) + 20 x L cycles.
 
 The budget is B <= 768 (one permutation per 192 cycles), which L and L_E of at
-most 12 meet with B = 760. The design target for L is 10. A transcript
-permutation uses the same batch with one live context. The values of the RTL
-are given below.
+most 12 meet with B = 760. The first placement of the tile missed 941 ps by
+about 100 ps with L = 10 and L_E = 11, so both were raised to the budget of 12
+to register the context store's write data and the internal layer's carry-save
+sum. A transcript permutation uses the same batch with one live context. The
+values of the RTL are given below.
 
 ================================================  ===============================
 Quantity                                          Value
 ================================================  ===============================
-L                                                 10
-L_E                                               11
-B                                                 719
-Cycles per permutation, B/4                       179.75 (tile bench: 180)
-Cycles from ``START_GRIND`` to the slot 0 packet  720
+L                                                 12
+L_E                                               12
+B                                                 760
+Cycles per permutation, B/4                       190
+Cycles from ``START_GRIND`` to the slot 0 packet  765
 Cycles between the packets of one batch           16
 ================================================  ===============================
 
