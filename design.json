@@ -14,6 +14,7 @@
     "rtl/fst_context_state.sv",
     "rtl/fst_load_path.sv",
     "rtl/fst_nonce_test.sv",
+    "rtl/fst_job_increment.sv",
     "rtl/fst_chain_port.sv",
     "rtl/fst_tile_control.sv",
     "rtl/fst_tile.sv",
