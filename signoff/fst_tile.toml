@@ -18,3 +18,26 @@ sdc  = ["constraints/fst_tile.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/fst_tile_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Tile port budgets, derived in the tile's constraints from the chain hop
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["chain_in_*", "chain_out_*"]
+input_ns  = [-0.040, 0.275]
+output_ns = [-0.032, 0.733]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["core_rst_n", "scan_en", "test_mode", "scan_in*", "scan_out*"]
+input_ns  = [-0.040, 0.350]
+output_ns = [-0.032, 0.733]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
