@@ -65,6 +65,9 @@ def render():
 
 
 def main():
+    if "--stdout" in sys.argv[1:]:
+        sys.stdout.write(render())
+        return 0
     OUTPUT.write_text(render())
     print(f"wrote {OUTPUT}")
     return 0

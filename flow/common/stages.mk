@@ -1,0 +1,97 @@
+# =============================================================================
+# stages.mk  Stage rules shared by both levels
+# =============================================================================
+
+STAMP    := flow/common/stamp.sh
+RUN      := flow/common/run_stage.sh
+OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+YOSYS    := yosys -c
+
+COMMON_TCL := flow/common/platform.tcl flow/common/scan.tcl flow/common/report.tcl
+
+# -----------------------------------------------------------------------------
+# flow_block BLOCK PREFIX
+# -----------------------------------------------------------------------------
+# Each stage database depends on a stamp that holds the hashes of the
+# stage's inputs. The stamp is rewritten only when one of them changes, so
+# make reruns from the first stage whose inputs changed in content.
+define flow_block
+
+$(1)_DIR := $(BUILD_DIR)/$(1)
+$(1)_ENV := BLOCK=$(1) BLOCK_DIR=$$($(1)_DIR) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
+            SDC_FILE=$$($(1)_SDC) MACRO_VIEWS="$$($(1)_MACRO_VIEWS)"
+$(1)_VIEW_FILES := $$(foreach view,$$($(1)_MACRO_VIEWS),$$(view).lef $$(view)_ss.lib $$(view)_ff.lib)
+
+# Synthesis
+$$($(1)_DIR)/1_synth.stamp: FORCE
+	@$(STAMP) $$@ $$($(1)_VERILOG) flow/common/synth.tcl flow/$(1)/block.mk $$($(1)_ABC_SCRIPT)
+
+$$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/1_synth.stamp
+	@$(RUN) $$($(1)_DIR) 1_synth env $$($(1)_ENV) DESIGN=$(1) CLOCK_PERIOD_PS=$$($(1)_PERIOD_PS) \
+	  VERILOG_FILES="$$($(1)_VERILOG)" BLACKBOXES="$$($(1)_BLACKBOXES)" \
+	  ABC_SCRIPT=$$($(1)_ABC_SCRIPT) FLOW_HOME=$(FLOW_HOME) $(YOSYS) flow/common/synth.tcl
+
+# Floorplan
+$$($(1)_DIR)/2_floorplan.stamp: $$($(1)_DIR)/1_synth.v $$($(1)_VIEW_FILES) FORCE
+	@$(STAMP) $$@ $$($(1)_DIR)/1_synth.v $$($(1)_VIEW_FILES) $(COMMON_TCL) \
+	  flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl
+
+$$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/2_floorplan.stamp
+	@$(RUN) $$($(1)_DIR) 2_floorplan env $$($(1)_ENV) $(OPENROAD) flow/$(1)/floorplan.tcl
+
+# Power grid
+$$($(1)_DIR)/3_pdn.stamp: $$($(1)_DIR)/2_floorplan.odb FORCE
+	@$(STAMP) $$@ $$($(1)_DIR)/2_floorplan.odb $(COMMON_TCL) flow/$(1)/settings.tcl flow/$(1)/pdn.tcl
+
+$$($(1)_DIR)/3_pdn.odb: $$($(1)_DIR)/3_pdn.stamp
+	@$(RUN) $$($(1)_DIR) 3_pdn env $$($(1)_ENV) $(OPENROAD) flow/$(1)/pdn.tcl
+
+# Placement
+$$($(1)_DIR)/4_place.stamp: $$($(1)_DIR)/3_pdn.odb FORCE
+	@$(STAMP) $$@ $$($(1)_DIR)/3_pdn.odb $$($(1)_VIEW_FILES) $$($(1)_SDC) $(COMMON_TCL) \
+	  flow/$(1)/settings.tcl flow/$(1)/place.tcl
+
+$$($(1)_DIR)/4_place.odb: $$($(1)_DIR)/4_place.stamp
+	@$(RUN) $$($(1)_DIR) 4_place env $$($(1)_ENV) $(OPENROAD) flow/$(1)/place.tcl
+
+# Trial global route
+$$($(1)_DIR)/reports/4_place_groute.log: $$($(1)_DIR)/4_place.odb
+	@$(RUN) $$($(1)_DIR) 4_place_groute env $$($(1)_ENV) $(OPENROAD) flow/common/groute.tcl
+	@cp $$($(1)_DIR)/logs/4_place_groute.log $$@
+
+# Layout picture
+$$($(1)_DIR)/reports/4_place.png: $$($(1)_DIR)/4_place.odb
+	@env QT_QPA_PLATFORM=offscreen BLOCK_DIR=$$($(1)_DIR) STAGE=4_place \
+	  $(OPENROAD) flow/common/image.tcl > $$($(1)_DIR)/logs/4_place_image.log 2>&1
+
+# Later stages
+# Clock tree, routing and ECO follow the same pattern once their scripts
+# exist. Until then each target stops with a message.
+$$($(1)_DIR)/5_cts.odb: $$($(1)_DIR)/4_place.odb
+	@echo "$(1): the clock tree stage (flow/$(1)/cts.tcl) is not part of the flow yet"; exit 1
+
+$$($(1)_DIR)/6_route.odb: $$($(1)_DIR)/5_cts.odb
+	@echo "$(1): the routing stage (flow/$(1)/route.tcl) is not part of the flow yet"; exit 1
+
+$$($(1)_DIR)/7_eco.odb: $$($(1)_DIR)/6_route.odb
+	@echo "$(1): the ECO stage (flow/$(1)/eco.tcl) is not part of the flow yet"; exit 1
+
+# Targets
+.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-place $(2)-cts $(2)-route $(2)-eco $(2)-check $(2)-clean
+$(2)-synth:     $$($(1)_DIR)/1_synth.v
+$(2)-floorplan: $$($(1)_DIR)/2_floorplan.odb
+$(2)-pdn:       $$($(1)_DIR)/3_pdn.odb
+$(2)-place:     $$($(1)_DIR)/4_place.odb $$($(1)_DIR)/reports/4_place.png \
+                $$($(1)_DIR)/reports/4_place_groute.log
+$(2)-cts:       $$($(1)_DIR)/5_cts.odb
+$(2)-route:     $$($(1)_DIR)/6_route.odb
+$(2)-eco:       $$($(1)_DIR)/7_eco.odb
+
+$(2)-check: $$($(1)_DIR)/2_floorplan.odb $$($(1)_DIR)/4_place.odb
+	openroad -python -exit scripts/check_floorplan.py --level $(1) \
+	  --floorplan $$($(1)_DIR)/2_floorplan.odb --placed $$($(1)_DIR)/4_place.odb
+
+$(2)-clean:
+	rm -rf $$($(1)_DIR)
+
+endef

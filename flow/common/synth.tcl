@@ -1,0 +1,93 @@
+# =============================================================================
+# synth.tcl  Yosys synthesis to the ASAP7 cells
+# =============================================================================
+yosys -import
+
+set top          $::env(DESIGN)
+set block_dir    $::env(BLOCK_DIR)
+set lib_dir      $::env(PLATFORM_DIR)/lib/NLDM
+set clock_period $::env(CLOCK_PERIOD_PS)
+
+# Libraries, slow corner
+# The first threshold flavour maps the flip-flops, so LVT comes first.
+set vt_list {LVT RVT SLVT}
+set liberty_files {}
+foreach vt $vt_list {
+  foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz
+                 OA_%s_SS_nldm_211120.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz
+                 SEQ_%s_SS_nldm_220123.lib} {
+    lappend liberty_files $lib_dir/asap7sc7p5t_[format $group $vt]
+  }
+}
+set flop_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+# DFFHQx4 has no scan twin, and scan flops and clock gates are placed by the
+# flow or instantiated in RTL only.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+set dont_use_args {}
+foreach pattern $dont_use {
+  lappend dont_use_args -dont_use $pattern
+}
+set liberty_args {}
+foreach file $liberty_files {
+  lappend liberty_args -liberty $file
+}
+
+# Cell views
+foreach file $liberty_files {
+  read_liberty -overwrite -setattr liberty_cell -lib $file
+}
+
+# Design
+set slang_args [list -D SYNTHESIS --top $top --compat=vcs --ignore-assertions]
+foreach module [split [string trim $::env(BLACKBOXES)]] {
+  lappend slang_args --blackboxed-module $module
+}
+read_slang {*}$slang_args {*}[lsort $::env(VERILOG_FILES)]
+setattr -unset init
+hierarchy -check -top $top
+
+# Generic synthesis
+synth -top $top -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -purge
+renames -wire
+
+# Flip-flops, LVT only
+dfflibmap -liberty $flop_liberty {*}$dont_use_args
+opt
+
+# Logic mapping
+# The adder map is left out and ABC maps every adder from gates, which
+# times better than the kit's full and half adders.
+set constraints $block_dir/abc.constr
+set channel [open $constraints w]
+puts $channel "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $channel "set_load 3.898"
+close $channel
+abc -script $::env(ABC_SCRIPT) {*}$liberty_args {*}$dont_use_args \
+  -constr $constraints -D $clock_period
+
+# Netlist clean-up
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+insbuf -buf BUFx2_ASAP7_75t_L A Y
+
+# Reports and netlist
+tee -o $block_dir/reports/1_synth_check.txt check
+tee -o $block_dir/reports/1_synth_stat.txt stat {*}$liberty_args
+check -assert -mapped
+write_verilog -noattr -noexpr -nohex -nodec $block_dir/1_synth.v
+
+# A black box keeps the parameters of its elaboration scope, which the
+# timer's netlist reader refuses. The hardened block takes none.
+set channel [open $block_dir/1_synth.v]
+set netlist [read $channel]
+close $channel
+foreach module [split [string trim $::env(BLACKBOXES)]] {
+  set pattern [string map [list MODULE $module] {\n(\s*)MODULE #\([^;]*?\n\s*\) }]
+  regsub -all $pattern $netlist "\n\\1$module " netlist
+}
+set channel [open $block_dir/1_synth.v w]
+puts -nonewline $channel $netlist
+close $channel

@@ -1,0 +1,82 @@
+# =============================================================================
+# place.tcl  fst_tile global placement, scan chains and repair
+# =============================================================================
+source $::env(FLOW_DIR)/common/platform.tcl
+source $::env(FLOW_DIR)/common/scan.tcl
+source $::env(FLOW_DIR)/common/report.tcl
+source $::env(FLOW_DIR)/fst_tile/settings.tcl
+set block_dir $::env(BLOCK_DIR)
+
+flow_load_db $block_dir/3_pdn.odb
+flow_read_constraints $::env(SDC_FILE)
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Global placement
+# -----------------------------------------------------------------------------
+global_placement -timing_driven -routability_driven -density $place_density \
+  -pad_left 1 -pad_right 1
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+# Chain j takes the j-th quarter of the flops from the west. It climbs the
+# western half of its quarter and comes down the eastern half, so both of
+# its ends lie near its pins on the south edge.
+set placed {}
+foreach flop [scan_flops] {
+  lappend placed [concat [scan_location $flop] [list $flop]]
+}
+set placed [lsort -integer -index 0 $placed]
+set length [expr {int(ceil([llength $placed] / double($scan_chains)))}]
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set group [lrange $placed [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+  set half  [expr {[llength $group] / 2}]
+  set up    [lsort -integer -index 1 [lrange $group 0 [expr {$half - 1}]]]
+  set down  [lsort -integer -decreasing -index 1 [lrange $group $half end]]
+  set flops {}
+  foreach entry [concat $up $down] {
+    lappend flops [lindex $entry 2]
+  }
+  set flops [scan_safe_end $flops {}]
+  scan_stitch_chain "scan_in\[$chain\]" "scan_out\[$chain\]" $flops
+  lappend chains "scan_in\[$chain\]" "scan_out\[$chain\]" $flops
+}
+scan_report $block_dir/reports/4_place_scan_chains.csv $chains
+flow_check_constraints
+
+# -----------------------------------------------------------------------------
+# Ports and electrical repair
+# -----------------------------------------------------------------------------
+buffer_ports
+estimate_parasitics -placement
+repair_design -verbose
+
+# -----------------------------------------------------------------------------
+# Setup repair and legalization
+# -----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+global_connect
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+    }
+  }
+}
+estimate_parasitics -placement
+flow_report 4_place
+write_db $block_dir/4_place.odb
+

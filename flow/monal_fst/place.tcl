@@ -1,0 +1,82 @@
+# =============================================================================
+# place.tcl  monal_fst global placement, scan chains and repair
+# =============================================================================
+source $::env(FLOW_DIR)/common/platform.tcl
+source $::env(FLOW_DIR)/common/scan.tcl
+source $::env(FLOW_DIR)/common/report.tcl
+source $::env(FLOW_DIR)/monal_fst/settings.tcl
+set block_dir $::env(BLOCK_DIR)
+
+flow_load_db $block_dir/3_pdn.odb
+flow_read_constraints $::env(SDC_FILE)
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Global placement
+# -----------------------------------------------------------------------------
+global_placement -timing_driven -routability_driven -density $place_density \
+  -pad_left 1 -pad_right 1
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+# The tiles' chains 0 to 7 are wired in RTL. The top's own flops form
+# chain 8 on cfg_clk and chain 9 on core_clk, so that no chain changes
+# clock and none needs a lockup latch. Each runs west to east along the
+# strip, from its scan_in pin to its scan_out pin.
+set domains {cfg_clk 8 core_clk 9}
+set members [dict create 8 {} 9 {}]
+foreach flop [scan_flops] {
+  set root [scan_clock_root $flop]
+  if {![dict exists $domains $root]} {
+    error "flop [$flop getName] is clocked from $root"
+  }
+  dict lappend members [dict get $domains $root] [concat [scan_location $flop] [list $flop]]
+}
+set chains {}
+dict for {chain placed} $members {
+  set flops {}
+  foreach entry [lsort -integer -index 0 $placed] {
+    lappend flops [lindex $entry 2]
+  }
+  set flops [scan_safe_end $flops {core_rst_n cfg_rst_n}]
+  scan_stitch_chain "scan_in\[$chain\]" "scan_out\[$chain\]" $flops
+  lappend chains "scan_in\[$chain\]" "scan_out\[$chain\]" $flops
+}
+scan_report $block_dir/reports/4_place_scan_chains.csv $chains
+flow_check_constraints
+
+# -----------------------------------------------------------------------------
+# Ports and electrical repair
+# -----------------------------------------------------------------------------
+buffer_ports
+estimate_parasitics -placement
+repair_design -verbose
+
+# -----------------------------------------------------------------------------
+# Setup repair and legalization
+# -----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+global_connect
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+    }
+  }
+}
+estimate_parasitics -placement
+flow_report 4_place
+write_db $block_dir/4_place.odb
+
