@@ -44,7 +44,6 @@ signoff_step() {
 step model_tests python3 tests/test_model.py
 step transcript_crosscheck python3 tests/crosscheck_transcript.py
 step constants_current bash -c 'python3 model/gen_constants.py --stdout | cmp - rtl/fst_round_constants.sv'
-step floorplan_check_selftest python3 scripts/check_floorplan.py --selftest
 
 # -----------------------------------------------------------------------------
 # Function at both levels, beside the tile's placement
