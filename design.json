@@ -81,7 +81,9 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/fst_model.py",
-  "macros": [],
+  "macros": [
+    "fst_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/monal_fst/block.mk",

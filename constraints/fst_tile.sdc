@@ -67,9 +67,8 @@ set_output_delay {*}$tile_clock -max 733 $chain_outputs
 set_output_delay {*}$tile_clock -min -32 $chain_outputs
 
 # South ports
-# scan_en and test_mode are static in mission mode. They stay free here, so
-# that the flow also repairs the shift paths, and the shift mode holds them
-# by case analysis.
+# scan_en and test_mode are held low below, and the shift mode holds them
+# high.
 set south_inputs  [get_ports {core_rst_n scan_en test_mode scan_in[*]}]
 set south_outputs [get_ports {scan_out[*]}]
 set_input_delay  {*}$tile_clock -max 350 $south_inputs
@@ -80,9 +79,9 @@ set_output_delay {*}$tile_clock -min -32 $south_outputs
 # -----------------------------------------------------------------------------
 # Exceptions
 # -----------------------------------------------------------------------------
-# scan_en changes only in test mode, between shift and capture under the
-# 250 MHz test clock, and reaches every flop of the tile. Its paths get four
-# core periods (3764 ps, within the test clock's 4000 ps) and keep their
-# hold check at the launch edge.
-set_multicycle_path -setup 4 -from [get_ports scan_en]
-set_multicycle_path -hold  3 -from [get_ports scan_en]
+# Mission mode ties scan_en and test_mode low; they change only under the
+# 250 MHz test clock, which the shift mode times. Holding them here keeps
+# the scan enable tree, which reaches every flop, out of the core clock's
+# paths without a multicycle exception.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]

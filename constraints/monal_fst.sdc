@@ -50,32 +50,31 @@ set_output_delay {*}$cfg_outside -max 2000 $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0    $cfg_outputs
 
 # Test ports
-# scan_en and test_mode are static in mission mode. They stay free here and
-# are timed at the core clock with no outside delay, so that the flow also
-# repairs the shift paths, and the shift mode holds them by case analysis.
+# scan_en and test_mode are held low below. The scan data ports keep the
+# budgets of the core interfaces here, and of the tester in the shift mode.
 # Chain 8 runs on cfg_clk, every other chain on core_clk.
 set core_test_inputs  [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3]
                                   scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[9]}]
 set core_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]
                                   scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[9]}]
-set_input_delay  {*}$core_outside -max 0 $core_test_inputs
-set_input_delay  {*}$core_outside -min 0 $core_test_inputs
-set_output_delay {*}$core_outside -max 0 $core_test_outputs
-set_output_delay {*}$core_outside -min 0 $core_test_outputs
-set_input_delay  {*}$cfg_outside  -max 0 [get_ports {scan_in[8]}]
-set_input_delay  {*}$cfg_outside  -min 0 [get_ports {scan_in[8]}]
-set_output_delay {*}$cfg_outside  -max 0 [get_ports {scan_out[8]}]
-set_output_delay {*}$cfg_outside  -min 0 [get_ports {scan_out[8]}]
+set_input_delay  {*}$core_outside -max 424  $core_test_inputs
+set_input_delay  {*}$core_outside -min 0    $core_test_inputs
+set_output_delay {*}$core_outside -max 376  $core_test_outputs
+set_output_delay {*}$core_outside -min 0    $core_test_outputs
+set_input_delay  {*}$cfg_outside  -max 2000 [get_ports {scan_in[8]}]
+set_input_delay  {*}$cfg_outside  -min 0    [get_ports {scan_in[8]}]
+set_output_delay {*}$cfg_outside  -max 2000 [get_ports {scan_out[8]}]
+set_output_delay {*}$cfg_outside  -min 0    [get_ports {scan_out[8]}]
 
 # -----------------------------------------------------------------------------
 # Test mode controls
 # -----------------------------------------------------------------------------
-# scan_en changes only in test mode, between shift and capture under the
-# 250 MHz test clock, and reaches every flop of the die. Its paths get four
-# core periods (3764 ps, within the test clock's 4000 ps) and keep their
-# hold check at the launch edge.
-set_multicycle_path -setup 4 -from [get_ports scan_en]
-set_multicycle_path -hold  3 -from [get_ports scan_en]
+# Mission mode ties scan_en and test_mode low; they change only under the
+# 250 MHz test clock, which the shift mode times. Holding them here keeps
+# the scan enable tree, which reaches every flop, out of the core clock's
+# paths without a multicycle exception.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 
 # -----------------------------------------------------------------------------
 # Asynchronous resets

@@ -41,9 +41,9 @@ test or run that covers the case. The findings are listed below.
      - Every root gate is forced open during the synchronized core reset and
        for two cycles after the tiles receive its release. The minimum core
        reset covers the synchronizer, both pipelines and those two cycles.
-     - ``scripts/run_xprop.sh`` (four-state run with every tile flip-flop
-       unknown and a grind in the first cycle after reset),
-       ``tb/monal_fst_tb.sv +test=reset_core``.
+     - ``tb/monal_fst_tb.sv +test=reset_core`` (core resets at several
+       points of a grind, then grinds with known winners in every tile). The
+       four-state run with every tile flip-flop unknown is not written yet.
    * - DR-3
      - ``core_rst_n`` falls just before an edge with ``cmd_valid`` and
        ``cmd_ready`` high. A synchronously reset ``cmd_ready`` is still 1, so
@@ -84,8 +84,8 @@ test or run that covers the case. The findings are listed below.
      - A gap of L_E - 4 cycles precedes the first partial round, and the
        batch is 8 x 64 + (L_E - 4) + 20 x L cycles.
      - ``tb/fst_tile_tb.sv +test=contexts``, with four different inputs per
-       batch and an assertion that no context word is read between its entry
-       into the S-box and its write-back.
+       batch, and assertions in the tile's RTL that no context word is read
+       between its entry into the S-box and its write-back.
    * - DR-7
      - A diagonal of signed powers of two cannot hold the usual KoalaBear
        diagonal, whose entries include 3, -3 and 1/2^k. 1/2^24 is -127 mod p,
@@ -103,8 +103,8 @@ test or run that covers the case. The findings are listed below.
      - The west pins are spread over about 60 um of edge on M4 and M6,
        centred on the strip, and reach it through the end channel or over
        the row's end tile. The east pins are placed likewise.
-     - ``make top-floorplan`` followed by global route without overflow at
-       either end, ``scripts/check_floorplan.py``.
+     - ``make top-place``, whose trial global route reports the overflow,
+       and ``scripts/check_floorplan.py`` on the placed top.
    * - DR-9
      - Chain ports registered on both sides of a tile make a hop two cycles,
        while the nonce report and the clock-gate window were counted with
@@ -121,8 +121,8 @@ test or run that covers the case. The findings are listed below.
      - medium
      - The tile's insertion is designed to 280 ps at SS, and the top's trunk
        runs on M6 and M7 at double width and double spacing.
-     - ``make tile-cts`` (latency at SS), ``make top-cts`` on the tile's
-       Liberty, ``scripts/check_insertion.py`` on the routed top.
+     - The clock-tree stages of both levels and the insertion and skew
+       check on the routed top. Neither is built yet.
    * - S-1
      - The plan never said that a grind puts the winning nonce into the
        transcript, so the prover's transcript would part from the
@@ -147,8 +147,9 @@ test or run that covers the case. The findings are listed below.
      - The budgets count from the mean clock arrival at the port registers.
        The integration notes give that latency per corner, which the
        integrator must match.
-     - ``signoff run signoff/monal_fst.toml --only timing`` on the routed
-       top.
+     - ``signoff run signoff/monal_fst.toml --early`` in CI reads the budgets
+       against the mean clock arrival. The latency per corner and the timing
+       of the routed top wait for the clock tree, which is not built yet.
    * - S-4
      - Ready and valid gated by the raw asynchronous reset switch without
        relation to the clock and could upset running neighbours.
@@ -156,4 +157,4 @@ test or run that covers the case. The findings are listed below.
      - The assertion of each reset is synchronized as well, and the
        handshake outputs are forced low by the synchronized reset in the
        cycle in which the logic sees it.
-     - ``tb/monal_fst_tb.sv +test=reset_edge``, ``scripts/run_xprop.sh``.
+     - ``tb/monal_fst_tb.sv +test=reset_edge``.

@@ -62,12 +62,18 @@ step constants_current bash -c 'python3 model/gen_constants.py --stdout | cmp - 
 function_job=$!
 
 step tile_place make ci-flow NUM_CORES="$FLOW_CORES"
+step tile_abstract make tile-abstract NUM_CORES="$FLOW_CORES"
 step top_synth make top-synth NUM_CORES="$FLOW_CORES"
 wait "$function_job"
-read -r function_passed function_failed function_failures < "$CI_DIR/function.result" || true
-passed=$((passed + ${function_passed:-0}))
-failed=$((failed + ${function_failed:-1}))
-failures="$failures ${function_failures:-function_checks}"
+function_passed=0
+function_failed=1
+function_failures=" function_checks"
+if [ -f "$CI_DIR/function.result" ]; then
+  read -r function_passed function_failed function_failures < "$CI_DIR/function.result"
+fi
+passed=$((passed + function_passed))
+failed=$((failed + function_failed))
+failures="$failures ${function_failures:-}"
 
 # -----------------------------------------------------------------------------
 # Early sign-off of both levels

@@ -18,3 +18,57 @@ sdc  = ["constraints/monal_fst.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/monal_fst_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# The hardened tile, by its abstract from the placed database
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "fst_tile"
+lef  = "build/flow/fst_tile/fst_tile.lef"
+lib  = { slow = "build/flow/fst_tile/fst_tile_ss.lib", typical = "build/flow/fst_tile/fst_tile_tt.lib", fast = "build/flow/fst_tile/fst_tile_ff.lib" }
+
+# ------------------------------------------------------------------------------
+# Port budgets beyond the specification's: test ports in mission mode and the
+# functional interfaces during shift, which keep their mission budgets
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["scan_in[8]", "scan_out[8]"]
+modes     = ["func", "shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["scan_*", "test_mode"]
+modes     = ["func"]
+input_ns  = [0.0, 0.424]
+output_ns = [0.0, 0.376]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["scan_*", "test_mode"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["cmt_*", "cmd_*", "chl_*", "qry_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.424]
+output_ns = [0.0, 0.376]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["reg_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10

@@ -13,7 +13,7 @@ set macro_views  [expr {[info exists ::env(MACRO_VIEWS)] ? $::env(MACRO_VIEWS) :
 set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "ss ff"}]
 define_corners {*}$corners
 foreach corner $corners {
-  set tag [dict get {ss SS ff FF} $corner]
+  set tag [dict get {ss SS tt TT ff FF} $corner]
   foreach vt {LVT RVT SLVT} {
     foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
                    OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz

@@ -25,11 +25,13 @@ $(fst_tile_DIR)/abstract.stamp: $(fst_tile_DIR)/4_place.odb FORCE
 	@$(STAMP) $@ $(fst_tile_DIR)/4_place.odb $(fst_tile_SDC) flow/common/platform.tcl \
 	  flow/fst_tile/abstract.tcl
 
-$(fst_tile_ABSTRACT).lef $(fst_tile_ABSTRACT)_ss.lib $(fst_tile_ABSTRACT)_ff.lib &: $(fst_tile_DIR)/abstract.stamp
+$(fst_tile_ABSTRACT).lef $(fst_tile_ABSTRACT)_ss.lib $(fst_tile_ABSTRACT)_tt.lib $(fst_tile_ABSTRACT)_ff.lib &: $(fst_tile_DIR)/abstract.stamp
 	@$(RUN) $(fst_tile_DIR) 4_abstract_ss env $(fst_tile_ENV) FLOW_CORNERS=ss \
+	  $(OPENROAD) flow/fst_tile/abstract.tcl
+	@$(RUN) $(fst_tile_DIR) 4_abstract_tt env $(fst_tile_ENV) FLOW_CORNERS=tt \
 	  $(OPENROAD) flow/fst_tile/abstract.tcl
 	@$(RUN) $(fst_tile_DIR) 4_abstract_ff env $(fst_tile_ENV) FLOW_CORNERS=ff \
 	  $(OPENROAD) flow/fst_tile/abstract.tcl
 
 .PHONY: tile-abstract
-tile-abstract: $(fst_tile_ABSTRACT).lef $(fst_tile_ABSTRACT)_ss.lib $(fst_tile_ABSTRACT)_ff.lib
+tile-abstract: $(fst_tile_ABSTRACT).lef $(fst_tile_ABSTRACT)_ss.lib $(fst_tile_ABSTRACT)_tt.lib $(fst_tile_ABSTRACT)_ff.lib
