@@ -625,8 +625,8 @@ routed on M1 to M5. From the cell area A_c, its width and height are
    W = sqrt(A_c / (0.6 x 2)),  H = 2 W.
 
 The plan's estimate of about 3,900 um^2 of cells gives 6,500 um^2 and about
-57 x 114 um. The first synthesis sets A_c = (to be set from run tile-synth)
-and W x H = (to be set from run tile-synth).
+57 x 114 um. The synthesized tile with its scan flip-flops has A_c = 9,065 um^2 (run
+tile-04), which gives a core of 15,117 um^2 and a die of 88.56 x 177.12 um.
 
 The 70 chain pins of each side use M4 in the third of the west and east edges
 nearest the strip, so row-end routes stay short. The east pins lie at exactly
@@ -735,16 +735,26 @@ the receiving tile's input path and its setup time must fit in 941 ps less the
 28 ps uncertainty and the clock skew between adjacent tiles. The hold check of
 the same path must also cover that skew. Budgets count from the mean clock
 arrival at the tile's port registers. ``test_mode`` is constant in each mode
-and has no budget. The values are given below.
+and has no budget.
+
+Setup shares 941 - 28 - 80 = 833 ps between the launching tile's clock-to-output
+path (180 ps), the channel wire (15 ps) and the receiving tile (638 ps), where
+80 ps is the largest skew between adjacent tiles. An input therefore arrives
+180 + 15 + 80 = 275 ps after the receiving tile's clock, and an output must
+leave 80 + 15 + 638 = 733 ps before the next edge at the launching tile. Hold
+needs 80 + 8 = 88 ps beyond the flip-flop's hold time, shared as 40 ps in the
+launching tile and 48 ps in the receiving one. The south ports come from the
+strip over up to 60 um of buffered wire, budgeted at 90 ps in place of the
+channel's 15, so their inputs arrive at 350 ps. The values are given below.
 
 =====================================  ===============================  ===============================
 Ports                                  Maximum delay outside the tile   Minimum delay outside the tile
 =====================================  ===============================  ===============================
-``chain_in_*`` (input)                 (to be set from run tile-synth)  (to be set from run tile-synth)
-``chain_out_*`` (output)               (to be set from run tile-synth)  (to be set from run tile-synth)
-``core_rst_n`` (input)                 (to be set from run tile-synth)  (to be set from run tile-synth)
-``scan_en``, ``scan_in`` (shift)       (to be set from run tile-synth)  (to be set from run tile-synth)
-``scan_out`` (shift)                   (to be set from run tile-synth)  (to be set from run tile-synth)
+``chain_in_*`` (input)                 275 ps                           -40 ps
+``chain_out_*`` (output)               733 ps                           -32 ps
+``core_rst_n`` (input)                 350 ps                           -40 ps
+``scan_en``, ``scan_in`` (input)       350 ps                           -40 ps
+``scan_out`` (output)                  733 ps                           -32 ps
 =====================================  ===============================  ===============================
 
 17. Sizing
@@ -760,10 +770,21 @@ below.
 =====================  ==============  ================================
 Level                  Planned cells   Synthesized cells
 =====================  ==============  ================================
-Tile, each             26,000          (to be set from run tile-synth)
-Top, own logic         12,000          (to be set from run top-synth)
-Macro, 16 tiles        428,000         (to be set from run top-synth)
+Tile, each             26,000          66,234 (run tile-04)
+Top, own logic         12,000          9,221 (run top-02)
+Macro, 16 tiles        428,000         1,068,965
 =====================  ==============  ================================
+
+The tile maps to about 2.5 times the planned cells. It holds 8,572 flip-flops
+against the roughly 2,500 that the plan's context state implies, because every
+datapath stage of the S-box, the layers and the output path is registered for
+941 ps, and the mapping for delay that meets 941 ps after placement adds about
+30% more cells than a mapping for area. At 16 tiles the macro is therefore
+about 1.07 million cells against the planned 430,000. ``TILES`` stays at 16,
+because a batch takes 760 cycles: 12 tiles would test a nonce every 15.8
+cycles and 14 tiles every 13.6, both beyond the 12-cycle target, while 16
+tiles test one every 11.875 cycles. The miss against the cell estimate is
+reported as it stands, and nothing was added or removed to approach it.
 
 18. Targets
 ===========
