@@ -1,8 +1,11 @@
 run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
-tile-01,2026-12-25,uncommitted,fst_tile,detailed placement; trial route stopped,-110.5,-170168.7,-39.3,,,8512.8,62109
-tile-02s,2026-12-25,uncommitted,fst_tile,global placement; speed script,-88.0,-37849.6,-39.4,0,,8515.6,62166
-tile-02,2026-12-25,uncommitted,fst_tile,global placement,0.4,0.0,-40.0,0,,,74795
-tile-03,2026-12-25,uncommitted,fst_tile,global placement,-0.6,-0.6,-39.6,,,9131.5,65883
-tile-04,2026-12-25,uncommitted,fst_tile,global placement,0.5,0.0,-39.8,,,9111.3,65878
+tile-01,2026-12-25,uncommitted,fst_tile,placement; trial route stopped,-110.5,-170168.7,-39.3,,,8512.8,62109
+tile-02s,2026-12-25,uncommitted,fst_tile,placement; speed script,-88.0,-37849.6,-39.4,0,,8515.6,62166
+tile-02,2026-12-25,uncommitted,fst_tile,placement,0.4,0.0,-40.0,0,,,74795
+tile-03,2026-12-25,uncommitted,fst_tile,placement,-0.6,-0.6,-39.6,,,9131.5,65883
+tile-04,2026-12-25,uncommitted,fst_tile,placement,0.5,0.0,-39.8,,,9111.3,65878
 top-01,2026-12-25,uncommitted,monal_fst,power grid; global placement diverged,,,,,,,
-top-02,2026-12-25,uncommitted,monal_fst,global placement,-120.1,-4196.8,11.5,43,,1416.5,9965
+top-02,2026-12-25,uncommitted,monal_fst,placement,-120.1,-4196.8,11.5,43,,1416.5,9965
+top-03,2026-12-25,uncommitted,monal_fst,placement,-12.7,-33.8,9.9,31,,1336.1,9517
+tile-05,2026-12-25,uncommitted,fst_tile,placement,-0.3,-0.3,-39.5,0,,9025.4,65708
+top-04,2026-12-25,uncommitted,monal_fst,placement,7.3,0.0,11.9,24,,1311.2,9446

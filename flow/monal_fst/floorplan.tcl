@@ -42,9 +42,10 @@ set tile_height [um [$tile_master getHeight]]
 # -----------------------------------------------------------------------------
 
 # The strip between the rows holds the top's own cells, with their scan
-# flops, at the starting utilization over the width of the die. The top's
-# nets cross the die, so its cells grow by the buffer allowance in repair,
-# and the strip is sized for the grown cells.
+# flops, at the starting utilization over the width of the die, times the
+# strip allowance. The allowance is for routing, not cells: at 60% alone
+# (11 rows) the placer diverged, and at 20 rows the trial route still
+# overflows along the strip, while repair grew the cells by only 16%.
 set scan_master [[ord::get_db] findMaster $scan_flop_master]
 set scan_area   [expr {[um [$scan_master getWidth]] * [um [$scan_master getHeight]]}]
 set cell_area   0.0
@@ -61,7 +62,7 @@ foreach inst [$block getInsts] {
 set row_height   0.270
 set die_width    [expr {2 * $end_channel + $row_length * $tile_width + ($row_length - 1) * $tile_channel}]
 set strip_width  [expr {$die_width - 2 * $core_margin}]
-set strip_rows   [expr {max(2, round($cell_area * (1 + $buffer_allowance) / $utilization / $strip_width / $row_height))}]
+set strip_rows   [expr {max(2, round($cell_area * (1 + $strip_allowance) / $utilization / $strip_width / $row_height))}]
 set strip_height [expr {$strip_rows * $row_height}]
 
 # Row B's origin is moved so that its mirrored chain pins land on M4

@@ -14,10 +14,43 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 set block [ord::get_db_block]
 
 # -----------------------------------------------------------------------------
+# Strip fence
+# -----------------------------------------------------------------------------
+
+# The top's cells are fenced into the strip rows for global placement.
+# Without the fence the placer starts them over the tiles and channels and
+# diverges. Repair buffers join no group, so the fence goes once the
+# cells are placed, and the rows alone keep them in the strip.
+set strip_x0 {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {$strip_x0 eq ""} {
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] strip_x0 strip_y0 strip_x1 strip_y1
+  }
+  set strip_x0 [expr {min($strip_x0, [$box xMin])}]
+  set strip_y0 [expr {min($strip_y0, [$box yMin])}]
+  set strip_x1 [expr {max($strip_x1, [$box xMax])}]
+  set strip_y1 [expr {max($strip_y1, [$box yMax])}]
+}
+set strip_region [odb::dbRegion_create $block strip]
+odb::dbBox_create $strip_region $strip_x0 $strip_y0 $strip_x1 $strip_y1
+$strip_region setRegionType EXCLUSIVE
+set strip_group [odb::dbGroup_create $strip_region strip]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && ![$inst isFixed]} {
+    $strip_group addInst $inst
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Global placement
 # -----------------------------------------------------------------------------
-global_placement -timing_driven -routability_driven -density $place_density \
-  -pad_left 1 -pad_right 1
+
+# Routability mode stays off. Its cell inflation spread each logic cone
+# along the thin strip and cost 107 ps in top-02.
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+odb::dbGroup_destroy $strip_group
+odb::dbRegion_destroy $strip_region
 
 # -----------------------------------------------------------------------------
 # Scan chains

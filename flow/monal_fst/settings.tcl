@@ -6,7 +6,7 @@
 # Floorplan
 # -----------------------------------------------------------------------------
 set utilization         0.60
-set buffer_allowance    1.00
+set strip_allowance     1.00
 set tile_channel        4.032
 set end_channel         10.080
 set edge_channel        2.160

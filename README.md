@@ -8,7 +8,7 @@ width 16, four interleaved contexts) test nonces in parallel, and the top
 dispatches grinding jobs, reports the lowest passing nonce and emits
 challenges and query indices.
 
-![Placed top, run top-03: sixteen tiles in two rows, the strip between them](runs/top-03.png)
+![Placed top, run top-04: sixteen tiles in two rows, the strip between them](runs/top-04.png)
 
 The design is not signed off. This landing covers the specification, the
 reference model, the RTL of both levels, both testbenches, the constraints,
@@ -24,16 +24,16 @@ with ideal clocks, 5% derates and the specification's uncertainty.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, tile placed (SS, ideal clock) | 941 ps, slack >= 0 | WNS -0.3 ps (one output port) | tile-05 |
-| Core clock, top placed (SS, ideal clock) | 941 ps, slack >= 0 | WNS -12.7 ps | top-03 |
+| Core clock, top placed (SS, ideal clock) | 941 ps, slack >= 0 | WNS +7.3 ps | top-04 |
 | Tile throughput | <= 192 cycles per permutation | 190 | tile bench `workload` |
 | Array throughput | <= 12 cycles per nonce | 11.875 | top bench `workload` |
 | Winning-nonce report | <= 24 cycles | 10 | `scripts/check_nonce_latency.sh` |
 | Tile cells (planned 26,000) | synthesis <= 78,000 | 66,234 | tile-05 |
-| Top's own cells (planned 12,000) | synthesis <= 36,000 | 9,221 | top-03 |
-| Whole macro cells (planned 430,000) | estimate | about 1.07 million | tile-05, top-03 |
+| Top's own cells (planned 12,000) | synthesis <= 36,000 | 9,221 | top-04 |
+| Whole macro cells (planned 430,000) | estimate | about 1.07 million | tile-05, top-04 |
 | SLVT share, tile | <= 32% | 20.9% (placed) | tile-05 |
 | Tile shape | 1:2, 60% start | 88.56 x 177.12 um, 60.0% | tile-05 |
-| Top shape | two rows, strip, channels <= 12 um | 756.9 x 364.2 um, 4.0 um channels, 10.1 um ends, 5.4 um strip | top-03 |
+| Top shape | two rows, strip, channels <= 12 um | 756.9 x 364.2 um, 4.0 um channels, 10.1 um ends, 5.4 um strip | top-04 |
 | Mutants, tile | >= 26/30, 14/20 | 28/30, 19/20 | CI |
 | Mutants, top | >= 26/30, 14/20 | 27/30, 15/20 | CI |
 | Tile insertion and skew | <= 350 ps, 80 ps | not built | |
