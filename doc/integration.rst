@@ -8,15 +8,16 @@ MONAL-FST Integration Notes
 MONAL-FST is delivered as one hard macro, ``monal_fst``, for each proof
 pipeline of the prover ASIC. It contains ``TILES`` copies of the hardened tile
 ``fst_tile`` and the top's own logic, in the ASAP7 kit with no SRAM macro.
-The die is about 500 x 240 um at 16 tiles, and the final size is
-(to be set from run top-route). The function and the ports are specified in
+The placed floorplan is 756.9 x 364.2 um at 16 tiles (run top-04), and the
+final size is (to be set from run top-route). The function and the ports are specified in
 the MONAL-FST Specification and the MONAL-FST Interface Specification.
 
 2. Views
 ========
 
-``make handoff`` builds the views of both levels into ``build/handoff/``, with
-one folder for each level. The files of the top are listed below, and the
+The views of both levels are to be built by ``make handoff`` into
+``build/handoff/``, with one folder for each level. That target follows the
+routed layout and is not part of the flow yet. The files of the top are listed below, and the
 tile's files follow the same pattern under ``build/handoff/fst_tile/``.
 
 .. list-table::

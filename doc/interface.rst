@@ -162,9 +162,9 @@ minimum outside delay is 0 ps.
    * - ``scan_en``
      - in
      - 1
-     - core
+     - static
      - west
-     - (to be set from run top-synth)
+     - None (constant in each mode)
    * - ``test_mode``
      - in
      - 1
@@ -176,13 +176,13 @@ minimum outside delay is 0 ps.
      - 10
      - core
      - west
-     - (to be set from run top-synth)
+     - 2.0 ns in ``shift`` (``scan_in[8]`` on cfg)
    * - ``scan_out``
      - out
      - 10
      - core
      - east
-     - (to be set from run top-synth)
+     - 2.0 ns in ``shift`` (``scan_out[8]`` on cfg)
 
 In the functional mode ``scan_en`` and ``test_mode`` are low. In the
 ``shift`` mode both clocks run at 250 MHz, ``scan_en`` and ``test_mode`` are
