@@ -652,8 +652,14 @@ its M6 and M7 routing also runs over the tiles. The die size follows from
 
 At 16 tiles a row is 8 x 57 + 7 x 4 = 484 um long. The plan takes the strip
 as 12 um (44 rows), which holds about 3,500 um^2 of cells at 60%. The die is
-then about 500 x 240 um. The first synthesis sets the top's cell area
-(to be set from run top-synth) and the die (to be set from run top-floorplan).
+then about 500 x 240 um. With the synthesized tile of 88.56 x 177.12 um, a
+row is 8 x 88.56 + 7 x 4.03 = 736.7 um long, and 10.08 um end channels give a
+die of 756.9 x 364.2 um (run top-04). The top's own cells take 1,165 um^2 after
+synthesis and 1,311 um^2 after placement. A strip sized for them at 60% would
+be 12 rows, where global placement diverged (run top-01), so the strip is 20
+rows (5.40 um) and the top's starting utilization is 30%. The trial global
+route still overflows on 24 gcell edges along the strip, which the next
+floorplan must clear before detailed routing.
 
 13.3 Pins
 ---------
