@@ -7,9 +7,9 @@ include = "signoff/fst_tile.limits.toml"
 design  = "designs/fst_tile.json"
 
 [files]
-synth = "build/flow/fst_tile/synth/fst_tile.v"
-odb   = "build/flow/fst_tile/final/fst_tile.odb"
-gds   = "build/flow/fst_tile/final/fst_tile.gds"
+synth = "build/flow/fst_tile/1_synth.v"
+odb   = "build/flow/fst_tile/6_route.odb"
+gds   = "build/flow/fst_tile/6_final.gds"
 
 [[mode]]
 name = "func"

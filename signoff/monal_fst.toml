@@ -7,9 +7,9 @@ include = "signoff/monal_fst.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/flow/monal_fst/synth/monal_fst.v"
-odb   = "build/flow/monal_fst/final/monal_fst.odb"
-gds   = "build/flow/monal_fst/final/monal_fst.gds"
+synth = "build/flow/monal_fst/1_synth.v"
+odb   = "build/flow/monal_fst/6_route.odb"
+gds   = "build/flow/monal_fst/6_final.gds"
 
 [[mode]]
 name = "func"
