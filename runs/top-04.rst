@@ -47,3 +47,28 @@ margin until that ready is registered.
 Every item but the starting utilization passed (0.300 against
 0.60 +- 0.02), as in top-02. The trial route overflowed on 24 gcell edges
 along the strip.
+
+4. Strip height
+===============
+
+A copy of this flow with the strip at 12 rows (3.24 um, the top's cells
+after repair at 60%) was placed from the same netlist and views, to weigh
+the utilization miss against the strip's routing.
+
+=========================  ===============  ===============
+Figure                     20 rows          12 rows
+=========================  ===============  ===============
+Starting utilization       30.0%            49.8%
+Placed utilization         32.1%            55.0%
+Worst setup slack          +7.3 ps          -62.6 ps
+Total negative slack       0 ps             -239.8 ps
+Trial route overflow       24               382
+=========================  ===============  ===============
+
+At 12 rows the worst paths were the tile reset pipeline's last stage into
+the tiles' core_rst_n pins (tile_reset_n[0] into gen_tile[1] and
+gen_tile[9]), and the trial route overflowed along the whole strip::
+
+    Total          9369030        482935            5.15%             9 /  1 / 382
+
+The strip keeps its 20 rows, and the utilization miss stands.
