@@ -51,16 +51,22 @@ target. The specification records the counts.
 
 ## Status
 
-Closed: specification and interface documents with the design-review table,
-the reference model, the RTL of both levels, both self-checking testbenches
-(lock, design, bench, coverage and mutants pass at both levels), the
-winning-nonce latency check, the tile placed at full size with its timing met
-at placement, and early sign-off of the tile's constraints.
+Closed: the specification and interface documents with the design-review
+table, the reference model, the RTL of both levels, both self-checking
+testbenches (lock, design, bench, coverage and mutants pass at both levels),
+the winning-nonce latency check, both levels placed at full size on their
+floorplans with setup met within 1 ps at placement, and early sign-off of both
+levels' constraints.
 
-Open: see `signoff/pending`. The clock trees, routing, GDS, hand-off views and
-the full `signoff run` at both levels follow. The four-state reset simulation,
-the scan shift simulation, the flat-timing comparison, the insertion-delay,
-SLVT, IR-drop and idle-power scripts are not written yet.
+Open, each in `signoff/pending` with its figure: the clock trees, routing, GDS,
+hand-off views and the full `signoff run` at both levels; the top's starting
+utilization (30% against the plan's 60%, since the strip is sized for
+placement and routing) and its trial-route overflow (24 gcell edges); the
+four-state reset simulation, the scan shift simulation, the flat-timing
+comparison and the insertion-delay, SLVT, IR-drop and idle-power scripts, none
+of which is written yet. `make` (all) stops at the top's floorplan check on the
+utilization miss. The top's worst placed path is the sample handshake, whose
+ready returns from the east end of the strip within one cycle (+7.3 ps).
 
 ## Tools
 
