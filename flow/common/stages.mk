@@ -64,27 +64,49 @@ $$($(1)_DIR)/reports/4_place.png: $$($(1)_DIR)/4_place.odb
 	@env QT_QPA_PLATFORM=offscreen BLOCK_DIR=$$($(1)_DIR) STAGE=4_place \
 	  $(OPENROAD) flow/common/image.tcl > $$($(1)_DIR)/logs/4_place_image.log 2>&1
 
-# Later stages
-# Clock tree, routing and ECO follow the same pattern once their scripts
-# exist. Until then each target stops with a message.
-$$($(1)_DIR)/5_cts.odb: $$($(1)_DIR)/4_place.odb
-	@echo "$(1): the clock tree stage (flow/$(1)/cts.tcl) is not part of the flow yet"; exit 1
+# Clock tree
+$$($(1)_DIR)/5_cts.stamp: $$($(1)_DIR)/4_place.odb FORCE
+	@$(STAMP) $$@ $$($(1)_DIR)/4_place.odb $$($(1)_VIEW_FILES) $$($(1)_SDC) $(COMMON_TCL) \
+	  flow/$(1)/settings.tcl flow/common/repair.tcl flow/$(1)/cts.tcl
 
-$$($(1)_DIR)/6_route.odb: $$($(1)_DIR)/5_cts.odb
-	@echo "$(1): the routing stage (flow/$(1)/route.tcl) is not part of the flow yet"; exit 1
+$$($(1)_DIR)/5_cts.odb: $$($(1)_DIR)/5_cts.stamp
+	@$(RUN) $$($(1)_DIR) 5_cts env $$($(1)_ENV) $(OPENROAD) flow/$(1)/cts.tcl
+
+# Routing
+$$($(1)_DIR)/6_route.stamp: $$($(1)_DIR)/5_cts.odb FORCE
+	@$(STAMP) $$@ $$($(1)_DIR)/5_cts.odb $$($(1)_VIEW_FILES) $$($(1)_SDC) $(COMMON_TCL) \
+	  flow/$(1)/settings.tcl flow/common/repair.tcl flow/common/route.tcl
+
+$$($(1)_DIR)/6_route.odb: $$($(1)_DIR)/6_route.stamp
+	@$(RUN) $$($(1)_DIR) 6_route env $$($(1)_ENV) $(OPENROAD) flow/common/route.tcl
+
+# Final netlist, parasitics and GDS
+$$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/6_route.odb FORCE
+	@$(STAMP) $$@ $$($(1)_DIR)/6_route.odb $$($(1)_VIEW_FILES) $$(foreach view,$$($(1)_MACRO_VIEWS),$$(view).gds) \
+	  $$($(1)_SDC) $(COMMON_TCL) flow/$(1)/settings.tcl flow/common/final.tcl flow/common/stream.sh
+
+$$($(1)_DIR)/6_final.gds $$($(1)_DIR)/6_final.v $$($(1)_DIR)/6_final_ss.spef &: $$($(1)_DIR)/6_final.stamp
+	@$(RUN) $$($(1)_DIR) 6_final env $$($(1)_ENV) $(OPENROAD) flow/common/final.tcl
+	@$(RUN) $$($(1)_DIR) 6_stream env $$($(1)_ENV) DESIGN=$(1) FLOW_HOME=$(FLOW_HOME) \
+	  MACRO_GDS="$$(foreach view,$$($(1)_MACRO_VIEWS),$$(view).gds)" sh flow/common/stream.sh
+
+$$($(1)_DIR)/reports/6_route.png: $$($(1)_DIR)/6_route.odb
+	@env QT_QPA_PLATFORM=offscreen BLOCK_DIR=$$($(1)_DIR) STAGE=6_route \
+	  $(OPENROAD) flow/common/image.tcl > $$($(1)_DIR)/logs/6_route_image.log 2>&1
 
 $$($(1)_DIR)/7_eco.odb: $$($(1)_DIR)/6_route.odb
 	@echo "$(1): the ECO stage (flow/$(1)/eco.tcl) is not part of the flow yet"; exit 1
 
 # Targets
-.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-place $(2)-cts $(2)-route $(2)-eco $(2)-check $(2)-clean
+.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-place $(2)-cts $(2)-route $(2)-final $(2)-eco $(2)-check $(2)-clean
 $(2)-synth:     $$($(1)_DIR)/1_synth.v
 $(2)-floorplan: $$($(1)_DIR)/2_floorplan.odb
 $(2)-pdn:       $$($(1)_DIR)/3_pdn.odb
 $(2)-place:     $$($(1)_DIR)/4_place.odb $$($(1)_DIR)/reports/4_place.png \
                 $$($(1)_DIR)/reports/4_place_groute.log
 $(2)-cts:       $$($(1)_DIR)/5_cts.odb
-$(2)-route:     $$($(1)_DIR)/6_route.odb
+$(2)-route:     $$($(1)_DIR)/6_route.odb $$($(1)_DIR)/reports/6_route.png
+$(2)-final:     $$($(1)_DIR)/6_final.gds
 $(2)-eco:       $$($(1)_DIR)/7_eco.odb
 
 $(2)-check: $$($(1)_DIR)/2_floorplan.odb $$($(1)_DIR)/4_place.odb

@@ -16,22 +16,25 @@ $(eval $(call flow_block,fst_tile,tile))
 # -----------------------------------------------------------------------------
 # Abstract for the top
 # -----------------------------------------------------------------------------
-# LEF and one Liberty view per corner from the placed database. Each corner
+# LEF, netlist and one Liberty view per corner from the routed database. Each corner
 # is written in a session of its own, since a session with both gives the
 # fast view the slow clock-to-output.
 fst_tile_ABSTRACT := $(fst_tile_DIR)/fst_tile
 
-$(fst_tile_DIR)/abstract.stamp: $(fst_tile_DIR)/4_place.odb FORCE
-	@$(STAMP) $@ $(fst_tile_DIR)/4_place.odb $(fst_tile_SDC) flow/common/platform.tcl \
-	  flow/fst_tile/abstract.tcl
+$(fst_tile_DIR)/abstract.stamp: $(fst_tile_DIR)/6_final_ss.spef FORCE
+	@$(STAMP) $@ $(fst_tile_DIR)/6_route.odb $(fst_tile_DIR)/6_final_ss.spef $(fst_tile_SDC) \
+	  flow/common/platform.tcl flow/fst_tile/abstract.tcl
 
 $(fst_tile_ABSTRACT).lef $(fst_tile_ABSTRACT)_ss.lib $(fst_tile_ABSTRACT)_tt.lib $(fst_tile_ABSTRACT)_ff.lib &: $(fst_tile_DIR)/abstract.stamp
-	@$(RUN) $(fst_tile_DIR) 4_abstract_ss env $(fst_tile_ENV) FLOW_CORNERS=ss \
+	@$(RUN) $(fst_tile_DIR) 6_abstract_ss env $(fst_tile_ENV) FLOW_CORNERS=ss \
 	  $(OPENROAD) flow/fst_tile/abstract.tcl
-	@$(RUN) $(fst_tile_DIR) 4_abstract_tt env $(fst_tile_ENV) FLOW_CORNERS=tt \
+	@$(RUN) $(fst_tile_DIR) 6_abstract_tt env $(fst_tile_ENV) FLOW_CORNERS=tt \
 	  $(OPENROAD) flow/fst_tile/abstract.tcl
-	@$(RUN) $(fst_tile_DIR) 4_abstract_ff env $(fst_tile_ENV) FLOW_CORNERS=ff \
+	@$(RUN) $(fst_tile_DIR) 6_abstract_ff env $(fst_tile_ENV) FLOW_CORNERS=ff \
 	  $(OPENROAD) flow/fst_tile/abstract.tcl
 
+$(fst_tile_ABSTRACT).gds: $(fst_tile_DIR)/6_final.gds
+	cp $< $@
+
 .PHONY: tile-abstract
-tile-abstract: $(fst_tile_ABSTRACT).lef $(fst_tile_ABSTRACT)_ss.lib $(fst_tile_ABSTRACT)_tt.lib $(fst_tile_ABSTRACT)_ff.lib
+tile-abstract: $(fst_tile_ABSTRACT).gds $(fst_tile_ABSTRACT).lef $(fst_tile_ABSTRACT)_ss.lib $(fst_tile_ABSTRACT)_tt.lib $(fst_tile_ABSTRACT)_ff.lib

@@ -1,0 +1,27 @@
+# =============================================================================
+# repair.tcl  Electrical and timing repair across both modes
+# =============================================================================
+
+# Sign-off holds scan_en at 0 in the functional mode and at 1 in the shift
+# mode, so the flow repairs each mode's paths under its own value. The
+# scan enable tree itself is buffered with the pin free, because repair
+# skips a net under case analysis.
+proc flow_repair_design {} {
+  set scan_enable [get_ports scan_en]
+  unset_case_analysis $scan_enable
+  repair_design -verbose
+  set_case_analysis 0 $scan_enable
+}
+
+proc flow_repair_timing {setup_margin hold_margin} {
+  set scan_enable [get_ports scan_en]
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+
+  # Shift paths, from each flop to the next SI pin
+  set_case_analysis 1 $scan_enable
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
+
+  # Functional paths
+  set_case_analysis 0 $scan_enable
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
+}

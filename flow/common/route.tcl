@@ -1,0 +1,70 @@
+# =============================================================================
+# route.tcl  Global and detailed routing, repair and fill
+# =============================================================================
+source $::env(FLOW_DIR)/common/platform.tcl
+source $::env(FLOW_DIR)/common/report.tcl
+source $::env(FLOW_DIR)/common/repair.tcl
+source $::env(FLOW_DIR)/$::env(BLOCK)/settings.tcl
+set block_dir $::env(BLOCK_DIR)
+set reports   $block_dir/reports
+
+flow_load_db $block_dir/5_cts.odb
+set ::clock_tree_built 1
+flow_read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+if {![info exists min_clock_layer]} {
+  set min_clock_layer M4
+}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+pin_access
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file $reports/6_groute_congestion.rpt
+estimate_parasitics -global_routing
+flow_report 6_groute
+
+# -----------------------------------------------------------------------------
+# Repair on the global routes
+# -----------------------------------------------------------------------------
+set setup_margin 5
+set hold_margin  10
+flow_repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_groute_repair_design.rpt
+
+estimate_parasitics -global_routing
+flow_repair_timing $setup_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_groute_repair_timing.rpt
+
+estimate_parasitics -global_routing
+flow_report 6_groute_repaired
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+detailed_route -output_drc $reports/6_route_drc.rpt -droute_end_iter 64 -verbose 1 \
+  -drc_report_iter_step 10
+check_antennas -report_file $reports/6_route_antennas.txt
+if {![grt::have_routes]} {
+  error "global routes are missing after detailed routing"
+}
+
+# -----------------------------------------------------------------------------
+# Fill
+# -----------------------------------------------------------------------------
+# Decaps first where they fit, then plain fillers close every gap.
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+                  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L
+                  FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+
+write_db $block_dir/6_route.odb
