@@ -62,7 +62,7 @@ step constants_current bash -c 'python3 model/gen_constants.py --stdout | cmp - 
 function_job=$!
 
 step tile_place make ci-flow NUM_CORES="$FLOW_CORES"
-step tile_abstract make tile-abstract NUM_CORES="$FLOW_CORES"
+step tile_views_placed make tile-abstract-placed NUM_CORES="$FLOW_CORES"
 step top_synth make top-synth NUM_CORES="$FLOW_CORES"
 wait "$function_job"
 function_passed=0
@@ -80,7 +80,8 @@ failures="$failures ${function_failures:-}"
 # -----------------------------------------------------------------------------
 
 signoff_step tile_early signoff/fst_tile.toml --early build/flow/fst_tile/4_place.odb
-signoff_step top_early signoff/monal_fst.toml --early build/flow/monal_fst/1_synth.v
+signoff_step top_early signoff/monal_fst.toml -D views=build/flow/fst_tile/placed \
+  --early build/flow/monal_fst/1_synth.v
 
 # -----------------------------------------------------------------------------
 # Summary

@@ -6,6 +6,11 @@
 include = "signoff/monal_fst.limits.toml"
 design  = "design.json"
 
+# The tile's views: the routed tile's by default, the placed tile's for
+# the early checks in CI (-D views=build/flow/fst_tile/placed).
+[vars]
+views = "build/flow/fst_tile"
+
 [files]
 synth = "build/flow/monal_fst/1_synth.v"
 odb   = "build/flow/monal_fst/6_route.odb"
@@ -20,13 +25,14 @@ name = "shift"
 sdc  = ["constraints/monal_fst_shift.sdc"]
 
 # ------------------------------------------------------------------------------
-# The hardened tile, by its abstract from the placed database
+# The hardened tile
 # ------------------------------------------------------------------------------
 
 [[macro]]
 name = "fst_tile"
-lef  = "build/flow/fst_tile/fst_tile.lef"
-lib  = { slow = "build/flow/fst_tile/fst_tile_ss.lib", typical = "build/flow/fst_tile/fst_tile_tt.lib", fast = "build/flow/fst_tile/fst_tile_ff.lib" }
+lef  = "$views/fst_tile.lef"
+gds  = "$views/fst_tile.gds"
+lib  = { slow = "$views/fst_tile_ss.lib", typical = "$views/fst_tile_tt.lib", fast = "$views/fst_tile_ff.lib" }
 
 # ------------------------------------------------------------------------------
 # Port budgets beyond the specification's: test ports in mission mode and the
