@@ -1,5 +1,5 @@
 # =============================================================================
-# Makefile  MONAL-FST build, tile and top through placement
+# Makefile  MONAL-FST build, views and sign-off
 # =============================================================================
 NUM_CORES    ?= 8
 RTL_DIR      ?= rtl
@@ -21,7 +21,39 @@ include flow/monal_fst/block.mk
 # -----------------------------------------------------------------------------
 # Top-level targets
 # -----------------------------------------------------------------------------
-all: top-place tile-check top-check
+all: views tile-check top-check
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+# GDS, LEF, netlist, Liberty per corner, SPEF per corner and the SDC of
+# each mode, for the tile and the top, gathered under build/views.
+VIEWS_DIR := build/views
+
+.PHONY: views top-views
+top-views: $(foreach suffix,.lef .v _ss.lib _tt.lib _ff.lib,$(monal_fst_DIR)/monal_fst$(suffix))
+
+views: tile-abstract top-final top-views
+	@for block in fst_tile monal_fst; do \
+	  mkdir -p $(VIEWS_DIR)/$$block; \
+	  cp $(BUILD_DIR)/$$block/6_final.gds $(VIEWS_DIR)/$$block/$$block.gds; \
+	  cp $(BUILD_DIR)/$$block/$$block.lef $(BUILD_DIR)/$$block/$$block.v $(VIEWS_DIR)/$$block/; \
+	  for corner in ss tt ff; do \
+	    cp $(BUILD_DIR)/$$block/$${block}_$$corner.lib $(VIEWS_DIR)/$$block/; \
+	    cp $(BUILD_DIR)/$$block/6_final_$$corner.spef $(VIEWS_DIR)/$$block/$${block}_$$corner.spef; \
+	  done; \
+	  cp constraints/$$block.sdc constraints/$${block}_shift.sdc $(VIEWS_DIR)/$$block/; \
+	done
+	@ls -l $(VIEWS_DIR)/*
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+# Both levels through signoff, then the project's own checks. Every check
+# runs, and the target fails if any one of them fails.
+.PHONY: signoff
+signoff: views
+	bash scripts/signoff.sh
 
 # CI runs the tile through global placement and holds it to the floorplan
 # and scan targets.

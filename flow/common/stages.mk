@@ -10,6 +10,28 @@ YOSYS    := yosys -c
 COMMON_TCL := flow/common/platform.tcl flow/common/scan.tcl flow/common/report.tcl
 
 # -----------------------------------------------------------------------------
+# flow_views BLOCK STAGE VIEW_DIR INPUTS
+# -----------------------------------------------------------------------------
+# LEF, netlist and one Liberty view per corner. Each corner is written in a
+# session of its own, since a session with both gives the fast view the
+# slow clock-to-output.
+define flow_views
+
+$(3)/views.stamp: $(4) FORCE
+	@mkdir -p $(3)
+	@$(STAMP) $$@ $(4) $$($(1)_SDC) $$($(1)_VIEW_FILES) flow/common/platform.tcl flow/common/views.tcl
+
+$(3)/$(1).lef $(3)/$(1).v $(3)/$(1)_ss.lib $(3)/$(1)_tt.lib $(3)/$(1)_ff.lib &: $(3)/views.stamp
+	@$(RUN) $$($(1)_DIR) $(2)_views_ss env $$($(1)_ENV) STAGE=$(2) VIEW_DIR=$(3) FLOW_CORNERS=ss \
+	  $(OPENROAD) flow/common/views.tcl
+	@$(RUN) $$($(1)_DIR) $(2)_views_tt env $$($(1)_ENV) STAGE=$(2) VIEW_DIR=$(3) FLOW_CORNERS=tt \
+	  $(OPENROAD) flow/common/views.tcl
+	@$(RUN) $$($(1)_DIR) $(2)_views_ff env $$($(1)_ENV) STAGE=$(2) VIEW_DIR=$(3) FLOW_CORNERS=ff \
+	  $(OPENROAD) flow/common/views.tcl
+
+endef
+
+# -----------------------------------------------------------------------------
 # flow_block BLOCK PREFIX
 # -----------------------------------------------------------------------------
 # Each stage database depends on a stamp that holds the hashes of the
@@ -93,6 +115,9 @@ $$($(1)_DIR)/6_final.gds $$($(1)_DIR)/6_final.v $$($(1)_DIR)/6_final_ss.spef &: 
 $$($(1)_DIR)/reports/6_route.png: $$($(1)_DIR)/6_route.odb
 	@env QT_QPA_PLATFORM=offscreen BLOCK_DIR=$$($(1)_DIR) STAGE=6_route \
 	  $(OPENROAD) flow/common/image.tcl > $$($(1)_DIR)/logs/6_route_image.log 2>&1
+
+# Views of the routed block
+$$(eval $$(call flow_views,$(1),6_route,$$($(1)_DIR),$$($(1)_DIR)/6_route.odb $$($(1)_DIR)/6_final_ss.spef))
 
 $$($(1)_DIR)/7_eco.odb: $$($(1)_DIR)/6_route.odb
 	@echo "$(1): the ECO stage (flow/$(1)/eco.tcl) is not part of the flow yet"; exit 1

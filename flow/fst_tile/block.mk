@@ -16,29 +16,13 @@ $(eval $(call flow_block,fst_tile,tile))
 # -----------------------------------------------------------------------------
 # Views for the top
 # -----------------------------------------------------------------------------
-# LEF, netlist and one Liberty view per corner. Each corner is written in a
-# session of its own, since a session with both gives the fast view the
-# slow clock-to-output. The views of the placed tile serve only the top's
-# early checks in CI.
+# The routed tile's views come from the shared stages. Those of the placed
+# tile serve only the top's early checks in CI.
 fst_tile_ABSTRACT := $(fst_tile_DIR)/fst_tile
 fst_tile_PLACED   := $(fst_tile_DIR)/placed/fst_tile
 
-define tile_views
-$(2)/views.stamp: $(3) FORCE
-	@mkdir -p $(2)
-	@$(STAMP) $$@ $(3) $(fst_tile_SDC) flow/common/platform.tcl flow/fst_tile/abstract.tcl
 
-$(2)/fst_tile.lef $(2)/fst_tile.v $(2)/fst_tile_ss.lib $(2)/fst_tile_tt.lib $(2)/fst_tile_ff.lib &: $(2)/views.stamp
-	@$(RUN) $(fst_tile_DIR) $(1)_views_ss env $(fst_tile_ENV) STAGE=$(1) VIEW_DIR=$(2) FLOW_CORNERS=ss \
-	  $(OPENROAD) flow/fst_tile/abstract.tcl
-	@$(RUN) $(fst_tile_DIR) $(1)_views_tt env $(fst_tile_ENV) STAGE=$(1) VIEW_DIR=$(2) FLOW_CORNERS=tt \
-	  $(OPENROAD) flow/fst_tile/abstract.tcl
-	@$(RUN) $(fst_tile_DIR) $(1)_views_ff env $(fst_tile_ENV) STAGE=$(1) VIEW_DIR=$(2) FLOW_CORNERS=ff \
-	  $(OPENROAD) flow/fst_tile/abstract.tcl
-endef
-
-$(eval $(call tile_views,6_route,$(fst_tile_DIR),$(fst_tile_DIR)/6_route.odb $(fst_tile_DIR)/6_final_ss.spef))
-$(eval $(call tile_views,4_place,$(fst_tile_DIR)/placed,$(fst_tile_DIR)/4_place.odb))
+$(eval $(call flow_views,fst_tile,4_place,$(fst_tile_DIR)/placed,$(fst_tile_DIR)/4_place.odb))
 
 $(fst_tile_ABSTRACT).gds: $(fst_tile_DIR)/6_final.gds
 	cp $< $@

@@ -1,7 +1,8 @@
 # =============================================================================
-# abstract.tcl  fst_tile LEF, netlist and Liberty view of one corner
+# views.tcl  LEF, netlist and Liberty view of one corner
 # =============================================================================
 source $::env(FLOW_DIR)/common/platform.tcl
+set design    $::env(BLOCK)
 set block_dir $::env(BLOCK_DIR)
 set view_dir  $::env(VIEW_DIR)
 set stage     $::env(STAGE)
@@ -17,13 +18,13 @@ set constraints [read $channel]
 close $channel
 regsub -all -line {^set_driving_cell .*$} $constraints {} constraints
 regsub -all -line {^set_clock_uncertainty .*$} $constraints {} constraints
-set view_sdc $view_dir/fst_tile_$corner.sdc
+set view_sdc $view_dir/${design}_$corner.sdc
 set channel [open $view_sdc w]
 puts $channel $constraints
 close $channel
 
 # Parasitics
-# The routed tile is read with its extraction. The placed one, whose views
+# A routed block is read with its extraction. The placed tile, whose views
 # serve only the top's early checks, has ideal clocks and estimated wires.
 if {$stage eq "6_route"} {
   set ::clock_tree_built 1
@@ -35,8 +36,8 @@ if {$stage eq "6_route"} {
   estimate_parasitics -placement
 }
 
-write_timing_model -library_name fst_tile_$corner -cell_name fst_tile $view_dir/fst_tile_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/fst_tile.lef
-  write_verilog -remove_cells [get_lib_cells {TAPCELL* FILLER* DECAP*}] $view_dir/fst_tile.v
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+  write_verilog -remove_cells [get_lib_cells {TAPCELL* FILLER* DECAP*}] $view_dir/$design.v
 }
