@@ -10,8 +10,7 @@ module fst_challenge_packer (
 
   input  logic         word_valid,
   input  logic [30:0]  word,
-  output logic         word_ready,
-  output logic         idle,
+  output logic         credit,
 
   output logic         chl_valid,
   output logic [123:0] chl_data,
@@ -21,20 +20,20 @@ module fst_challenge_packer (
   logic         valid_q;
   logic [1:0]   count_q;
   logic [123:0] data_q;
-  logic         take;
+  logic         credit_q;
 
-  // Words land in their own coefficient slot of the output register, which
-  // is written only while no challenge is offered.
-  assign word_ready = ~valid_q;
-  assign take       = word_valid & ~valid_q;
-
+  // Words land in their own coefficient slot without a ready. The sequencer
+  // sends a challenge's words only while it holds the credit, which returns
+  // the cycle after the transfer, so a word never meets an offered challenge.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      valid_q <= 1'b0;
-      count_q <= '0;
+      valid_q  <= 1'b0;
+      count_q  <= '0;
+      credit_q <= 1'b0;
     end else begin
-      valid_q <= (valid_q & ~chl_ready) | (take & (count_q == 2'd3));
-      if (take) begin
+      valid_q  <= (valid_q & ~chl_ready) | (word_valid & (count_q == 2'd3));
+      credit_q <= valid_q & chl_ready;
+      if (word_valid) begin
         count_q <= count_q + 2'd1;
       end
     end
@@ -42,13 +41,13 @@ module fst_challenge_packer (
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
-      if (take && count_q == 2'(j)) begin
+      if (word_valid && count_q == 2'(j)) begin
         data_q[31*j +: 31] <= word;
       end
     end
   end
 
-  assign idle      = ~valid_q & (count_q == 2'd0);
+  assign credit    = credit_q;
   assign chl_valid = valid_q & port_enable;
   assign chl_data  = data_q;
 

@@ -12,7 +12,6 @@ module fst_query_sampler (
   input  logic [4:0]  log_size,
   input  logic        word_valid,
   input  logic [30:0] word,
-  output logic        word_ready,
   output logic        accepted,
   output logic        rejected,
   output logic        idle,
@@ -29,15 +28,17 @@ module fst_query_sampler (
   logic [29:0] mask_q;
   logic [30:0] threshold_q;
   logic [29:0] mask;
-  logic        take;
   logic        test_valid_q;
+  logic        test_valid_next;
   logic        test_pass_q;
   logic [29:0] test_index_q;
   logic        index_load;
   logic        valid_q;
+  logic        valid_next;
   logic [31:0] index_q;
   logic        accepted_q;
   logic        rejected_q;
+  logic        idle_q;
 
   // Domain mask
   always_comb begin
@@ -54,11 +55,10 @@ module fst_query_sampler (
   end
 
   // Threshold compare
-  assign word_ready = ~test_valid_q;
-  assign take       = word_valid & ~test_valid_q;
-
+  // The sequencer sends the next word only after the verdict on the last one,
+  // so the test stage is free whenever a word arrives.
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (word_valid) begin
       test_pass_q  <= word < threshold_q;
       test_index_q <= word[29:0] & mask_q;
     end
@@ -67,21 +67,32 @@ module fst_query_sampler (
   // Index register
   assign index_load = test_valid_q & test_pass_q & ~valid_q;
 
+  always_comb begin
+    test_valid_next = test_valid_q;
+    if (word_valid) begin
+      test_valid_next = 1'b1;
+    end else if (index_load || (test_valid_q && !test_pass_q)) begin
+      test_valid_next = 1'b0;
+    end
+  end
+
+  assign valid_next = (valid_q & ~qry_ready) | index_load;
+
+  // The idle flag is registered from the next state, which keeps the
+  // sequencer's view of it free of logic at no cost in cycles.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       test_valid_q <= 1'b0;
       valid_q      <= 1'b0;
       accepted_q   <= 1'b0;
       rejected_q   <= 1'b0;
+      idle_q       <= 1'b1;
     end else begin
-      if (take) begin
-        test_valid_q <= 1'b1;
-      end else if (index_load || (test_valid_q && !test_pass_q)) begin
-        test_valid_q <= 1'b0;
-      end
-      valid_q    <= (valid_q & ~qry_ready) | index_load;
-      accepted_q <= index_load;
-      rejected_q <= test_valid_q & ~test_pass_q;
+      test_valid_q <= test_valid_next;
+      valid_q      <= valid_next;
+      accepted_q   <= index_load;
+      rejected_q   <= test_valid_q & ~test_pass_q;
+      idle_q       <= ~test_valid_next & ~valid_next;
     end
   end
 
@@ -93,7 +104,7 @@ module fst_query_sampler (
 
   assign accepted  = accepted_q;
   assign rejected  = rejected_q;
-  assign idle      = ~test_valid_q & ~valid_q;
+  assign idle      = idle_q;
   assign qry_valid = valid_q & port_enable;
   assign qry_index = index_q;
 

@@ -23,10 +23,8 @@ module fst_sequencer #(
   // Squeezed words
   output logic [30:0]  sample_word,
   output logic         challenge_word_valid,
-  input  logic         challenge_word_ready,
-  input  logic         challenge_idle,
+  input  logic         challenge_credit,
   output logic         query_word_valid,
-  input  logic         query_word_ready,
   input  logic         query_idle,
   output logic         query_setup,
   output logic [4:0]   query_log_size,
@@ -123,9 +121,9 @@ module fst_sequencer #(
   logic [1:0]  lead_count_q;
   logic [3:0]  job_lane_q;
   logic        sample_load;
-  logic        sample_valid_q;
-  logic        sample_query_q;
-  logic        sample_taken;
+  logic        challenge_valid_q;
+  logic        query_valid_q;
+  logic        challenge_credit_q;
   logic        result_valid_q;
   logic [30:0] result_word_q;
   logic [3:0]  result_count_q;
@@ -365,7 +363,7 @@ module fst_sequencer #(
         end
       end
       CHALLENGE_FINISH: begin
-        if (!sample_valid_q && challenge_idle) begin
+        if (challenge_credit) begin
           state_next = IDLE;
         end
       end
@@ -376,7 +374,7 @@ module fst_sequencer #(
           state_next = QUERY_FINISH;
         end else if (perm_needed) begin
           state_next = JOB_CLOCK;
-        end else if (!sample_valid_q) begin
+        end else begin
           state_next = QUERY_VERDICT;
         end
       end
@@ -655,36 +653,47 @@ module fst_sequencer #(
   // Squeeze
   // ===========================================================================
 
+  // Words leave as one-cycle pulses that the output units must take, so no
+  // ready from the east end reaches the word register. The challenge credit
+  // is spent with the fourth word of a challenge (words_left_q at 1 mod 4)
+  // and returned by the packer after the transfer. A query word follows the
+  // verdict on the one before, which leaves the sampler's test stage free.
   logic [30:0] sample_word_q;
-  assign sample_taken = sample_valid_q & (sample_query_q ? query_word_ready : challenge_word_ready);
 
   always_comb begin
     sample_load = 1'b0;
     if (state_q == CHALLENGE_SAMPLE) begin
-      sample_load = (words_left_q != 15'd0) & ~perm_needed & (~sample_valid_q | sample_taken);
+      sample_load = (words_left_q != 15'd0) & ~perm_needed & challenge_credit_q;
     end else if (state_q == QUERY_SAMPLE) begin
-      sample_load = (queries_left_q != 7'd0) & ~perm_needed & ~sample_valid_q;
+      sample_load = (queries_left_q != 7'd0) & ~perm_needed;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      sample_valid_q <= 1'b0;
+      challenge_valid_q  <= 1'b0;
+      query_valid_q      <= 1'b0;
+      challenge_credit_q <= 1'b1;
     end else begin
-      sample_valid_q <= sample_load | (sample_valid_q & ~sample_taken);
+      challenge_valid_q <= sample_load & ~sample_query_next;
+      query_valid_q     <= sample_load & sample_query_next;
+      if (sample_load && !sample_query_next && words_left_q[1:0] == 2'd1) begin
+        challenge_credit_q <= 1'b0;
+      end else if (challenge_credit) begin
+        challenge_credit_q <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (sample_load) begin
-      sample_word_q  <= lane_q[{1'b0, sample_lane_q}];
-      sample_query_q <= sample_query_next;
+      sample_word_q <= lane_q[{1'b0, sample_lane_q}];
     end
   end
 
   assign sample_word          = sample_word_q;
-  assign challenge_word_valid = sample_valid_q & ~sample_query_q;
-  assign query_word_valid     = sample_valid_q & sample_query_q;
+  assign challenge_word_valid = challenge_valid_q;
+  assign query_word_valid     = query_valid_q;
 
   // ===========================================================================
   // Pulses and status

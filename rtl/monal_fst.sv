@@ -115,10 +115,8 @@ module monal_fst #(
 
   logic [30:0] sample_word;
   logic        challenge_word_valid;
-  logic        challenge_word_ready;
-  logic        challenge_idle;
+  logic        challenge_credit;
   logic        query_word_valid;
-  logic        query_word_ready;
   logic        query_idle;
   logic        query_setup;
   logic [4:0]  query_log_size;
@@ -159,10 +157,8 @@ module monal_fst #(
     .cmt_ready             (cmt_ready),
     .sample_word           (sample_word),
     .challenge_word_valid  (challenge_word_valid),
-    .challenge_word_ready  (challenge_word_ready),
-    .challenge_idle        (challenge_idle),
+    .challenge_credit      (challenge_credit),
     .query_word_valid      (query_word_valid),
-    .query_word_ready      (query_word_ready),
     .query_idle            (query_idle),
     .query_setup           (query_setup),
     .query_log_size        (query_log_size),
@@ -199,8 +195,7 @@ module monal_fst #(
     .port_enable (core_port_enable),
     .word_valid  (challenge_word_valid),
     .word        (sample_word),
-    .word_ready  (challenge_word_ready),
-    .idle        (challenge_idle),
+    .credit      (challenge_credit),
     .chl_valid   (chl_valid),
     .chl_data    (chl_data),
     .chl_ready   (chl_ready)
@@ -214,7 +209,6 @@ module monal_fst #(
     .log_size    (query_log_size),
     .word_valid  (query_word_valid),
     .word        (sample_word),
-    .word_ready  (query_word_ready),
     .accepted    (query_accepted),
     .rejected    (query_rejected),
     .idle        (query_idle),
