@@ -57,13 +57,21 @@ if {![grt::have_routes]} {
   error "global routes are missing after detailed routing"
 }
 
+write_db $block_dir/6_droute.odb
+
 # -----------------------------------------------------------------------------
 # Fill
 # -----------------------------------------------------------------------------
-# Decaps first where they fit, then plain fillers close every gap.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-                  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L
-                  FILLERxp5_ASAP7_75t_L}
+# Decaps first where they fit, then plain fillers close every gap. Each
+# threshold flavour has its own, so that a gap takes its neighbours'
+# implant.
+set fillers {}
+foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  foreach vt {L R SL} {
+    lappend fillers ${name}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 

@@ -10,13 +10,14 @@ set corner    $::env(FLOW_CORNERS)
 
 flow_load_db $block_dir/$stage.odb
 
-# The view is written without the ports' driving cell, which
+# The view is written without the ports' driving cell and load, which
 # write_timing_model would otherwise add into every arc, and without the
 # clock uncertainty, which the top applies at its own checks.
 set channel [open $::env(SDC_FILE)]
 set constraints [read $channel]
 close $channel
 regsub -all -line {^set_driving_cell .*$} $constraints {} constraints
+regsub -all -line {^set_load .*$} $constraints {} constraints
 regsub -all -line {^set_clock_uncertainty .*$} $constraints {} constraints
 set view_sdc $view_dir/${design}_$corner.sdc
 set channel [open $view_sdc w]
