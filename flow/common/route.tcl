@@ -22,8 +22,16 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 # -----------------------------------------------------------------------------
 # Global route
 # -----------------------------------------------------------------------------
+# A level whose settings allow it keeps the global routes of a few
+# overflowing edges and leaves them to the detailed router.
+set congestion {}
+set iterations 30
+if {[info exists groute_allow_congestion] && $groute_allow_congestion} {
+  set congestion -allow_congestion
+  set iterations 10
+}
 pin_access
-global_route -congestion_iterations 30 -verbose \
+global_route -congestion_iterations $iterations -verbose {*}$congestion \
   -congestion_report_file $reports/6_groute_congestion.rpt
 estimate_parasitics -global_routing
 flow_report 6_groute
@@ -36,13 +44,13 @@ set hold_margin  10
 flow_repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/6_groute_repair_design.rpt
+global_route -end_incremental {*}$congestion -congestion_report_file $reports/6_groute_repair_design.rpt
 
 estimate_parasitics -global_routing
 flow_repair_timing $setup_margin $hold_margin
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/6_groute_repair_timing.rpt
+global_route -end_incremental {*}$congestion -congestion_report_file $reports/6_groute_repair_timing.rpt
 
 estimate_parasitics -global_routing
 flow_report 6_groute_repaired

@@ -175,7 +175,8 @@ foreach net $trunk_nets {
 # Register trees
 # -----------------------------------------------------------------------------
 # The builder grows a tree under each register root and on cfg_clk, and
-# leaves the trunk as it is.
+# leaves the trunk as it is. Its long-wire repair stays off, since it
+# buffers one branch of the trunk and not its twin.
 set_wire_rc -clock -layer M6
 set tree_nets [list [[[$block findBTerm cfg_clk] getNet] getName]]
 foreach root $register_roots {
@@ -183,7 +184,7 @@ foreach root $register_roots {
 }
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $register_buffers \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
-  -repair_clock_nets -apply_ndr none
+  -apply_ndr none
 
 set ::clock_tree_built 1
 flow_read_constraints $::env(SDC_FILE)
@@ -280,7 +281,10 @@ estimate_parasitics -placement
 flow_repair_design
 estimate_parasitics -placement
 flow_repair_timing $setup_margin $hold_margin
-detailed_placement
+
+# Hold buffers crowd the strip's west end, in front of the port registers,
+# so legalization may move cells up to 150 um along the strip.
+detailed_placement -max_displacement {150 6}
 optimize_mirroring
 check_placement -verbose
 

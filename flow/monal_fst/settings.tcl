@@ -24,6 +24,7 @@ set pin_layers          {M4 M6}
 # -----------------------------------------------------------------------------
 set min_routing_layer   M2
 set max_routing_layer   M7
+set groute_allow_congestion 1
 set supply_pin_layer    M7
 
 # -----------------------------------------------------------------------------
