@@ -7,14 +7,16 @@ include = "signoff/monal_fst.limits.toml"
 design  = "design.json"
 
 # The tile's views: the routed tile's by default, the placed tile's for
-# the early checks in CI (-D views=build/flow/fst_tile/placed).
+# the early checks in CI (-D views=build/flow/fst_tile/placed). The top's
+# own results may come from another build folder (-D top=...).
 [vars]
 views = "build/flow/fst_tile"
+top   = "build/flow/monal_fst"
 
 [files]
-synth = "build/flow/monal_fst/1_synth.v"
-odb   = "build/flow/monal_fst/6_route.odb"
-gds   = "build/flow/monal_fst/6_final.gds"
+synth = "$top/1_synth.v"
+odb   = "$top/6_route.odb"
+gds   = "$top/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -26,6 +26,10 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 # overflowing edges and leaves them to the detailed router.
 set congestion {}
 set iterations 30
+set legalize {}
+if {[info exists legalize_displacement]} {
+  set legalize [list -max_displacement $legalize_displacement]
+}
 if {[info exists groute_allow_congestion] && $groute_allow_congestion} {
   set congestion -allow_congestion
   set iterations 10
@@ -43,13 +47,13 @@ set setup_margin 5
 set hold_margin  10
 flow_repair_design
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$legalize
 global_route -end_incremental {*}$congestion -congestion_report_file $reports/6_groute_repair_design.rpt
 
 estimate_parasitics -global_routing
 flow_repair_timing $setup_margin $hold_margin
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$legalize
 global_route -end_incremental {*}$congestion -congestion_report_file $reports/6_groute_repair_timing.rpt
 
 estimate_parasitics -global_routing

@@ -25,6 +25,10 @@ set pin_layers          {M4 M6}
 set min_routing_layer   M2
 set max_routing_layer   M7
 set groute_allow_congestion 1
+
+# Repair buffers on the wires to the tiles' pins start over the tiles and
+# channels, where there are no rows, and are legalized into the strip.
+set legalize_displacement {150 200}
 set supply_pin_layer    M7
 
 # -----------------------------------------------------------------------------
