@@ -685,18 +685,43 @@ the row's end tile on M6 and M7. The east pins are placed the same way.
 14. Clock tree
 ==============
 
-``core_clk`` enters on the west edge at the strip. A trunk on M6 and M7, routed
-at double width and double spacing, runs along the strip and feeds the root
-gate of each tile and balanced branches to the top's own registers. The
-top's branches are delayed to match the tiles, because the skew limit covers
-every core register of the flat design. ``cfg_clk`` drives only the register
-port and its side of the crossings.
+``core_clk`` enters on the west edge at the strip. ``cfg_clk`` drives only the
+register port and its side of the crossings, through a tree of its own.
+
+14.1 Tile
+---------
+
+The tile's tree starts at its clock pin in the middle of the south edge. Its
+11 clock gates are sized from the RTL's ``ICGx1`` to ``ICGx4`` before the tree
+is built, because the smallest gate in front of 500 to 1,000 sinks made the
+tree builder delay every free register to match. The tree uses SLVT buffers
+(``BUFx4``, ``BUFx8`` and ``BUFx12f``) in clusters of at most 16 sinks and
+30 um, estimated on M5 wires, and is routed on M4 and M5.
+
+14.2 Top
+--------
+
+The top's core clock is built by its own script rather than the tree
+builder, which over the 757 um strip gave 400 ps of port wire and chains of
+single buffers. A repeated line runs from a buffer beside the west port to
+the strip's centre, and a three-level binary tree in x branches from there to
+the eight tile columns, so every column tap is the same number of buffers and
+the same wire length from the port. Each tap drives the two root gates of its
+column, which stand under the tiles' clock pins, and a register root for the
+top's registers nearest to the column. The tree builder grows a tree under
+each register root. Each register root is then delayed by a chain of buffers
+until the mean arrival of its registers equals the arrival at the column's
+tile clock pins plus the tile's mean insertion, which the tile's view gives as
+its clock tree path arcs. The trunk nets carry a rule of double width and
+double spacing on M4 to M7.
+
+14.3 Budget
+-----------
 
 The insertion delay is at most 350 ps inside a tile (skew 80 ps) and at most
-595 ps from the port to any register of the flat design (skew 100 ps). If a
-tile used its full 350 ps, the top would keep 245 ps, less than the far tiles
-need. The tile's own insertion is therefore designed to 280 ps at SS, and the
-top keeps 315 ps, as the budget to the farthest tile shows.
+595 ps from the port to any register of the flat design (skew 100 ps). The
+plan shared the 595 ps as listed below, for a trunk of about 460 um to the far
+tiles.
 
 ========================================================  ==========
 Part                                                      SS budget
@@ -708,10 +733,11 @@ Tile, clock pin to register                               280 ps
 Total against 595 ps                                      530 ps
 ========================================================  ==========
 
-Chain hops and the root gates' enables cross a channel in one cycle against the
-skew between adjacent tiles, so the tree keeps adjacent tiles close. The
-measured tile insertion is (to be set from run tile-cts) and the flat
-insertion and skew are (to be set from run top-route).
+The tile came out at 66,000 cells rather than 26,000, so the die is 757 um
+wide and the trunk from the west port to the far column is about 700 um. At
+about 0.4 ps/um for a repeated M6 line at SS, the top's part alone is about
+350 ps, and the tile's part must shrink to about 245 ps for the flat
+insertion to meet 595 ps. The measured figures are given in section 18.
 
 15. Power
 =========
@@ -727,9 +753,9 @@ Top    M6 and M7 straps over the die, joined to the tiles'       1.5%
 =====  ========================================================  ==========
 
 The drops of the two levels add, so the 3% per rail is shared equally between
-them. Flip-flops and clock buffers use LVT. SLVT is used only on paths that
-need it and is held to at most 32% of cells, and RVT may recover leakage on
-paths with slack. The root gates close every tile clock between grinding
+them. Flip-flops use LVT and clock buffers SLVT. SLVT is otherwise used only
+on paths that need it and is held to at most 32% of cells, and RVT may
+recover leakage on paths with slack. The root gates close every tile clock between grinding
 calls, which holds idle power to at most 15% of sustained grinding power. The
 figures are (to be set from run top-power).
 

@@ -8,8 +8,8 @@ cd "$(dirname "$0")/.."
 OUT=build/signoff/checks
 mkdir -p "$OUT"
 SIGNOFF_CORES=${SIGNOFF_CORES:-4}
-TILE=build/flow/fst_tile
-TOP=build/flow/monal_fst
+TILE=${TILE_DIR:-build/flow/fst_tile}
+TOP=${TOP_DIR:-build/flow/monal_fst}
 passed=0
 failed=0
 failures=""
@@ -43,15 +43,15 @@ spefs() {
 # signoff exits 0 on OPEN, where every miss stands in signoff/pending, and
 # 1 on FAIL.
 check signoff_tile signoff run signoff/fst_tile.toml -j "$SIGNOFF_CORES"
-check signoff_top signoff run signoff/monal_fst.toml -j "$SIGNOFF_CORES"
+check signoff_top signoff run signoff/monal_fst.toml -D top="$TOP" -j "$SIGNOFF_CORES"
 
 # -----------------------------------------------------------------------------
 # Scan and reset simulation
 # -----------------------------------------------------------------------------
-check scan_shift_tile scripts/scan_shift.sh fst_tile
-check scan_shift_top scripts/scan_shift.sh monal_fst
-check four_state_tile scripts/four_state.sh fst_tile
-check four_state_top scripts/four_state.sh monal_fst
+check scan_shift_tile scripts/scan_shift.sh fst_tile $TILE/6_final.v
+check scan_shift_top scripts/scan_shift.sh monal_fst $TOP/6_final.v $TILE/6_final.v
+check four_state_tile scripts/four_state.sh fst_tile $TILE/1_synth.v
+check four_state_top scripts/four_state.sh monal_fst $TOP/1_synth.v $TILE/1_synth.v
 
 # -----------------------------------------------------------------------------
 # Clock trees and threshold voltage mix
@@ -67,7 +67,9 @@ check slvt_top python3 scripts/check_slvt.py $TOP/6_route.odb --tile $TILE/6_rou
 # -----------------------------------------------------------------------------
 # Hierarchy, power and latency
 # -----------------------------------------------------------------------------
-check flat_timing scripts/flat_timing.sh
+check flat_timing scripts/flat_timing.sh --tile-netlist $TILE/6_final.v --top-netlist $TOP/6_final.v \
+  --tile-spef $TILE/6_final_CORNER.spef --top-spef $TOP/6_final_CORNER.spef --tile-view $TILE/fst_tile \
+  --out "$OUT/flat_timing"
 check idle_power scripts/idle_power.sh
 check nonce_latency scripts/check_nonce_latency.sh
 

@@ -275,8 +275,13 @@ write_db $block_dir/5_cts_tree.odb
 # -----------------------------------------------------------------------------
 # Electrical, setup and hold repair
 # -----------------------------------------------------------------------------
+# Every input port needs about 40 ps of hold delay, since the 5% derates
+# act on some 630 ps of insertion, and the buffers gather at the strip's
+# west end behind the ports. The kit's hold cells, which the platform bars
+# with its other *xp* cells, give that delay with a third of the cells.
 set setup_margin 10
 set hold_margin  10
+unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
 estimate_parasitics -placement
 flow_repair_design
 estimate_parasitics -placement
