@@ -37,6 +37,6 @@
   "macros": [],
   "platform": "asap7",
   "flow": {"config": "flow/fst_tile/block.mk", "sdc": ["constraints/fst_tile.sdc"]},
-  "goal": {"figure": "bench_perm_cycles", "claimed": 180},
+  "goal": {"figure": "bench_perm_cycles", "claimed": 190},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -15,10 +15,9 @@ the MONAL-FST Specification and the MONAL-FST Interface Specification.
 2. Views
 ========
 
-The views of both levels are to be built by ``make handoff`` into
-``build/handoff/``, with one folder for each level. That target follows the
-routed layout and is not part of the flow yet. The files of the top are listed below, and the
-tile's files follow the same pattern under ``build/handoff/fst_tile/``.
+The views of both levels are built by ``make views`` into ``build/views/``,
+with one folder for each level. The files of the top are listed below, and
+the tile's files follow the same pattern under ``build/views/fst_tile/``.
 
 .. list-table::
    :header-rows: 1
@@ -28,30 +27,34 @@ tile's files follow the same pattern under ``build/handoff/fst_tile/``.
      - File
      - Contents
    * - GDS
-     - ``build/handoff/monal_fst/monal_fst.gds``
+     - ``build/views/monal_fst/monal_fst.gds``
      - Full layout with the tiles merged in
    * - LEF
-     - ``build/handoff/monal_fst/monal_fst.lef``
+     - ``build/views/monal_fst/monal_fst.lef``
      - Abstract with signal and supply pins and obstructions on M1 to M7
    * - Liberty
-     - ``build/handoff/monal_fst/monal_fst_ss_0p63v_100c.lib``
+     - ``build/views/monal_fst/monal_fst_ss.lib``
      - SS, 0.63 V, 100 C
    * - Liberty
-     - ``build/handoff/monal_fst/monal_fst_tt_0p70v_25c.lib``
+     - ``build/views/monal_fst/monal_fst_tt.lib``
      - TT, 0.70 V, 25 C
    * - Liberty
-     - ``build/handoff/monal_fst/monal_fst_ff_0p77v_0c.lib``
+     - ``build/views/monal_fst/monal_fst_ff.lib``
      - FF, 0.77 V, 0 C
    * - Netlist
-     - ``build/handoff/monal_fst/monal_fst.v``
+     - ``build/views/monal_fst/monal_fst.v``
      - Gate-level Verilog, with the tiles as instances of ``fst_tile``
    * - SPEF
-     - ``build/handoff/monal_fst/monal_fst.spef``
+     - ``build/views/monal_fst/monal_fst_ss.spef`` (also ``_tt``, ``_ff``)
      - Parasitics of the top, from the kit's one extraction set
    * - SDC
-     - ``build/handoff/monal_fst/monal_fst_func.sdc``,
-       ``build/handoff/monal_fst/monal_fst_shift.sdc``
+     - ``build/views/monal_fst/monal_fst.sdc``,
+       ``build/views/monal_fst/monal_fst_shift.sdc``
      - Constraints of the functional and the scan shift mode
+
+Each Liberty view is written in a session with its corner alone, from
+constraints without the ports' driving cell and load, so that neither is
+counted into the arcs. The views carry the block's own 5% derates.
 
 3. Port timing
 ==============
@@ -126,8 +129,10 @@ chains 8 and 9 hold the top's own flip-flops. In shift, both clocks run at
 250 MHz with ``scan_en`` and ``test_mode`` high. ``test_mode`` makes every clock
 gate transparent and bypasses the reset synchronizers, so the test controller
 drives both resets directly during capture. In functional operation
-``scan_en`` and ``test_mode`` must be held low. The chain lengths are
-(to be set from run top-scan).
+``scan_en`` and ``test_mode`` must be held low. Chains 0 to 7 hold 17,144
+flip-flops each, chain 8 holds 90 (``cfg_clk``) and chain 9 holds 1,636
+(``core_clk``), as traced in the netlist of run top-04. Every chain returns
+its pattern with the polarity shifted in.
 
 8. Power states
 ===============

@@ -9,3 +9,5 @@ top-02,2026-12-25,uncommitted,monal_fst,placement,-120.1,-4196.8,11.5,43,,1416.5
 top-03,2026-12-25,uncommitted,monal_fst,placement,-12.7,-33.8,9.9,31,,1336.1,9517
 tile-05,2026-12-25,uncommitted,fst_tile,placement,-0.3,-0.3,-39.5,0,,9025.4,65708
 top-04,2026-12-25,uncommitted,monal_fst,placement,7.3,0.0,11.9,24,,1311.2,9446
+tile-06,2026-12-26,0949933,fst_tile,clock tree; routing; GDS; sign-off OPEN,2.7,0.0,4.1,0,drc open (36 of 162 windows),9541.0,70588
+top-05,2026-12-26,e0d53d6,monal_fst,clock tree on early tile views; global route; detailed route unfinished,2.4,0.0,1.3,1988,,1423.6,10179

@@ -41,3 +41,13 @@ load_ff   = 10
 name      = "*"
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10
+
+# ------------------------------------------------------------------------------
+# Scan, swapped in and stitched by the flow after synthesis
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps every flip-flop for its scan twin and stitches the chains after synthesis"

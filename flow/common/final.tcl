@@ -33,6 +33,14 @@ report_clock_skew > $block_dir/reports/6_final_skew.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 \
   > $block_dir/reports/6_final_electrical.txt
 
-set physical [get_lib_cells {TAPCELL* FILLER* DECAP*}]
+# Taps, fill and decaps have no Liberty view, so they are left out by master.
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
 write_verilog -remove_cells $physical $block_dir/6_final.v
 write_def $block_dir/6_final.def

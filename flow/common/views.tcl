@@ -40,5 +40,13 @@ if {$stage eq "6_route"} {
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
-  write_verilog -remove_cells [get_lib_cells {TAPCELL* FILLER* DECAP*}] $view_dir/$design.v
+  set physical {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $view_dir/$design.v
 }
