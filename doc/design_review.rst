@@ -42,8 +42,11 @@ test or run that covers the case. The findings are listed below.
        for two cycles after the tiles receive its release. The minimum core
        reset covers the synchronizer, both pipelines and those two cycles.
      - ``tb/monal_fst_tb.sv +test=reset_core`` (core resets at several
-       points of a grind, then grinds with known winners in every tile). The
-       four-state run with every tile flip-flop unknown is not written yet.
+       points of a grind, then grinds with known winners in every tile), and
+       ``scripts/four_state.sh monal_fst``, which starts the synthesized top
+       and all 16 tiles with every flip-flop unknown and passes once the
+       resets end. A grind in the first cycle after reset is not yet part of
+       the four-state run.
    * - DR-3
      - ``core_rst_n`` falls just before an edge with ``cmd_valid`` and
        ``cmd_ready`` high. A synchronously reset ``cmd_ready`` is still 1, so
@@ -104,7 +107,10 @@ test or run that covers the case. The findings are listed below.
        centred on the strip, and reach it through the end channel or over
        the row's end tile. The east pins are placed likewise.
      - ``make top-place``, whose trial global route reports the overflow,
-       and ``scripts/check_floorplan.py`` on the placed top.
+       and ``scripts/check_floorplan.py`` on the placed top. The placed top
+       overflowed on 24 edges (run top-04). After the clock tree, the input
+       ports' hold cells crowd the same corner and global routing overflows
+       there on 1,988 edges (run top-05), so the item is open again.
    * - DR-9
      - Chain ports registered on both sides of a tile make a hop two cycles,
        while the nonce report and the clock-gate window were counted with
@@ -121,8 +127,12 @@ test or run that covers the case. The findings are listed below.
      - medium
      - The tile's insertion is designed to 280 ps at SS, and the top's trunk
        runs on M6 and M7 at double width and double spacing.
-     - The clock-tree stages of both levels and the insertion and skew
-       check on the routed top. Neither is built yet.
+     - The clock-tree stages of both levels and ``scripts/check_clock_tree.sh``.
+       The routed tile reads 266 ps and 54 ps of skew (run tile-06). The
+       top's trunk reaches the tile pins at 383 ps on placement parasitics
+       (run top-05), because the die is 757 um wide, and the flat insertion
+       of the routed top is not measured yet. The trunk's layers are left to
+       the router.
    * - S-1
      - The plan never said that a grind puts the winning nonce into the
        transcript, so the prover's transcript would part from the
