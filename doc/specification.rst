@@ -24,6 +24,10 @@ configuration and status.
 The ports, the command encoding and the register map are specified in the
 MONAL-FST Interface Specification.
 
+The RTL is frozen from commit ``a4d2d82``, the first full pass of both levels
+through the back end. A later change to the RTL needs a reason from a report,
+a review or a failing test, given with the change.
+
 2. Units
 ========
 
@@ -611,7 +615,17 @@ Chain   Contents
 The flow stitches the top's own chains as well. In the ``shift`` mode both
 clocks run at 250 MHz and ``scan_en`` is high. ``test_mode`` makes every clock
 gate transparent and bypasses the reset synchronizers, so both resets come
-straight from their ports. The chain lengths are (to be set from run top-scan).
+straight from their ports. The chain lengths below were traced by the scan
+shift simulation in the netlists of runs tile-05 and top-04.
+
+======  ===========  ==========================================
+Chain   Flip-flops   Polarity at ``scan_out``
+======  ===========  ==========================================
+Tile    2,143        Inverted (``SDFHx1`` has only QN)
+0-7     17,144       As shifted in (eight inverting tile chains)
+8       90           As shifted in
+9       1,636        As shifted in
+======  ===========  ==========================================
 
 13. Floorplan
 =============
@@ -757,7 +771,7 @@ them. Flip-flops use LVT and clock buffers SLVT. SLVT is otherwise used only
 on paths that need it and is held to at most 32% of cells, and RVT may
 recover leakage on paths with slack. The root gates close every tile clock between grinding
 calls, which holds idle power to at most 15% of sustained grinding power. The
-figures are (to be set from run top-power).
+check needs the routed top and has not run yet.
 
 16. Tile port budgets
 =====================

@@ -101,9 +101,16 @@ to repair.
 ===========
 
 ``signoff run signoff/fst_tile.toml --record`` ran every check in 35 minutes
-on 4 threads. Setup slack is +2.7 ps and hold slack +4.1 ps over every mode
-and corner, with signoff's own extraction. Power is 20.99 mW in the bench's
-workload, and the static IR drop passes. Coverage, bench, mutants (survivors
+on 4 threads, and a second whole run with the pending list brought up to
+date ended in::
+
+    SIGNOFF OPEN fst_tile (not signed off): 24 passed; open: rtl, drc, lvs, electrical
+
+Setup slack is +2.7 ps and hold slack +4.1 ps over every mode and corner,
+with signoff's own extraction. The clock latency is 222 ps and the skew
+50 ps (signoff's figures, the mean of early and late). Power is 20.99 mW in
+the bench's workload (clock 2.60 mW, leakage 0.17 mW at TT), and the static
+IR drop is 0.39% (2.8 mV). Coverage, bench, mutants (survivors
 in ``fst_csa_tree.sv:65``, ``fst_tile_control.sv:264`` and
 ``fst_internal_layer.sv:260``), gate-level simulation, clocks, crossings,
 the grid, antennas and placement all pass. These stay open::
