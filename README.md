@@ -44,7 +44,7 @@ and FF for hold, with 5% derates and the specification's uncertainty.
 | Mutants, tile | >= 26/30, 14/20 | 28/30, 19/20 | CI |
 | Mutants, top | >= 26/30, 14/20 | 27/30, 14/20 | CI |
 | Static IR drop | <= 1.5% per level | tile 0.39% (2.8 mV); top not run | tile-06 |
-| Idle power | <= 15% of grinding | not run: no routed top | |
+| Idle power | <= 15% of grinding | not run on a routed top; 1.97% on development inputs (routed tile, placed top, ideal clocks) | `scripts/idle_power.sh` |
 | Flat against Liberty timing | within 10 ps | not run: no routed top | |
 
 The whole macro is about 2.6 times the planned cell count, because the tile
