@@ -47,6 +47,14 @@ read_slang {*}$slang_args {*}[lsort $::env(VERILOG_FILES)]
 setattr -unset init
 hierarchy -check -top $top
 
+# Register arrays
+# Arrays are mapped to flip-flops before the generic synthesis, whose
+# memory passes would pack their words into wider ones and renumber the
+# flip-flops, so that the registers no longer match the RTL by name.
+yosys proc
+memory_collect
+memory_map
+
 # Generic synthesis
 synth -top $top -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
