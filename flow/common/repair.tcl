@@ -5,11 +5,13 @@
 # Sign-off holds scan_en at 0 in the functional mode and at 1 in the shift
 # mode, so the flow repairs each mode's paths under its own value. The
 # scan enable tree itself is buffered with the pin free, because repair
-# skips a net under case analysis.
+# skips a net under case analysis. Slew and capacitance are repaired to 10%
+# inside their limits, because the detailed routes load some nets more than
+# the estimate from placement or global routes did (up to 8% on the tile).
 proc flow_repair_design {} {
   set scan_enable [get_ports scan_en]
   unset_case_analysis $scan_enable
-  repair_design -verbose
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
   set_case_analysis 0 $scan_enable
 }
 
