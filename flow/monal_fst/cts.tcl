@@ -22,7 +22,6 @@ set register_root_master BUFx12f_ASAP7_75t_SL
 set delay_buffer_master  BUFx4_ASAP7_75t_L
 set register_buffers     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set trunk_repeat_spacing 100.0
-set port_repeat_x        2.0
 set balance_step         16.0
 
 proc um {value} {
@@ -74,6 +73,10 @@ set rows [lsort -integer -index 0 $rows]
 set trunk_row [lindex $rows [expr {[llength $rows] / 2}] 1]
 set trunk_y   [expr {[[$trunk_row getBBox] yMin] / double($dbu)}]
 
+# The port's repeater stands at the strip's west end, past the port
+# keep-out, and the port drives the 30 um wire to it.
+set port_repeat_x [expr {[[$trunk_row getBBox] xMin] / double($dbu) + 1.0}]
+
 set columns {}
 foreach gate $gates {
   set x [expr {([[$gate getBBox] xMin] + [[$gate getBBox] xMax]) / 2.0 / $dbu}]
@@ -90,7 +93,7 @@ set sinks      [$clock_net getITerms]
 set trunk_nets [list $clock_net]
 set trunk_x    [expr {([lindex $column_xs 0] + [lindex $column_xs end]) / 2.0}]
 
-# Port to the centre, one repeater beside the port and then one per
+# Port to the centre, one repeater at the strip's west end and then one per
 # spacing, so that the port's driver sees only a short wire
 set net   [trunk_buffer clock_trunk_port $trunk_buffer_master $port_repeat_x $clock_net]
 set steps [expr {int(ceil(($trunk_x - $port_repeat_x) / $trunk_repeat_spacing))}]

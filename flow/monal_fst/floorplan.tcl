@@ -44,8 +44,9 @@ set tile_height [um [$tile_master getHeight]]
 # The strip between the rows holds the top's own cells, with their scan
 # flops, at the starting utilization over the width of the die, times the
 # strip allowance. The allowance is for routing, not cells: at 60% alone
-# (11 rows) the placer diverged, and at 20 rows the trial route still
-# overflows along the strip, while repair grew the cells by only 16%.
+# (11 rows) the placer diverged, and at 20 rows the global route after the
+# clock tree overflowed at the strip's west end, where the port buffers
+# and the row-start chain wires meet.
 set scan_master [[ord::get_db] findMaster $scan_flop_master]
 set scan_area   [expr {[um [$scan_master getWidth]] * [um [$scan_master getHeight]]}]
 set cell_area   0.0
@@ -90,6 +91,24 @@ foreach row [$block getRows] {
   }
 }
 
+# Port keep-out
+# The strip's rows start some 30 um from the west edge. The end channel and
+# the strip's first tracks then carry the row-start chain wires of the
+# first tiles, and the port wires reach their buffers over the tiles on M6
+# instead of crowding into the strip's end.
+set site_width 0.054
+set keepout_x  [expr {$site_width * round(($core_margin + $port_keepout) / $site_width)}]
+foreach row [$block getRows] {
+  set box    [$row getBBox]
+  set name   [$row getName]
+  set site   [$row getSite]
+  set orient [$row getOrient]
+  set sites  [expr {int(([$box xMax] - round($keepout_x * $dbu)) / [$site getWidth])}]
+  set y      [$box yMin]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site [expr {round($keepout_x * $dbu)}] $y $orient HORIZONTAL $sites [$site getWidth]
+}
+
 puts [format "die %.3f x %.3f um, strip %.3f um (%d rows) from y %.3f, top cells %.1f um2, %d tiles" \
   $die_width $die_height $strip_height $strip_rows $strip_y0 $cell_area $tile_count]
 
@@ -117,7 +136,6 @@ foreach entry $tiles {
 # -----------------------------------------------------------------------------
 
 # Each tile's root gate sits in the strip row next to the tile's clock pin.
-set site_width 0.054
 foreach entry $tiles {
   lassign $entry index inst
   set clock_pin [$inst findITerm core_clk]
@@ -152,7 +170,9 @@ foreach entry $tiles {
 # -----------------------------------------------------------------------------
 
 # Inputs and the register port on the west edge, outputs on the east, each
-# spread over the pin span centred on the strip, on M4 and M6.
+# spread over the pin span centred on the strip. The pins are on M6 only,
+# since M4 over the tiles is theirs and would turn every port wire into
+# the end channel.
 set pin_y0 [expr {($strip_y0 + $strip_y1 - $pin_span) / 2}]
 set pin_y1 [expr {$pin_y0 + $pin_span}]
 set west {}

@@ -14,6 +14,19 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 set block [ord::get_db_block]
 
 # -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+# The buffers go in ahead of global placement, which spreads them along the
+# strip with their registers instead of packing them at the west end. Each
+# input needs some 40 ps of hold delay, because the 5% derates act on about
+# 630 ps of insertion, so the input buffer is the kit's hold buffer and
+# carries that delay itself.
+unset_dont_use [get_lib_cells HB4xp67_ASAP7_75t_L]
+buffer_ports -inputs -buffer_cell HB4xp67_ASAP7_75t_L
+set_dont_use [get_lib_cells HB4xp67_ASAP7_75t_L]
+buffer_ports -outputs
+
+# -----------------------------------------------------------------------------
 # Strip fence
 # -----------------------------------------------------------------------------
 
@@ -83,9 +96,8 @@ scan_report $block_dir/reports/4_place_scan_chains.csv $chains
 flow_check_constraints
 
 # -----------------------------------------------------------------------------
-# Ports and electrical repair
+# Electrical repair
 # -----------------------------------------------------------------------------
-buffer_ports
 estimate_parasitics -placement
 repair_design -verbose
 

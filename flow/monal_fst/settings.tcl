@@ -6,7 +6,7 @@
 # Floorplan
 # -----------------------------------------------------------------------------
 set utilization         0.60
-set strip_allowance     1.00
+set strip_allowance     2.00
 set tile_channel        4.032
 set end_channel         10.080
 set edge_channel        2.160
@@ -17,7 +17,8 @@ set tap_distance        25
 # Pins
 # -----------------------------------------------------------------------------
 set pin_span            60.0
-set pin_layers          {M4 M6}
+set pin_layers          {M6}
+set port_keepout        30.0
 
 # -----------------------------------------------------------------------------
 # Routing
