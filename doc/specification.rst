@@ -886,3 +886,74 @@ FF as well.
    * - Throughput
      - One permutation per 192 cycles per tile, a nonce every 12 cycles at 16
        tiles
+
+19. Mutant survivors
+====================
+
+Sign-off's mutant check draws 30 mutants at each level. The survivors below
+change no behaviour at the ports, for the reason given, so no test can kill
+them. They stay listed as survivors and are not removed from the draw. One
+further top survivor, an inverted bit of tile 11's tested-word sum, moved the
+tested word by 16 and is killed by the four grinds with a word next to the
+difficulty limit at the end of the top testbench's ``grind`` run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Level
+     - Mutant
+     - Reason it is invisible at the ports
+   * - Tile
+     - ``fst_csa_tree.sv:65``, bit 5 of the less-double sum in the external
+       layer's second reduction
+     - The folded value is at most 3,204,448,192, below 2p, so the
+       less-double result always has its borrow bit set and is never
+       selected.
+   * - Tile
+     - ``fst_tile_control.sv:264``, bit 4 of the next constant index outside
+       a batch
+     - The index reaches the datapath only through the load path and the
+       constant add, which are used only in a batch. In setup and output
+       the constant is not read.
+   * - Tile
+     - ``fst_internal_layer.sv:260``, reset removed from the lane valid
+     - Only a one-cycle reset during a sum leaves one extra write of a
+       working context while the tile is idle. Every job reloads the
+       contexts it reads before reading them.
+   * - Top
+     - ``fst_modsquare.sv:33``, bit 1 of the first packed row stuck at 0
+     - That bit is the constant 0 of the first partial product, and the row
+       merged into it is shifted by 36.
+   * - Top
+     - ``monal_fst.sv:328``, tile 2's gate enable stuck at 1
+     - Tiles 2 to 7 stay clocked while their inputs from tile 1 hold both
+       valids low, so they only capture the same idle data again.
+   * - Top
+     - ``fst_external_layer.sv:58``, tile 15's first word loaded every cycle
+     - Lane 1 of a group is always issued in the cycle after lane 0, so the
+       register already holds lane 0's cube when it is read.
+   * - Top
+     - ``fst_nonce_test.sv:204``, tile 10's permutation flag stuck at 0
+     - Permutation jobs go to row A only, so tile 10 never sets the flag.
+   * - Top
+     - ``fst_tile_control.sv:196``, tile 11's setup match stuck at 1
+     - In idle the count end compares with 31, but the count is always 0 in
+       idle and never advances there.
+   * - Top
+     - ``fst_nonce_test.sv:189``, tile 12's first-word valid not cleared by
+       reset or flush
+     - The reset of at least 32 cycles clears the pipeline before it, and a
+       packet left after a STOP reaches the row end at least five cycles
+       before the next grind can start, where it is dropped.
+   * - Top
+     - ``fst_sequencer.sv:529``, the observe word index cleared in idle
+       instead of on entry to the observe wait
+     - Every entry to the observe wait comes from idle, where the index is
+       already 0, or from word 7, where the 3-bit count wraps to 0.
+   * - Top
+     - ``fst_dispatch.sv:150``, the row-B stop flag stuck at 0
+     - STOP enters both rows on the same edge and passes the same number of
+       tiles, so both stops leave the rows in the same cycle and the stored
+       flag is never needed.
+

@@ -154,6 +154,130 @@ def after_grind(transcript, d, start):
     return copy, copy.grind(d, start)
 
 # ==============================================================================
+# Tested words at the pass limit
+# ==============================================================================
+
+# A grind decided by a tested word within LIMIT_SPAN of its pass limit
+# 2^(31-d) shows a word that is a few units off. The job state is the one
+# after a transcript reset and the commitment drawn from LIMIT_SEED. About one
+# nonce in two million comes that close, so the cases were found once with
+# --search-limits, which scans in bulk, from nonces 123456789 and 1123456789.
+LIMIT_SEED = 4242
+LIMIT_SPAN = 16
+LIMIT_TILE = 11
+LIMIT_CASES = [
+    (1127760646, 12),    # word 2^19 - 16
+    (1124354992, 9),     # word 2^22 + 12
+    (129729634, 22),     # word 2^9 - 6
+    (1131104434, 5),     # word 2^26 + 4
+]
+
+
+def limit_commitment():
+    return random_commitment(random.Random(LIMIT_SEED))
+
+
+def limit_job():
+    transcript = model.Transcript()
+    transcript.observe_commitment(model.split_commitment(limit_commitment()))
+    return transcript.job_state()
+
+
+def near_limits(word):
+    """Limits within LIMIT_SPAN of a word: 0, p, or 2^(31-d) for d = 1 to 26."""
+    near = []
+    if word < LIMIT_SPAN:
+        near.append(("zero", None))
+    if word >= P - LIMIT_SPAN:
+        near.append(("prime", None))
+    for d in range(1, 27):
+        limit = 1 << (31 - d)
+        if limit - LIMIT_SPAN <= word < limit + LIMIT_SPAN:
+            near.append(("below" if word < limit else "above", d))
+    return near
+
+
+def tested_words(job, k, nonces):
+    """Lane 7 of Poseidon2 for many nonces at once, as model.tested_word."""
+    import numpy as np
+
+    prime = np.uint64(P)
+    full, partial = model.round_constants()
+    diagonal = np.array(model.INTERNAL_DIAGONAL, dtype=np.uint64).reshape(16, 1)
+
+    def external(x):
+        y = np.empty_like(x)
+        for g in range(0, 16, 4):
+            a, b, c, d = x[g], x[g + 1], x[g + 2], x[g + 3]
+            y[g] = 5 * a + 7 * b + c + 3 * d
+            y[g + 1] = 4 * a + 6 * b + c + d
+            y[g + 2] = a + 3 * b + 5 * c + 7 * d
+            y[g + 3] = a + b + 4 * c + 6 * d
+        sums = y[0:4] + y[4:8] + y[8:12] + y[12:16]
+        for g in range(0, 16, 4):
+            y[g:g + 4] += sums
+        return y % prime
+
+    def full_round(x, constants):
+        x = (x + np.array(constants, dtype=np.uint64).reshape(16, 1)) % prime
+        return external(x * x % prime * x % prime)
+
+    x = np.empty((16, nonces.size), dtype=np.uint64)
+    for lane in range(16):
+        x[lane] = job[lane]
+    x[k] = nonces
+    x = external(x)
+    for r in range(4):
+        x = full_round(x, full[r])
+    for constant in partial:
+        value = (x[0] + np.uint64(constant)) % prime
+        x[0] = value * value % prime * value % prime
+        x = (diagonal * x + x.sum(axis=0)) % prime
+    for r in range(4, 8):
+        x = full_round(x, full[r])
+    return x[7]
+
+
+def search_limits(base, span):
+    """Print every nonce in [base, base + span) whose tested word lies near a limit."""
+    import numpy as np
+
+    job, k = limit_job()
+    chunk = 1 << 13
+    for first in range(base, base + span, chunk):
+        nonces = np.arange(first, min(first + chunk, base + span), dtype=np.uint64)
+        words = tested_words(job, k, nonces)
+        near = (words < LIMIT_SPAN) | (words >= P - LIMIT_SPAN)
+        for d in range(1, 27):
+            limit = 1 << (31 - d)
+            near |= (words >= limit - LIMIT_SPAN) & (words < limit + LIMIT_SPAN)
+        for index in np.nonzero(near)[0]:
+            nonce, word = int(nonces[index]), int(words[index])
+            assert model.tested_word(job, k, nonce) == word
+            print(f"nonce {nonce}  word {word}  {near_limits(word)}", flush=True)
+
+
+def limit_grinds(r):
+    """Grinds from a fixed job state, each decided near a limit in LIMIT_TILE.
+
+    Every nonce of the slot below LIMIT_TILE fails, so a word below its limit
+    wins at once, and one above it loses to a winner at most eight slots on."""
+    for nonce, d in LIMIT_CASES:
+        r.run([reset_transcript(), (observe(1), [limit_commitment()])])
+        job, k = r.transcript.job_state()
+        word = model.tested_word(job, k, nonce)
+        assert any(kind in ("zero", "prime") or near == d for kind, near in near_limits(word)), nonce
+        start = nonce - LIMIT_TILE
+        winner = first_pass(r.transcript, d, start, 8 * SLOT_NONCES + LIMIT_TILE + 1)
+        assert winner is not None and winner >= nonce, nonce
+        assert (winner == nonce) == model.leading_zero_pass(word, d), nonce
+        r.wr(ADDR_GRIND_START, start)
+        r.run([grind(d), challenge(1)])
+        assert r.engine.grind_nonce == winner
+        r.rd(ADDR_GRIND_NONCE)
+        r.rd(ADDR_STATUS)
+
+# ==============================================================================
 # Case store
 # ==============================================================================
 
@@ -471,6 +595,9 @@ def run_grind(store):
     # Last slot with passing words at nonces at or above p
     near_prime_grinds(r)
     r.run([challenge(1)])
+
+    # Deciding words a few units from the pass limit
+    limit_grinds(r)
     r.end()
 
 
@@ -915,7 +1042,13 @@ def run_stalls(store):
 # ==============================================================================
 
 
-def main():
+def main(argv):
+    if len(argv) == 4 and argv[1] == "--search-limits":
+        search_limits(int(argv[2], 0), int(argv[3], 0))
+        return 0
+    if len(argv) != 1:
+        print("usage: gen_top_cases.py [--search-limits BASE SPAN]")
+        return 2
     store = Store()
     for build in (run_workload, run_duplex, run_grind, run_grind_drain, run_queries, run_regs,
                   run_reset_core, run_reset_edge, run_reset_crossing, run_reset_cfg, run_reset_both,
@@ -929,4 +1062,4 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    sys.exit(main(sys.argv))
