@@ -103,14 +103,16 @@ test or run that covers the case. The findings are listed below.
      - A 12 um strip offers about 220 pin slots on M4 and M6 at two tracks
        apart, against 367 west-edge pins.
      - high
-     - The west pins are spread over about 60 um of edge on M4 and M6,
-       centred on the strip, and reach it through the end channel or over
-       the row's end tile. The east pins are placed likewise.
+     - The west pins are spread over 60 um of edge on M6, centred on the
+       strip, and reach it over the row's end tile. The east pins are
+       placed likewise.
      - ``make top-place``, whose trial global route reports the overflow,
-       and ``scripts/check_floorplan.py`` on the placed top. The placed top
-       overflowed on 24 edges (run top-04). After the clock tree, the input
-       ports' hold cells crowd the same corner and global routing overflows
-       there on 1,988 edges (run top-05), so the item is open again.
+       and ``scripts/check_floorplan.py`` on the placed top. After the clock
+       tree the ports' buffers and hold cells crowded the strip's west end
+       and global routing overflowed there on 1,988 edges (run top-05). The
+       pins are now on M6 only, the strip rows start 30 um from the west
+       edge, and the input buffers carry the hold delay, which left 11
+       overflowing edges after the tree (run top-06).
    * - DR-9
      - Chain ports registered on both sides of a tile make a hop two cycles,
        while the nonce report and the clock-gate window were counted with

@@ -92,9 +92,9 @@ Hold uncertainty       8 ps
 
 The inputs, the register port, the clocks, the resets and the scan inputs are
 on the west edge (367 pins), and the outputs with their ready inputs and the
-scan outputs are on the east edge (170 pins). The signal pins use M4 and M6
-and are spread over about 60 um of each edge, centred on the strip between
-the tile rows. The exact positions are in the LEF. The macro routes on M1 to
+scan outputs are on the east edge (170 pins). The signal pins are on M6 and
+are spread over 60 um of each edge, centred on the strip between the tile
+rows. The exact positions are in the LEF. The macro routes on M1 to
 M7, so chip routing can cross it on M8 and above.
 
 5. Supplies

@@ -670,10 +670,21 @@ then about 500 x 240 um. With the synthesized tile of 88.56 x 177.12 um, a
 row is 8 x 88.56 + 7 x 4.03 = 736.7 um long, and 10.08 um end channels give a
 die of 756.9 x 364.2 um (run top-04). The top's own cells take 1,165 um^2 after
 synthesis and 1,311 um^2 after placement. A strip sized for them at 60% would
-be 12 rows, where global placement diverged (run top-01), so the strip is 20
-rows (5.40 um) and the top's starting utilization is 30%. The trial global
-route still overflows on 24 gcell edges along the strip, which the next
-floorplan must clear before detailed routing.
+be 12 rows, where global placement diverged (run top-01).
+
+The strip's west end takes the port buffers of some 340 west pins, their hold
+delay and the wires to the chain inputs of tiles 0 and 8, whose pins face the
+west end channel. With these in the strip's first 25 um, global routing after
+the clock tree overflowed on 1,988 edges there (run top-05). The strip rows
+therefore start 30 um from the west edge, so that this keep-out and the end
+channel carry the wires, and the port wires reach their buffers over the
+tiles on M6. The port buffers are inserted before global placement, which
+spreads them along the strip with their registers, and each input buffer is
+the kit's hold buffer ``HB4xp67``, which gives the input's hold delay in the
+same cell. The strip is 30 rows (8.10 um), and the die is 756.9 x 366.9 um.
+The variants that led to this floorplan are compared in run top-06. The top's
+starting utilization is 21%, against the 60% that the plan gives for the
+strip.
 
 13.3 Pins
 ---------
@@ -689,12 +700,13 @@ West   ``cmt_``, ``cmd_``, ``reg_``, clocks, resets, scan inputs     367
 East   ``chl_``, ``qry_``, ``scan_out``                              170
 =====  ============================================================  =====
 
-Pins are placed two tracks apart on M4 (0.096 um) and M6 (0.128 um), which
-gives about 18 slots per micrometre of edge. The 12 um strip alone offers
-about 220 slots, too few for the west edge. The west pins are therefore spread
-over about 60 um of edge on M4 and M6, centred on the strip, which gives about
-1,090 slots. Pins beside a row reach the strip through the end channel, or over
-the row's end tile on M6 and M7. The east pins are placed the same way.
+Pins are placed two tracks apart on M6 (0.128 um), which gives about 8 slots
+per micrometre of edge. The strip alone is too short for the west edge, so the
+west pins are spread over 60 um of edge centred on the strip, which gives about
+470 slots. M4 is left out, because over the tiles it belongs to them and a
+pin there must turn into the end channel. The port wires run over the row's
+end tile on M6 and drop into the strip beside their buffers. The east pins are
+placed the same way.
 
 14. Clock tree
 ==============
