@@ -44,9 +44,11 @@ test or run that covers the case. The findings are listed below.
      - ``tb/monal_fst_tb.sv +test=reset_core`` (core resets at several
        points of a grind, then grinds with known winners in every tile), and
        ``scripts/four_state.sh monal_fst``, which starts the synthesized top
-       and all 16 tiles with every flip-flop unknown and passes once the
-       resets end. A grind in the first cycle after reset is not yet part of
-       the four-state run.
+       and all 16 tiles with every flip-flop unknown, offers a GRIND from
+       the first cycle after the core reset's release and checks the
+       model's nonce (5), challenge and status, with no control output
+       unknown in the 1,808 cycles after release. It takes about 25 minutes
+       in Icarus.
    * - DR-3
      - ``core_rst_n`` falls just before an edge with ``cmd_valid`` and
        ``cmd_ready`` high. A synchronously reset ``cmd_ready`` is still 1, so

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # =============================================================================
 # four_state.sh
-# Four-state reset simulation of a gate-level netlist
+# Four-state reset and first-grind simulation of a netlist
 # =============================================================================
 
 set -u
@@ -27,11 +27,13 @@ case "$LEVEL" in
     NETLIST=${2:-build/flow/fst_tile/1_synth.v}
     TILE_NETLIST=
     PLANT_PORT=chain_out_job_valid
+    PLANT_FLOP=
     ;;
   monal_fst)
     NETLIST=${2:-build/flow/monal_fst/1_synth.v}
     TILE_NETLIST=${3:-build/flow/fst_tile/1_synth.v}
     PLANT_PORT=cmd_ready
+    PLANT_FLOP="u_control.partial_round_q[0]"
     ;;
   *)
     usage
@@ -53,7 +55,7 @@ measured() {
   local start=$SECONDS
   /usr/bin/time -f "%M" -o "$BUILD/$label.rss" "${PIN[@]}" "$@"
   local status=$?
-  printf "%-14s %6d s %7d MB\n" "$label" $((SECONDS - start)) \
+  printf "%-24s %6d s %7d MB\n" "$label" $((SECONDS - start)) \
     $(( $(tail -n 1 "$BUILD/$label.rss" 2>/dev/null || echo 0) / 1024 )) >&3
   return $status
 }
@@ -69,11 +71,11 @@ prepare() {
 }
 
 # -----------------------------------------------------------------------------
-# One reset run
+# Bench build and runs
 # -----------------------------------------------------------------------------
 
-# run_reset LABEL LEVEL_NETLIST [TILE_NETLIST]
-run_reset() {
+# build_bench LABEL LEVEL_NETLIST [TILE_NETLIST]
+build_bench() {
   local label=$1
   shift
   local define=LEVEL_FST_TILE
@@ -88,15 +90,16 @@ run_reset() {
     echo "FOUR STATE FAIL: the testbench did not build, see $BUILD/$label.build.log"
     return 1
   fi
+}
 
-  measured "${label}_run" vvp -n "$BUILD/$label.vvp" > "$BUILD/$label.log" 2>&1
-  grep -E '^(core_rst_n|cfg_rst_n|ran|CONTROL|INFO|watchdog) ' "$BUILD/$label.log"
-  if grep -q -x "BENCH PASS" "$BUILD/$label.log"; then
-    echo "FOUR STATE PASS: $LEVEL"
-    return 0
-  fi
-  echo "FOUR STATE FAIL: $LEVEL"
-  return 1
+# run_bench LABEL RUN [PLUSARG...]
+run_bench() {
+  local label=$1
+  local run=$2
+  shift 2
+  measured "${run}_run" vvp -n "$BUILD/$label.vvp" "$@" > "$BUILD/$run.log" 2>&1
+  grep -E '^(core_rst_n|cfg_rst_n|ran|CONTROL|INFO|GRIND|watchdog) ' "$BUILD/$run.log"
+  grep -q -x "BENCH PASS" "$BUILD/$run.log"
 }
 
 rm -rf "$BUILD"
@@ -108,9 +111,29 @@ if [ -n "$TILE_NETLIST" ]; then
   sources+=("$BUILD/fst_tile.v")
 fi
 
+# The top grinds in the first cycle after its core reset. Difficulty 4 puts
+# the lowest passing nonce (5, tile 5) in the first batch, so the grind takes
+# one batch and the permutation that consumes its tested word.
+GRIND_DIFFICULTY=4
+grind=()
+if [ "$LEVEL" = monal_fst ]; then
+  if ! case_args=$(python3 tb/fourstate/grind_case.py --difficulty $GRIND_DIFFICULTY); then
+    echo "FOUR STATE FAIL: the model gave no grind case"
+    exit 1
+  fi
+  read -r -a grind <<< "$case_args"
+fi
+
 if [ $selftest -eq 0 ]; then
-  run_reset reset "${sources[@]}"
-  exit $?
+  build_bench bench "${sources[@]}" || exit 1
+  run="reset"
+  [ "$LEVEL" = monal_fst ] && run="grind"
+  if run_bench bench $run "${grind[@]}"; then
+    echo "FOUR STATE PASS: $LEVEL"
+    exit 0
+  fi
+  echo "FOUR STATE FAIL: $LEVEL"
+  exit 1
 fi
 
 # -----------------------------------------------------------------------------
@@ -118,18 +141,43 @@ fi
 # -----------------------------------------------------------------------------
 
 # The register behind one control output is fed from its own output, so
-# reset never reaches it. The run must fail and name that output.
+# reset never reaches it. The reset run must fail and name that output.
 python3 tb/fourstate/plant_unknown.py --level "$LEVEL" --netlist "$BUILD/$LEVEL.v" \
   --port $PLANT_PORT --out "$BUILD/planted.v" || exit 2
-sources[0]=$BUILD/planted.v
-run_reset planted "${sources[@]}"
+planted_sources=("$BUILD/planted.v" "${sources[@]:1}")
+build_bench planted "${planted_sources[@]}" || exit 2
+run_bench planted planted +reset_only
 status=$?
 unknown=$(awk '/^CONTROL/ && / unknown / {print $2}' "$BUILD/planted.log" | tr '\n' ' ')
+verdict=0
 if [ $status -ne 0 ] && [[ " $unknown" == *" $PLANT_PORT "* ]]; then
   echo "selftest: $PLANT_PORT with its reset path open is reported, as expected"
+else
+  echo "selftest: $PLANT_PORT with its reset path open gave unknown controls '$unknown'"
+  verdict=1
+fi
+
+# A tile schedule register left unknown. The idle tiles hide it from the
+# reset run, which must pass, and the grind must fail on it.
+if [ -n "$PLANT_FLOP" ]; then
+  python3 tb/fourstate/plant_unknown.py --level fst_tile --netlist "$BUILD/fst_tile.v" \
+    --flop "$PLANT_FLOP" --out "$BUILD/planted_tile.v" || exit 2
+  build_bench planted_tile "$BUILD/$LEVEL.v" "$BUILD/planted_tile.v" || exit 2
+  run_bench planted_tile planted_tile_reset +reset_only
+  reset_status=$?
+  run_bench planted_tile planted_tile_grind "${grind[@]}"
+  grind_status=$?
+  if [ $reset_status -eq 0 ] && [ $grind_status -ne 0 ]; then
+    echo "selftest: tile $PLANT_FLOP left unknown passes the reset run and fails the grind, as expected"
+  else
+    echo "selftest: tile $PLANT_FLOP left unknown gave reset run status $reset_status and grind status $grind_status"
+    verdict=1
+  fi
+fi
+
+if [ $verdict -eq 0 ]; then
   echo "SELFTEST PASS"
   exit 0
 fi
-echo "selftest: $PLANT_PORT with its reset path open gave unknown controls '$unknown'"
 echo "SELFTEST FAIL"
 exit 1
