@@ -160,7 +160,10 @@ foreach root $register_roots {
 }
 
 # Trunk rule
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+# Double width is given on M6 and M7 only. On M4 and M5 the kit allows only
+# rectangles, and the router could not join a double-width wire to its vias
+# there without a notch (DRT "Rect Only", run top-06).
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M4:M7 *2}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
