@@ -70,7 +70,7 @@ run_check() {
 # miss. Only the slow corner is loaded, to keep the runs short.
 if [ $selftest = 1 ]; then
   if [ -z "$database" ]; then
-    for stage in 6_route 5_cts 4_place; do
+    for stage in 7_eco 6_route 5_cts 4_place; do
       if [ -f build/flow/fst_tile/$stage.odb ]; then
         database=build/flow/fst_tile/$stage.odb
         break

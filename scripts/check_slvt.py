@@ -4,8 +4,8 @@
 # =============================================================================
 """Count a level's standard cells by threshold flavour and hold the SLVT share to its cap.
 
-    python3 scripts/check_slvt.py build/flow/fst_tile/6_route.odb
-    python3 scripts/check_slvt.py build/flow/monal_fst/6_route.odb --tile build/flow/fst_tile/6_route.odb
+    python3 scripts/check_slvt.py build/flow/fst_tile/7_eco.odb
+    python3 scripts/check_slvt.py build/flow/monal_fst/7_eco.odb --tile build/flow/fst_tile/7_eco.odb
     python3 scripts/check_slvt.py --selftest
 
 Exit status 1 above the cap, 2 when the check cannot run.
@@ -152,7 +152,7 @@ def run_check(path, tile_path, limit):
 # Self-test
 # -----------------------------------------------------------------------------
 def newest(level):
-    for stage in ("6_route", "5_cts", "4_place"):
+    for stage in ("7_eco", "6_route", "5_cts", "4_place"):
         path = os.path.join(ROOT, "build", "flow", level, f"{stage}.odb")
         if os.path.isfile(path):
             return path

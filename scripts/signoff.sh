@@ -56,13 +56,13 @@ check four_state_top scripts/four_state.sh monal_fst $TOP/1_synth.v $TILE/1_synt
 # -----------------------------------------------------------------------------
 # Clock trees and threshold voltage mix
 # -----------------------------------------------------------------------------
-check clock_tree_tile scripts/check_clock_tree.sh --level fst_tile --db $TILE/6_route.odb \
+check clock_tree_tile scripts/check_clock_tree.sh --level fst_tile --db $TILE/7_eco.odb \
   $(spefs $TILE) --max-insertion 350 --max-skew 80 --out "$OUT/clock_tree_tile"
-check clock_tree_top scripts/check_clock_tree.sh --level monal_fst --db $TOP/6_route.odb \
+check clock_tree_top scripts/check_clock_tree.sh --level monal_fst --db $TOP/7_eco.odb \
   --macro-views $TILE/fst_tile $(spefs $TOP) --max-insertion 595 --max-skew 100 \
   --out "$OUT/clock_tree_top"
-check slvt_tile python3 scripts/check_slvt.py $TILE/6_route.odb
-check slvt_top python3 scripts/check_slvt.py $TOP/6_route.odb --tile $TILE/6_route.odb
+check slvt_tile python3 scripts/check_slvt.py $TILE/7_eco.odb
+check slvt_top python3 scripts/check_slvt.py $TOP/7_eco.odb --tile $TILE/7_eco.odb
 
 # -----------------------------------------------------------------------------
 # Hierarchy, power and latency

@@ -8,7 +8,7 @@ design  = "designs/fst_tile.json"
 
 [files]
 synth = "build/flow/fst_tile/1_synth.v"
-odb   = "build/flow/fst_tile/6_route.odb"
+odb   = "build/flow/fst_tile/7_eco.odb"
 gds   = "build/flow/fst_tile/6_final.gds"
 
 [[mode]]

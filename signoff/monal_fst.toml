@@ -15,7 +15,7 @@ top   = "build/flow/monal_fst"
 
 [files]
 synth = "$top/1_synth.v"
-odb   = "$top/6_route.odb"
+odb   = "$top/7_eco.odb"
 gds   = "$top/6_final.gds"
 
 [[mode]]

@@ -5,10 +5,14 @@ source $::env(FLOW_DIR)/common/platform.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 set block_dir $::env(BLOCK_DIR)
 
-flow_load_db $block_dir/6_route.odb
+flow_load_db $block_dir/7_eco.odb
 set ::clock_tree_built 1
 flow_read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# The DEF for the GDS is written first, because extract_parasitics drops
+# the router's patch shapes from the database.
+write_def $block_dir/6_final.def
 
 # -----------------------------------------------------------------------------
 # Extraction
@@ -43,4 +47,3 @@ foreach library [[ord::get_db] getLibs] {
   }
 }
 write_verilog -remove_cells $physical $block_dir/6_final.v
-write_def $block_dir/6_final.def

@@ -102,9 +102,17 @@ $$($(1)_DIR)/6_route.stamp: $$($(1)_DIR)/5_cts.odb FORCE
 $$($(1)_DIR)/6_route.odb: $$($(1)_DIR)/6_route.stamp
 	@$(RUN) $$($(1)_DIR) 6_route env $$($(1)_ENV) $(OPENROAD) flow/common/route.tcl
 
+# ECO on the routed database
+$$($(1)_DIR)/7_eco.stamp: $$($(1)_DIR)/6_route.odb FORCE
+	@$(STAMP) $$@ $$($(1)_DIR)/6_route.odb $$($(1)_VIEW_FILES) $$($(1)_SDC) $(COMMON_TCL) \
+	  flow/common/eco.tcl
+
+$$($(1)_DIR)/7_eco.odb: $$($(1)_DIR)/7_eco.stamp
+	@$(RUN) $$($(1)_DIR) 7_eco env $$($(1)_ENV) $(OPENROAD) flow/common/eco.tcl
+
 # Final netlist, parasitics and GDS
-$$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/6_route.odb FORCE
-	@$(STAMP) $$@ $$($(1)_DIR)/6_route.odb $$($(1)_VIEW_FILES) $$(foreach view,$$($(1)_MACRO_VIEWS),$$(view).gds) \
+$$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/7_eco.odb FORCE
+	@$(STAMP) $$@ $$($(1)_DIR)/7_eco.odb $$($(1)_VIEW_FILES) $$(foreach view,$$($(1)_MACRO_VIEWS),$$(view).gds) \
 	  $$($(1)_SDC) $(COMMON_TCL) flow/$(1)/settings.tcl flow/common/final.tcl flow/common/stream.sh
 
 $$($(1)_DIR)/6_final.gds $$($(1)_DIR)/6_final.v $$($(1)_DIR)/6_final_ss.spef &: $$($(1)_DIR)/6_final.stamp
@@ -117,10 +125,7 @@ $$($(1)_DIR)/reports/6_route.png: $$($(1)_DIR)/6_route.odb
 	  $(OPENROAD) flow/common/image.tcl > $$($(1)_DIR)/logs/6_route_image.log 2>&1
 
 # Views of the routed block
-$$(eval $$(call flow_views,$(1),6_route,$$($(1)_DIR),$$($(1)_DIR)/6_route.odb $$($(1)_DIR)/6_final_ss.spef))
-
-$$($(1)_DIR)/7_eco.odb: $$($(1)_DIR)/6_route.odb
-	@echo "$(1): the ECO stage (flow/$(1)/eco.tcl) is not part of the flow yet"; exit 1
+$$(eval $$(call flow_views,$(1),7_eco,$$($(1)_DIR),$$($(1)_DIR)/7_eco.odb $$($(1)_DIR)/6_final_ss.spef))
 
 # Targets
 .PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-place $(2)-cts $(2)-route $(2)-final $(2)-eco $(2)-check $(2)-clean

@@ -8,9 +8,11 @@ utils=$FLOW_HOME/util
 lef_dir=$PLATFORM_DIR/lef
 gds_dir=$PLATFORM_DIR/gds
 
+# KLayout counts the .lyt's LEF paths from the DEF's folder. Both are kept in
+# the block folder and named by its real path, past the build symlink.
+block_dir=$(realpath "$BLOCK_DIR")
+
 # Technology file
-# The LEF paths in the .lyt count from the DEF's folder, so the DEF and
-# the .lyt stay side by side in the block folder.
 lef_files="$lef_dir/asap7_tech_1x_201209.lef"
 for vt in L R SL; do
   lef_files="$lef_files $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef"
@@ -20,9 +22,9 @@ for view in $MACRO_VIEWS; do
 done
 python3 "$utils/generate_klayout_tech.py" \
   --template "$PLATFORM_DIR/KLayout/asap7.lyt" \
-  --output "$BLOCK_DIR/klayout.lyt" \
+  --output "$block_dir/klayout.lyt" \
   --lef-files $lef_files \
-  --reference-dir "$BLOCK_DIR"
+  --reference-dir "$block_dir"
 
 # Merge
 cell_gds=""
@@ -32,12 +34,24 @@ done
 for gds in $MACRO_GDS; do
   cell_gds="$cell_gds $(realpath "$gds")"
 done
+mkdir -p "$block_dir/logs"
+merge_log=$block_dir/logs/6_stream_merge.log
+status=0
 klayout -zz -rd design_name="$DESIGN" \
-  -rd in_def="$BLOCK_DIR/6_final.def" \
+  -rd in_def="$block_dir/6_final.def" \
   -rd in_files="$cell_gds" \
   -rd seal_file="" \
-  -rd out_file="$BLOCK_DIR/6_final.gds" \
-  -rd tech_file="$BLOCK_DIR/klayout.lyt" \
+  -rd out_file="$block_dir/6_final.gds" \
+  -rd tech_file="$block_dir/klayout.lyt" \
   -rd layer_map="" \
-  -r "$utils/def2stream.py"
-test -s "$BLOCK_DIR/6_final.gds"
+  -r "$utils/def2stream.py" > "$merge_log" 2>&1 || status=$?
+cat "$merge_log"
+test "$status" -eq 0
+
+# A via or cell that the LEFs lack is only a KLayout warning, and its shapes
+# are left out of the GDS, so the stage stops on it.
+if grep -E 'Invalid via name|not found in LEF|Cannot determine routing layers' "$merge_log" > /dev/null; then
+  echo "stream.sh: the DEF names vias or cells that the .lyt's LEFs lack" >&2
+  exit 1
+fi
+test -s "$block_dir/6_final.gds"

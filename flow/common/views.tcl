@@ -27,7 +27,7 @@ close $channel
 # Parasitics
 # A routed block is read with its extraction. The placed tile, whose views
 # serve only the top's early checks, has ideal clocks and estimated wires.
-if {$stage eq "6_route"} {
+if {$stage eq "7_eco"} {
   set ::clock_tree_built 1
   read_sdc $view_sdc
   set_propagated_clock [all_clocks]
