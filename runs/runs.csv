@@ -12,3 +12,4 @@ top-04,2026-12-25,uncommitted,monal_fst,placement,7.3,0.0,11.9,24,,1311.2,9446
 tile-06,2026-12-26,0949933,fst_tile,clock tree; routing; GDS; sign-off OPEN,2.7,0.0,4.1,0,drc open (36 of 162 windows),9541.0,70588
 top-05,2026-12-26,e0d53d6,monal_fst,clock tree on early tile views; global route; detailed route unfinished,2.4,0.0,1.3,1988,,1423.6,10179
 top-06,2026-12-26,0164be7,monal_fst,floorplan variants to global route; detailed route of v5 stopped at 12 violations,5.6,0.0,9.2,11,12 (Rect Only on the trunk),1392.5,9770
+tile-07,2026-12-26,1e658bd,fst_tile,synthesis to GDS; ECO route stopped (DRT-1231); sign-off FAIL on stale pending rows (open: electrical; slack),8.9,0.0,-3.6,0,0,9540.8,70252
