@@ -135,7 +135,9 @@ echo "  limit      idle at most $LIMIT_PCT% of grinding"
 # Simulation models
 # -----------------------------------------------------------------------------
 
-python3 scripts/idle_power/cell_models.py --netlist "$TILE_NETLIST" "$TOP_NETLIST" \
+# The top's run drives its tiles from the tile RTL, whose clock gate wrapper
+# instantiates the kit's ICGx1, which the routed netlists no longer hold.
+python3 scripts/idle_power/cell_models.py --netlist "$TILE_NETLIST" "$TOP_NETLIST" rtl/fst_clock_gate.sv \
   --liberty $LIBERTY --out "$OUT/cells.v" || fail "no cell models"
 
 # The C++ is compiled with light optimization: the runs are short and the

@@ -90,3 +90,48 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow swaps every flip-flop for its scan twin and stitches the chains after synthesis"
+
+# ------------------------------------------------------------------------------
+# Constant outputs and unread inputs of the interface
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["qry_index[30]", "qry_index[31]"]
+reason = "a query index is below 2^k with k at most 30, so its two top bits are always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32-bit words at addresses that are multiples of 4, so the two low address bits are ignored"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings of the register port and the resets
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_port.core_ack_q", "u_register_port.cross_request_q"]
+reason = "request and acknowledge of the four-phase handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_reset_control.u_core_sync.meta"]
+reason = "asserted asynchronously, released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["cfg_rst_n"]
+to     = ["u_reset_control.u_cfg_sync.meta"]
+reason = "asserted asynchronously, released through its own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_port.cross_write_q", "u_register_port.cross_word_q", "u_register_port.cross_wdata_q"]
+reason = "held on cfg_clk from the request until the acknowledge, and read on core_clk only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_port.cross_rdata_q"]
+reason = "loaded on core_clk once per access before the acknowledge, and taken on cfg_clk only after the synchronized acknowledge"
