@@ -132,11 +132,11 @@ test or run that covers the case. The findings are listed below.
      - The tile's insertion is designed to 280 ps at SS, and the top's trunk
        runs on M6 and M7 at double width and double spacing.
      - The clock-tree stages of both levels and ``scripts/check_clock_tree.sh``.
-       The routed tile reads 266 ps and 54 ps of skew (run tile-06). The
-       top's trunk reaches the tile pins at 383 ps on placement parasitics
-       (run top-05), because the die is 757 um wide, and the flat insertion
-       of the routed top is not measured yet. The trunk's layers are left to
-       the router.
+       The routed tile reads 250 ps and 69.5 ps of skew (run tile-07). On
+       the routed top the tile pins arrive at 423 to 438 ps, because the die
+       is 757 um wide, and the latest register at 642.6 ps with 44.5 ps of
+       skew (run top-07), so the 595 ps stays missed. The trunk's layers
+       are left to the router.
    * - S-1
      - The plan never said that a grind puts the winning nonce into the
        transcript, so the prover's transcript would part from the

@@ -8,8 +8,7 @@ MONAL-FST Integration Notes
 MONAL-FST is delivered as one hard macro, ``monal_fst``, for each proof
 pipeline of the prover ASIC. It contains ``TILES`` copies of the hardened tile
 ``fst_tile`` and the top's own logic, in the ASAP7 kit with no SRAM macro.
-The placed floorplan is 756.9 x 364.2 um at 16 tiles (run top-04), and the
-final size is (to be set from run top-route). The function and the ports are specified in
+The routed macro is 756.9 x 366.9 um at 16 tiles (run top-07). The function and the ports are specified in
 the MONAL-FST Specification and the MONAL-FST Interface Specification.
 
 2. Views

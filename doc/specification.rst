@@ -738,8 +738,10 @@ top's registers nearest to the column. The tree builder grows a tree under
 each register root. Each register root is then delayed by a chain of buffers
 until the mean arrival of its registers equals the arrival at the column's
 tile clock pins plus the tile's mean insertion, which the tile's view gives as
-its clock tree path arcs. The trunk nets carry a rule of double width and
-double spacing on M4 to M7.
+its clock tree path arcs. The trunk nets carry a rule of double width on M6
+and M7 and double spacing on M4 to M7. Double width on M4 and M5, where the
+kit allows only rectangles, left notches at the vias that the router could
+not clear (run top-06).
 
 14.3 Budget
 -----------
@@ -763,7 +765,10 @@ The tile came out at 66,000 cells rather than 26,000, so the die is 757 um
 wide and the trunk from the west port to the far column is about 700 um. At
 about 0.4 ps/um for a repeated M6 line at SS, the top's part alone is about
 350 ps, and the tile's part must shrink to about 245 ps for the flat
-insertion to meet 595 ps. The measured figures are given in section 18.
+insertion to meet 595 ps. In run top-07 the tile clock pins arrive at 423
+to 438 ps at SS, the tile adds up to 250 ps, and the latest register of the
+flat design is clocked at 642.6 ps with 44.5 ps of skew, so the flat
+insertion misses 595 ps by 48 ps.
 
 15. Power
 =========
