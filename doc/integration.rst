@@ -145,6 +145,6 @@ figures are below.
 =====================  ======================================
 State                  Power
 =====================  ======================================
-Grinding, sustained    (to be set from run top-power)
-Idle                   (to be set from run top-power)
+Grinding, sustained    341.5 mW at TT (run top-07)
+Idle                   9.26 mW at TT, 2.71% of grinding (run top-07)
 =====================  ======================================

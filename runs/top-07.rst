@@ -116,6 +116,8 @@ Flat timing, clocks                        FAIL, 623.9 ps (mean of early and lat
                                            skew 77.3 ps
 Flat timing, tile pins                     FAIL, 3,484 of 4,928 checks differ by more
                                            than 10 ps, up to 93.5 ps
+Idle power, TT                             PASS, 9.255 mW idle against 341.493 mW
+                                           grinding, 2.71% (limit 15%)
 =========================================  ===========================================
 
 The pin checks that differ most are setup checks at the chain inputs of
@@ -133,6 +135,4 @@ the strip.
 
 The sign-off run's drc had not finished when the pass ended, and goals,
 levels and record, which follow it, were not judged; the run wrote no
-report. The idle-power run had simulated the grinding and idle windows of
-the routed top and was still in its power analysis. The trunk's layers were
-not read from the routed database.
+report. The trunk's layers were not read from the routed database.

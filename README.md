@@ -44,7 +44,7 @@ specification's uncertainty.
 | Coverage, lines and branches | >= 90% | tile 99.6%, 99.4%; top 98.4%, 96.1% | tile-07, CI |
 | Mutants | >= 85% of 30, 70% of 20 | tile 28/30, 19/20; top 28/30, 14/20 | tile-07, CI |
 | Static IR drop | <= 3% in all (1.5% a level) | tile 0.35%; top VSS 33.2% at one site of the strip's west end (not diagnosed) | tile-07, top-07 |
-| Idle power | <= 15% of grinding | not measured: the run on the routed top had not finished its power analysis | top-07 |
+| Idle power | <= 15% of grinding | 2.71%: 9.26 mW idle against 341.5 mW grinding at TT, routed top and tiles | top-07 |
 | Flat against Liberty timing | within 10 ps | 3,484 of 4,928 tile-pin checks differ by more than 10 ps, up to 93.5 ps | top-07 |
 
 The whole macro is about 2.6 times the planned cell count, because the tile
@@ -64,7 +64,8 @@ latency check, both levels through clock tree, routing, GDS and views (LEF,
 netlist, SS, TT and FF Liberty, each corner in a session of its own), a whole
 sign-off run of each level, the scan shift simulation of both routed
 netlists, the four-state simulation with a grind in the first cycle after
-reset, and the SLVT and clock-tree checks.
+reset, the idle-power check on the routed top, and the SLVT and clock-tree
+checks.
 
 Open, each in `signoff/pending` with its figure: the ECO stage, which only
 reports and passes the routed database on (its repair stopped in detailed
