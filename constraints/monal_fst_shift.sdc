@@ -78,11 +78,13 @@ set_output_delay {*}$cfg_outside -min 0    $cfg_outputs
 # Asynchronous resets
 # -----------------------------------------------------------------------------
 # In test mode the resets bypass their synchronizers and reach the
-# registers straight from the ports. The bound is the functional one, and
-# their hold checks have no meaning.
+# registers straight from the ports. As in the functional mode, the bound
+# is one period of this mode's core clock (4000 ps at the specification's
+# 250 MHz shift), so that the tester's reset reaches every register within
+# one shift cycle; their hold checks have no meaning.
 set_input_delay  {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay  {*}$cfg_outside  0 [get_ports cfg_rst_n]
-set_max_delay 941 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
+set_max_delay 4000 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
 
 # -----------------------------------------------------------------------------
