@@ -163,8 +163,13 @@ foreach root $register_roots {
 # Double width is given on M6 and M7 only. On M4 and M5 the kit allows only
 # rectangles, and the router could not join a double-width wire to its vias
 # there without a notch (DRT "Rect Only", run top-06).
+# The port's own net keeps the default rule: where the double-width wire
+# met the M6 pin, the router left three Rect Only markers (run top-07).
 create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M4:M7 *2}
 foreach net $trunk_nets {
+  if {[llength [$net getBTerms]] > 0} {
+    continue
+  }
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 puts "clock trunk: [llength $trunk_nets] nets, [llength $taps] column taps at y $trunk_y"
@@ -288,8 +293,13 @@ write_db $block_dir/5_cts_tree.odb
 set setup_margin 10
 set hold_margin  10
 unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
+# test_mode reaches the root gates' test enables and the reset bypasses.
+# Repair skips a net under case analysis, so the pin is free while repair
+# buffers it (run top-07 left it unbuffered, 17.95 ns of slew).
 estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
 flow_repair_design
+set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 flow_repair_timing $setup_margin $hold_margin
 

@@ -71,9 +71,14 @@ set strip_height [expr {$strip_rows * $row_height}]
 set m4_pitch  0.048
 set row_b_y   $edge_channel
 set row_b_y   [expr {$row_b_y + fmod(0.024 - $row_b_y - $tile_height + 100 * $m4_pitch, $m4_pitch)}]
-set strip_y0  [expr {$row_height * ceil(($row_b_y + $tile_height - $core_margin) / $row_height) + $core_margin}]
+# One empty row height lies between the strip and each row of tiles. Where
+# the strip's outer rails lay on the tiles' edges, the power grid could
+# drop no via on them beside the tiles' blockages, and the two VSS rails
+# were fed only from their east ends: 232 mV of drop all along the strip's
+# bottom and top rows (run top-07).
+set strip_y0  [expr {$row_height * ceil(($row_b_y + $tile_height - $core_margin) / $row_height) + $core_margin + $row_height}]
 set strip_y1  [expr {$strip_y0 + $strip_height}]
-set row_a_y   [expr {$m4_pitch * ceil($strip_y1 / $m4_pitch)}]
+set row_a_y   [expr {$m4_pitch * ceil(($strip_y1 + $row_height) / $m4_pitch)}]
 set die_height [expr {$row_height * ceil(($row_a_y + $tile_height + $edge_channel) / $row_height)}]
 
 initialize_floorplan \
@@ -213,7 +218,7 @@ puts "scan flops: $swapped"
 # -----------------------------------------------------------------------------
 # Taps
 # -----------------------------------------------------------------------------
-# The strip rows end at the tiles' edges, so no halo cuts them.
+# The strip rows end one row height from the tiles' edges, so no halo cuts them.
 tapcell \
   -distance       $tap_distance \
   -tapcell_master TAPCELL_ASAP7_75t_L \

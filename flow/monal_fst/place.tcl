@@ -21,8 +21,12 @@ set block [ord::get_db_block]
 # input needs some 40 ps of hold delay, because the 5% derates act on about
 # 630 ps of insertion, so the input buffer is the kit's hold buffer and
 # carries that delay itself.
+# buffer_ports skips an input under case analysis, so test_mode is free
+# while the buffers go in.
 unset_dont_use [get_lib_cells HB4xp67_ASAP7_75t_L]
+unset_case_analysis [get_ports test_mode]
 buffer_ports -inputs -buffer_cell HB4xp67_ASAP7_75t_L
+set_case_analysis 0 [get_ports test_mode]
 set_dont_use [get_lib_cells HB4xp67_ASAP7_75t_L]
 buffer_ports -outputs
 
@@ -93,13 +97,36 @@ dict for {chain placed} $members {
   lappend chains "scan_in\[$chain\]" "scan_out\[$chain\]" $flops
 }
 scan_report $block_dir/reports/4_place_scan_chains.csv $chains
+
+# The stitch joins each chain's scan_out port to its last flop's output
+# net, in place of the port's buffer, and that net may feed logic too (run
+# top-07: scan_out[9] met logic with no buffer between). Each of the top's
+# two ports gets a buffer of its own beside that flop; repair then sizes
+# the wire to the port.
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+foreach chain [dict keys $members] {
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  set net   [$bterm getNet]
+  set index [lsearch -exact $chains "scan_out\[$chain\]"]
+  set last  [lindex [lindex $chains [expr {$index + 1}]] end]
+  set buffer   [odb::dbInst_create $block $port_buffer_master scan_out_buffer_$chain]
+  set port_net [odb::dbNet_create $block scan_out_port_$chain]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  $buffer setLocation {*}[$last getLocation]
+  $buffer setPlacementStatus PLACED
+}
 flow_check_constraints
 
 # -----------------------------------------------------------------------------
 # Electrical repair
 # -----------------------------------------------------------------------------
 estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
 repair_design -verbose
+set_case_analysis 0 [get_ports test_mode]
 
 # -----------------------------------------------------------------------------
 # Setup repair and legalization
