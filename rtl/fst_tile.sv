@@ -332,19 +332,32 @@ module fst_tile (
     end
   end
 
+`ifndef SYNTHESIS
+  // Before the tile's first reset its registers hold whatever they started
+  // with: the sign-off's gate-level runs start the top from random values
+  // and from all ones, and the top's reset pipeline reaches the tiles some
+  // cycles after the port. The checks below are armed at the first clock
+  // edge that sees core_rst_n low, once the synchronous reset has acted.
+  bit checks_armed = 1'b0;
+  initial begin
+    @(posedge core_clk iff !core_rst_n);
+    checks_armed = 1'b1;
+  end
+
   issue_read_not_pending: assert property (
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!core_rst_n || !checks_armed)
     !(issue_read && pending_q[issue_context][issue_lane])
   );
 
   internal_read_not_pending: assert property (
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!core_rst_n || !checks_armed)
     !(lane_read && (pending_q[lane_context] & 16'hFFFE) != 16'b0)
   );
 
   shared_port_free: assert property (
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!core_rst_n || !checks_armed)
     !(lane_read && issue_read && issue_lane != 4'd0)
   );
+`endif
 
 endmodule
