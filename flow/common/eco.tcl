@@ -231,7 +231,10 @@ if {!$eco_repair || ($electrical == 0 && ![dict get $misses setup] && ![dict get
   flow_report 7_eco
   report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 \
     > $reports/7_eco_electrical.txt
+  # The copy keeps the routed database's date, which would make the stage
+  # run again on every make.
   file copy -force $block_dir/6_route.odb $block_dir/7_eco.odb
+  file mtime $block_dir/7_eco.odb [clock seconds]
   exit
 }
 
@@ -451,6 +454,7 @@ if {$route_violations > 0} {
   close $channel
   puts "eco: repair dropped, $route_violations route violations left; 7_eco.odb is the routed database"
   file copy -force $block_dir/6_route.odb $block_dir/7_eco.odb
+  file mtime $block_dir/7_eco.odb [clock seconds]
   exit
 }
 
