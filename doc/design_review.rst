@@ -133,9 +133,9 @@ test or run that covers the case. The findings are listed below.
        runs on M6 and M7 at double width and double spacing.
      - The clock-tree stages of both levels and ``scripts/check_clock_tree.sh``.
        The routed tile reads 250 ps and 69.5 ps of skew (run tile-07). On
-       the routed top the tile pins arrive at 423 to 438 ps, because the die
-       is 757 um wide, and the latest register at 642.6 ps with 44.5 ps of
-       skew (run top-07), so the 595 ps stays missed. The trunk's layers
+       the routed top the tile pins arrive at 390 to 423 ps, because the die
+       is 757 um wide, and the latest register at 617.0 ps with 51.8 ps of
+       skew (run top-08), so the 595 ps stays missed. The trunk's layers
        are left to the router.
    * - S-1
      - The plan never said that a grind puts the winning nonce into the

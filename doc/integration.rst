@@ -8,7 +8,7 @@ MONAL-FST Integration Notes
 MONAL-FST is delivered as one hard macro, ``monal_fst``, for each proof
 pipeline of the prover ASIC. It contains ``TILES`` copies of the hardened tile
 ``fst_tile`` and the top's own logic, in the ASAP7 kit with no SRAM macro.
-The routed macro is 756.9 x 366.9 um at 16 tiles (run top-07). The function and the ports are specified in
+The routed macro is 756.9 x 367.5 um at 16 tiles (run top-08). The function and the ports are specified in
 the MONAL-FST Specification and the MONAL-FST Interface Specification.
 
 2. Views
@@ -53,7 +53,12 @@ the tile's files follow the same pattern under ``build/views/fst_tile/``.
 
 Each Liberty view is written in a session with its corner alone, from
 constraints without the ports' driving cell and load, so that neither is
-counted into the arcs. The views carry the block's own 5% derates.
+counted into the arcs. The timing-model writer leaves out the 5% derates and
+computes each input's setup and hold arc for a 0 ps edge, so these views, like
+the tile's, are optimistic at their inputs. At SS the tile's setup arcs lie
+18 to 34 ps below the tile's derated margin at a sharp edge and 81 to 98 ps
+below at 320 ps. This stays open until the views carry derated tables over
+the input slew.
 
 3. Port timing
 ==============
@@ -62,13 +67,16 @@ The port budgets are the delays allowed outside the macro. They count from the
 mean clock arrival at the macro's port registers, not from the clock pin. The
 registers that drive or receive these ports must therefore be clocked at that
 arrival, which is the macro's insertion latency given below for each corner.
+The figures are the latest and the earliest arrival at the reference register
+of each clock, with the 5% derates (run top-08); ``cfg_clk`` gives the latest
+only.
 
-=============  ======================================  ======================================  ======================================
-Clock          SS                                      TT                                      FF
-=============  ======================================  ======================================  ======================================
-``core_clk``   (to be set from run top-route)          (to be set from run top-route)          (to be set from run top-route)
-``cfg_clk``    (to be set from run top-route)          (to be set from run top-route)          (to be set from run top-route)
-=============  ======================================  ======================================  ======================================
+=============  ====================  ====================  ====================
+Clock          SS                    TT                    FF
+=============  ====================  ====================  ====================
+``core_clk``   595.2 / 523.3 ps      480.6 / 421.8 ps      417.7 / 366.8 ps
+``cfg_clk``    128.8 ps              98.5 ps               82.2 ps
+=============  ====================  ====================  ====================
 
 The budgets hold with the drive and load below. The maximum outside delays are
 424 ps for the ``cmt_`` and ``cmd_`` inputs and for ``chl_ready`` and

@@ -681,8 +681,11 @@ channel carry the wires, and the port wires reach their buffers over the
 tiles on M6. The port buffers are inserted before global placement, which
 spreads them along the strip with their registers, and each input buffer is
 the kit's hold buffer ``HB4xp67``, which gives the input's hold delay in the
-same cell. The strip is 30 rows (8.10 um), and the die is 756.9 x 366.9 um.
-The variants that led to this floorplan are compared in run top-06. The top's
+same cell. One empty row height separates the strip from each row of tiles,
+because the power grid places no via on a rail that lies on a tile's edge,
+and in run top-07 both VSS edge rails of the strip were fed only from their
+east ends (232 mV of drop). The strip is 30 rows (8.10 um), and the die is
+756.9 x 367.5 um (run top-08). The variants that led to this floorplan are compared in run top-06. The top's
 starting utilization is 21%, against the 60% that the plan gives for the
 strip.
 
@@ -765,10 +768,10 @@ The tile came out at 66,000 cells rather than 26,000, so the die is 757 um
 wide and the trunk from the west port to the far column is about 700 um. At
 about 0.4 ps/um for a repeated M6 line at SS, the top's part alone is about
 350 ps, and the tile's part must shrink to about 245 ps for the flat
-insertion to meet 595 ps. In run top-07 the tile clock pins arrive at 423
-to 438 ps at SS, the tile adds up to 250 ps, and the latest register of the
-flat design is clocked at 642.6 ps with 44.5 ps of skew, so the flat
-insertion misses 595 ps by 48 ps.
+insertion to meet 595 ps. In run top-08 the tile clock pins arrive at 390
+to 423 ps at SS on the tile's views, the tile adds up to 250 ps, and the
+latest register is clocked at 617.0 ps with 51.8 ps of skew, so the
+insertion misses 595 ps by 22 ps.
 
 15. Power
 =========
