@@ -12,3 +12,21 @@ fst_tile,setup_slack_ns,0.008864
 fst_tile,synth_cells,65958
 fst_tile,timed_endpoints,34426
 fst_tile,wire_length_um,378930
+monal_fst,bench_grind_end_ns,25098.2
+monal_fst,bench_grind_start_ns,4890.39
+monal_fst,bench_idle_end_ns,28866.2
+monal_fst,bench_idle_start_ns,25098.2
+monal_fst,bench_nonce_cycles,11.875
+monal_fst,cell_area_um2,1413.3
+monal_fst,core_area_um2,276504
+monal_fst,die_area_um2,277716
+monal_fst,excepted_endpoints,1860
+monal_fst,exceptions,16
+monal_fst,hold_slack_ns,0.00142
+monal_fst,max_delays_ns,4.941
+monal_fst,period_ns,0.941
+monal_fst,power_mw,4.88286
+monal_fst,setup_slack_ns,-0.022131
+monal_fst,synth_cells,8535
+monal_fst,timed_endpoints,9600
+monal_fst,wire_length_um,193838

@@ -122,7 +122,24 @@ chains, 2,399 bits each, inverted, no mismatch), the SLVT share (21.8% of
 70,252 logic cells) and the clock tree (250 ps late insertion, 69.5 ps
 skew at SS, limits 350 and 80 ps).
 
-5. Not checked here
+5. Whole sign-off, second run
+=============================
+
+The run was repeated in full on the same routed tile (``signoff run
+signoff/fst_tile.toml -j 3 --record``), with the pending list brought up to
+date and the tile's assertions armed at its first reset (simulation only,
+the synthesized netlist is byte-identical). The ECO stage ran again in
+between and passed the same database on. It ended::
+
+    SIGNOFF OPEN fst_tile (not signed off): 25 passed; open: slack, electrical
+
+Both open items are those listed above: 20 pins over the 320 ps slew limit
+at FF and 4 at TT (worst ``_066547_/A`` at 340.4 ps), and hold -3.6 ps at
+FF on ``chain_in_job_data[0]`` to ``start_value[0]``. drc passed on 36 of
+the 162 windows, lvs, rtl, equiv, gatesim (16 runs) and mutants passed, and
+the whole run took 2,325 s on 3 threads.
+
+6. Not checked here
 ===================
 
 The ECO's repair was not applied, so the slew and hold misses stand. The

@@ -121,18 +121,45 @@ Idle power, TT                             PASS, 9.255 mW idle against 341.493 m
 =========================================  ===========================================
 
 The pin checks that differ most are setup checks at the chain inputs of
-tiles 0 and 8, where the top on the tile's Liberty reads some 93 ps less
-slack than the flat netlist. The derates that the top applies to the
-view's arcs and the view's slew-independent check arcs, seen on the placed
-stand-ins of the first pass, are the first suspects.
+tiles 0 and 8, where the top on the tile's Liberty reads up to 112.4 ps
+more slack than the flat netlist (the summary's worst difference, macro
+minus flat; 1,472 setup and 2,012 hold checks differ by more than 10 ps).
+The view is optimistic there. Its setup arcs are computed for a 0 ps edge
+and without the 5% derates, and the chain inputs of tiles 0 and 8 see 271
+to 331 ps of slew. These two terms account for the worst pins of the
+placed stand-ins to within 0.7 ps, and a view with derated setup tables
+over the input slew agreed with flat timing there to 0.72 ps.
 
 The pictures ``top-07.png`` and ``top-07-west.png`` show the routed top and
 its west end, where the port wires cross tiles 0 and 8 on M6 and drop into
 the strip.
 
-5. What went unchecked
+5. Whole sign-off, second run
+=============================
+
+The run was repeated in full (``signoff run signoff/monal_fst.toml -j 8
+--record``) with the pending list brought up to date, the two
+configuration entries of section 3 and the shift mode's reset bound of one
+shift period (4000 ps). It ended::
+
+    SIGNOFF FAIL monal_fst (not signed off): 22 passed; failed: drc;
+    open: gatesim, routing, ir, slack, electrical, levels
+
+Structure and crossings now pass, and so does the shift mode's setup. The
+drc check took 8,719 s on 563 of the die's 2,812 windows and found one rule
+that stock blocks do not break::
+
+    fail rule/M6.W.3: 4 of 'M6 vertical width may not be an even integer
+         multiple of its minimum width' at (272.48, 186.90) in monal_fst,
+         (272.83, 186.90) in monal_fst, (147.31, 182.42) in monal_fst and 1 more
+
+The markers are the ends of two short M6 pieces of the clock trunk at the
+double width (0.064 um) that the trunk rule gives. The electrical check's port
+buffers item also failed, under the electrical row: ``scan_out[9]`` met
+logic with no buffer between. The levels check found no run of the tile's
+own that had judged its GDS.
+
+6. What went unchecked
 ======================
 
-The sign-off run's drc had not finished when the pass ended, and goals,
-levels and record, which follow it, were not judged; the run wrote no
-report. The trunk's layers were not read from the routed database.
+The trunk's layers were not read from the routed database.
