@@ -153,6 +153,6 @@ figures are below.
 =====================  ======================================
 State                  Power
 =====================  ======================================
-Grinding, sustained    341.5 mW at TT (run top-07)
-Idle                   9.26 mW at TT, 2.71% of grinding (run top-07)
+Grinding, sustained    341.4 mW at TT (run top-08)
+Idle                   9.17 mW at TT, 2.69% of grinding (run top-08)
 =====================  ======================================
