@@ -685,9 +685,9 @@ same cell. One empty row height separates the strip from each row of tiles,
 because the power grid places no via on a rail that lies on a tile's edge,
 and in run top-07 both VSS edge rails of the strip were fed only from their
 east ends (232 mV of drop). The strip is 30 rows (8.10 um), and the die is
-756.9 x 367.5 um (run top-08). The variants that led to this floorplan are compared in run top-06. The top's
-starting utilization is 21%, against the 60% that the plan gives for the
-strip.
+756.9 x 367.5 um (run top-08). The variants that led to this floorplan are
+compared in run top-06. The top's starting utilization is 22% (run top-08),
+against the 60% that the plan gives for the strip.
 
 13.3 Pins
 ---------

@@ -105,6 +105,8 @@ Flat timing, tile pins                     FAIL, 3,427 of 4,928 checks differ by
                                            than 10 ps, up to 113.7 ps
 Idle power, TT                             PASS, 9.171 mW idle against 341.410 mW
                                            grinding, 2.69% (limit 15%)
+Four-state, grind after reset              PASS, grind outcome as the model, no
+                                           unknown control output
 =========================================  ===========================================
 
 Flat timing reads four setup misses at tile inputs that the top's timing
