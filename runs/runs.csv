@@ -14,3 +14,4 @@ top-05,2026-12-26,e0d53d6,monal_fst,clock tree on early tile views; global route
 top-06,2026-12-26,0164be7,monal_fst,floorplan variants to global route; detailed route of v5 stopped at 12 violations,5.6,0.0,9.2,11,12 (Rect Only on the trunk),1392.5,9770
 tile-07,2026-12-26,1e658bd,fst_tile,synthesis to GDS; ECO route stopped (DRT-1231); sign-off FAIL on stale pending rows; second sign-off OPEN (electrical; slack),8.9,0.0,-3.6,0,0,9540.8,70252
 top-07,2026-12-26,1e658bd,monal_fst,synthesis to GDS and views; sign-off FAIL (stale pending rows; open: electrical; slack; routing; ir; gatesim); second sign-off FAIL (drc M6.W.3),-22.1,-56.6,1.4,37,0 (router); 3 Rect Only (signoff),1413.3,9968
+top-08,2026-12-26,844583a,monal_fst,synthesis to GDS and views; ECO trials (repair off); sign-off FAIL (drc M7.W.3; open: electrical; slack; levels),8.0,0.0,-2.6,0,0 (router); 2 M7.W.3 (signoff),1416.6,9978

@@ -58,6 +58,18 @@ in seven passes and was stopped, since it was no longer converging::
 
     4039 1108 986 391 344 318 304
 
+A second trial, outside the flow, ran the same repair and then routed the
+whole top again along the new guides, with no net held. It came out clean
+in six passes on 3 threads and cleared every slew violation, but setup at
+SS fell from +8.0 to -12.1 ps::
+
+    498 47 18 6 6 0
+
+    eco after  max slew             0 violations, worst slack    8.1 ps
+    eco after  ss setup WNS  -12.1 ps, hold WNS   30.1 ps
+
+A second repair round would be needed, and it is not in the stage yet.
+
 Repair is therefore off for the top (``flow/monal_fst/eco_settings.tcl``),
 and the stage passes the routed database on. It counted 22 slew violations
 with the test ports free, and setup +8.0 ps and hold +1.6 ps.
@@ -75,7 +87,27 @@ buffers, the trunk's port net (routing), all 24 gate-level runs, the IR
 drop and the shift mode's setup. The IR drop is 2.71 mV on VDD (0.39%) and
 2.26 mV on VSS (0.32%), both at the strip's west end.
 
-The misses that stay::
+The run ended::
+
+    SIGNOFF FAIL monal_fst (not signed off): 25 passed; failed: drc;
+    open: slack, electrical, levels
+
+The drc check took 9,825 s on 563 of the 2,812 windows and found one rule
+that stock blocks do not break::
+
+    fail rule/M7.W.3: 2 of 'M7 horizontal width may not be an even integer
+         multiple of its minimum width' at (33.68, 188.14) in monal_fst,
+         (33.68, 187.50) in monal_fst
+
+The markers are the two ends of one short M7 piece of the clock trunk at
+the strip's west end, at the double width (0.064 um) of the trunk rule. The
+same rule gave the four M6.W.3 markers of run top-07, so the trunk's width
+must become an odd multiple of the minimum. The row for drc was added to
+the pending list after this run had started, which reads it at its start,
+so the check failed instead of standing open. The levels check stays open
+because the tile's own run is open.
+
+The other misses that stay::
 
     fail slew/func/SS: 22 pins over; worst _08240_/Y 0.4868 ns (at most 0.32),
          u_reset_control.u_core_sync.meta$_DFF_P_/D 0.4063 ns (at most 0.32)
@@ -120,3 +152,10 @@ on the tile's views does not see::
 The view's slack is always the higher. Its input arcs are computed for a
 0 ps edge and without the 5% derates, and these pins see up to 487 ps of
 slew at the top.
+
+5. What went unchecked
+======================
+
+The ECO's repair is not in this database, so the slew and hold misses
+stand. The trunk's layers were not read from the routed database. The
+second ECO trial of section 2 was judged by the flow's figures only.
