@@ -19,7 +19,8 @@ define flow_views
 
 $(3)/views.stamp: $(4) FORCE
 	@mkdir -p $(3)
-	@$(STAMP) $$@ $(4) $$($(1)_SDC) $$($(1)_VIEW_FILES) flow/common/platform.tcl flow/common/views.tcl
+	@$(STAMP) $$@ $(4) $$($(1)_SDC) $$($(1)_VIEW_FILES) flow/common/platform.tcl flow/common/views.tcl \
+	  $$(wildcard flow/$(1)/view_settings.tcl)
 
 $(3)/$(1).lef $(3)/$(1).v $(3)/$(1)_ss.lib $(3)/$(1)_tt.lib $(3)/$(1)_ff.lib &: $(3)/views.stamp
 	@$(RUN) $$($(1)_DIR) $(2)_views_ss env $$($(1)_ENV) STAGE=$(2) VIEW_DIR=$(3) FLOW_CORNERS=ss \

@@ -37,7 +37,148 @@ if {$stage eq "7_eco"} {
   estimate_parasitics -placement
 }
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
+# Clock edge at the block's clock pins
+# The model's clock-to-output and check arcs are computed for this edge.
+set clock_transition {}
+set check_tables 0
+if {[file exists $::env(FLOW_DIR)/$design/view_settings.tcl]} {
+  source $::env(FLOW_DIR)/$design/view_settings.tcl
+}
+if {[dict exists $clock_transition $corner]} {
+  foreach {clock_port transition} [dict get $clock_transition $corner] {
+    set_input_transition $transition [get_ports $clock_port]
+  }
+}
+
+set view_lib $view_dir/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $view_lib
+
+# -----------------------------------------------------------------------------
+# Input check tables
+# -----------------------------------------------------------------------------
+# write_timing_model gives every input's setup and hold arc as one value,
+# for an ideal edge at the port and without the timing derates. The top
+# cannot correct that for the slew it delivers, so a slowly driven input
+# looked up to 90 ps too easy. Each arc is therefore replaced by a table
+# over the data pin's transition, derated, as the arc's value plus the
+# change of the worst port-to-register margin against the ideal edge.
+# The margin counts from the port, since the input delay's reference pin
+# is derated as well and would enter twice. A block turns the tables on in
+# its view settings.
+if {$check_tables} {
+  set check_transitions {0 10 20 40 80 160 320 480}
+
+  proc port_margins {port edge delay} {
+    set worst {}
+    foreach path_end [find_timing_paths -${edge}_from $port -path_delay $delay \
+                        -group_path_count 1 -endpoint_path_count 1] {
+      if {![$path_end is_check] || [regexp {recovery|removal} [$path_end check_role]]} continue
+      set clock [get_name [$path_end target_clk]]
+      set start [get_property [lindex [get_property $path_end points] 0] arrival]
+      set arrival  [expr {[sta::time_sta_ui [$path_end data_arrival_time]] - $start}]
+      set required [sta::time_sta_ui [$path_end data_required_time]]
+      set margin [expr {$delay eq "max" ? $arrival - $required : $required - $arrival}]
+      if {![dict exists $worst $clock] || $margin > [dict get $worst $clock]} {
+        dict set worst $clock $margin
+      }
+    }
+    return $worst
+  }
+
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict lappend clock_ports [get_full_name $source] [get_name $clock]
+    }
+  }
+  set data_ports {}
+  foreach port [all_inputs] {
+    if {![dict exists $clock_ports [get_full_name $port]]} { lappend data_ports $port }
+  }
+
+  # margins with the derates in force
+  # Every data port gets the same transition at a time, which times a large
+  # block in eight updates instead of one per port.
+  foreach transition $check_transitions {
+    set_input_transition $transition $data_ports
+    foreach port $data_ports {
+      set name [get_full_name $port]
+      foreach edge {rise fall} {
+        foreach {check delay} {setup max hold min} {
+          set margin($name,$edge,$check,$transition) [port_margins $port $edge $delay]
+        }
+      }
+    }
+  }
+  set_input_transition 0 $data_ports
+
+  # reference margins as the model saw them
+  unset_timing_derate
+  foreach port $data_ports {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+      foreach {check delay} {setup max hold min} {
+        set reference($name,$edge,$check) [port_margins $port $edge $delay]
+      }
+    }
+  }
+
+  # Liberty rewrite
+  set channel [open $view_lib]
+  set lines [split [read $channel] \n]
+  close $channel
+  set index [join $check_transitions {, }]
+  set text {}
+  set pin {}
+  set clocks {}
+  set check {}
+  set tables 0
+  for {set line_number 0} {$line_number < [llength $lines]} {incr line_number} {
+    set line [lindex $lines $line_number]
+    if {$tables == 0 && [string match {  lu_table_template(*} $line]} {
+      lappend text "  lu_table_template(input_transition) \{" \
+        "    variable_1 : constrained_pin_transition;" "    index_1(\"$index\");" "  \}"
+      incr tables
+    }
+    if {[regexp {^    pin\("(.+)"\) \{$} $line -> pin]} { set check {} }
+    if {[regexp {related_pin : "(.+)";} $line -> related]} {
+      set clocks [expr {[dict exists $clock_ports $related] ? [dict get $clock_ports $related] : {}}]
+    }
+    if {[regexp {timing_type : (setup|hold)_rising;} $line -> check]} {
+    } elseif {[regexp {timing_type :} $line]} {
+      set check {}
+    }
+    if {$check ne "" && [regexp {^(\s*)(rise|fall)_constraint\(scalar\) \{$} $line -> indent edge]} {
+      incr line_number
+      if {![regexp {values\("([^"]+)"\);} [lindex $lines $line_number] -> value]
+          || [llength $clocks] != 1
+          || ![info exists reference($pin,$edge,$check)]
+          || ![dict exists $reference($pin,$edge,$check) $clocks]} {
+        error "views: no $check margin for $pin ($edge)"
+      }
+      set row {}
+      foreach transition $check_transitions {
+        set change [expr {[dict get $margin($pin,$edge,$check,$transition) $clocks]
+                          - [dict get $reference($pin,$edge,$check) $clocks]}]
+        if {$check eq "setup" && $change < -0.5} {
+          error "views: derated setup margin of $pin below the model's at $transition ps"
+        }
+        lappend row [format %.3f [expr {$value + $change}]]
+      }
+      lappend text "$indent${edge}_constraint(input_transition) \{" \
+        "$indent  index_1(\"$index\");" "$indent  values(\"[join $row {, }]\");"
+      incr tables
+      continue
+    }
+    lappend text $line
+  }
+  set channel [open $view_lib w]
+  puts -nonewline $channel [join $text \n]
+  close $channel
+  puts "views: [expr {$tables - 1}] check arcs written as tables over [llength $check_transitions] transitions"
+}
+
+# LEF and netlist
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
   set physical {}

@@ -160,12 +160,14 @@ foreach root $register_roots {
 }
 
 # Trunk rule
-# Double width is given on M6 and M7 only. On M4 and M5 the kit allows only
+# Triple width is given on M6 and M7 only. The kit's rules M6.W.3 and M7.W.3
+# forbid a width that is an even multiple of the minimum, and a short
+# double-width piece failed them (run top-08). On M4 and M5 the kit allows only
 # rectangles, and the router could not join a double-width wire to its vias
 # there without a notch (DRT "Rect Only", run top-06).
 # The port's own net keeps the default rule: where the double-width wire
 # met the M6 pin, the router left three Rect Only markers (run top-07).
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M4:M7 *2}
+create_ndr -name clock_trunk -width {M6:M7 *3} -spacing {M4:M7 *2}
 foreach net $trunk_nets {
   if {[llength [$net getBTerms]] > 0} {
     continue
