@@ -63,8 +63,9 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $view_lib
 # over the data pin's transition, derated, as the arc's value plus the
 # change of the worst port-to-register margin against the ideal edge.
 # The margin counts from the port, since the input delay's reference pin
-# is derated as well and would enter twice. A block turns the tables on in
-# its view settings.
+# is derated as well and would enter twice. Recovery and removal count as
+# setup and hold, and so does a maximum delay to a reset synchronizer, as
+# in the model. A block turns the tables on in its view settings.
 if {$check_tables} {
   set check_transitions {0 10 20 40 80 160 320 480}
 
@@ -72,7 +73,7 @@ if {$check_tables} {
     set worst {}
     foreach path_end [find_timing_paths -${edge}_from $port -path_delay $delay \
                         -group_path_count 1 -endpoint_path_count 1] {
-      if {![$path_end is_check] || [regexp {recovery|removal} [$path_end check_role]]} continue
+      if {![$path_end is_check] && ![$path_end is_path_delay]} continue
       set clock [get_name [$path_end target_clk]]
       set start [get_property [lindex [get_property $path_end points] 0] arrival]
       set arrival  [expr {[sta::time_sta_ui [$path_end data_arrival_time]] - $start}]
