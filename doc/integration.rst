@@ -53,12 +53,15 @@ the tile's files follow the same pattern under ``build/views/fst_tile/``.
 
 Each Liberty view is written in a session with its corner alone, from
 constraints without the ports' driving cell and load, so that neither is
-counted into the arcs. The timing-model writer leaves out the 5% derates and
-computes each input's setup and hold arc for a 0 ps edge, so these views, like
-the tile's, are optimistic at their inputs. At SS the tile's setup arcs lie
-18 to 34 ps below the tile's derated margin at a sharp edge and 81 to 98 ps
-below at 320 ps. This stays open until the views carry derated tables over
-the input slew.
+counted into the arcs. The timing-model writer gives each input's setup and
+hold arc as a single value, for an ideal edge and without the 5% derates.
+The flow therefore replaces every such arc by a table over the input
+transition (0 to 480 ps), computed in the same session with the derates in
+force and counted from the port. The macro's views assume an ideal edge at
+core_clk and cfg_clk, so the integrating design's clock slew at these pins
+adds a few picoseconds of internal latency that the views do not contain.
+The tile's views assume the edge that the top's root clock gates deliver,
+42 ps at SS, 29 ps at TT and 22 ps at FF (run top-08).
 
 3. Port timing
 ==============
