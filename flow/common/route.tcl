@@ -56,6 +56,20 @@ global_route -start_incremental
 detailed_placement {*}$legalize
 global_route -end_incremental {*}$congestion -congestion_report_file $reports/6_groute_repair_timing.rpt
 
+# Slew repair after timing repair
+# Setup repair removes buffers and the incremental routes then detour some
+# nets, so slews passed the limit after the only electrical repair (22 pins
+# in run top-08). This round keeps 20% inside the limit, since the detailed
+# routes load nets up to 10% more than the global routes.
+estimate_parasitics -global_routing
+set scan_enable [get_ports scan_en]
+unset_case_analysis $scan_enable
+repair_design -slew_margin 20 -cap_margin 10 -verbose
+set_case_analysis 0 $scan_enable
+global_route -start_incremental
+detailed_placement {*}$legalize
+global_route -end_incremental {*}$congestion -congestion_report_file $reports/6_groute_repair_final.rpt
+
 estimate_parasitics -global_routing
 flow_report 6_groute_repaired
 
