@@ -34,6 +34,12 @@ if {[info exists groute_allow_congestion] && $groute_allow_congestion} {
   set congestion -allow_congestion
   set iterations 10
 }
+
+# A level whose settings ask for it has its layers chosen by wire
+# resistance, on the first route and on every incremental one.
+if {[info exists groute_resistance_aware] && $groute_resistance_aware} {
+  lappend congestion -resistance_aware
+}
 pin_access
 global_route -congestion_iterations $iterations -verbose {*}$congestion \
   -congestion_report_file $reports/6_groute_congestion.rpt

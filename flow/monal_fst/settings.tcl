@@ -27,6 +27,11 @@ set min_routing_layer   M2
 set max_routing_layer   M7
 set groute_allow_congestion 1
 
+# Layers by resistance keep the strip's 100 um nets off M2 and the whole
+# clock trunk on M6 and M7. Without it half the trunk went to M4 and setup
+# missed by 105 ps at the first global route (run top-09).
+set groute_resistance_aware 1
+
 # Repair buffers on the wires to the tiles' pins start over the tiles and
 # channels, where there are no rows, and are legalized into the strip.
 set legalize_displacement {150 200}
