@@ -43,19 +43,50 @@ of the strip twice::
      1720.7   data arrival time
      -199.1   slack (VIOLATED)
 
-The cells of this loop sit at the same places as in run top-08, which
-closed it. At the first global route the launching register's clock came
-60 to 100 ps after the capturing one's (column register roots 2 and 4),
-where the clock tree's estimate had them within a few picoseconds. Setup
-repair stalled at -38.8 ps, and the hold repair that followed (259
-endpoints, worst -42.1 ps at the ``cmt_data`` input registers) and its
-legalization left -199.1 ps.
+The cells of this loop sit at the same places as in run top-08. Three
+effects of the global router's layer choice make it miss:
 
-The same global route with the trunk at single width gave -91.0 ps against
--105.0 ps, so the trunk's width is not the main cause. A trial outside the
-flow added an electrical repair at 20% margin and a second setup repair
-after the flow's: setup went from -199.1 to -103.0 and then -59.3 ps, with
-hold unchanged at -17.7 ps.
+- The router put the trunk root's west branch (186 um) and the nets
+  ``clock_trunk_1_0``, ``1_1``, ``2_1`` and ``2_3`` on M4 at default width,
+  and the east branch on M6 at triple width. The wire from the root to
+  ``1_0`` took 70.5 ps against 34.6 ps to ``1_1``, and the column register
+  roots, which the clock-tree stage had balanced on M6 resistance, came
+  out between 597 and 646 ps. On the worst pair the launching register's
+  clock is 625.3 ps late (column 2) and the capturing one's 520.4 ps early
+  (column 4), with 22.9 ps of pessimism removed.
+- Four strip nets of about 100 um run on M2, the most resistive horizontal
+  layer, so the loop's data path grew from 835 ps on the placement
+  estimate to 915.5 ps.
+- The slow west branch also made 259 hold misses at the ``cmt_data`` input
+  registers in column 0 (worst -45.9 ps), whose port budgets count from a
+  register in column 6. Their 560 hold buffers at the west end made the
+  incremental route take one 106 um net over 304 um, which left -199.1 ps.
+
+Routed run top-08 had the root's west branch on M4 as well, but half of
+``1_0`` on M6, so its two halves differed by 18.7 ps instead of about
+37 ps. None of the 20 worst setup or hold endpoints of top-09 is a tile
+pin, so the tile views' new arcs are not the cause.
+
+Trials from the same clock-tree database, at global route (setup at SS,
+hold at FF, after route repair unless noted):
+
+=================================================  ====================
+Variant                                            Setup, hold (ps)
+=================================================  ====================
+Flow as in this run                                -199.1, -17.7
+Trunk at single width (first route only)           -91.0 first route
+Second electrical and setup repair round           -59.3, -17.7
+Clock nets on M6 and M7 only                       -458.9 (1 endpoint),
+                                                   +10.0
+Layers by resistance on every global route         +6.4, +10.0
+=================================================  ====================
+
+With layers by resistance the trunk comes out on M6 and M7 alone, the
+column register means fall to 522 to 548 ps, and 42 hold endpoints remain
+before repair. The global route takes 3 min 22 s instead of 1 min 58 s,
+with no overflow. The flag is needed on every incremental route too,
+since without it the reroute after electrical repair sent long nets back
+to M2 (-150.5 ps). The top's settings now ask for it.
 
 .. image:: top-09.png
 
