@@ -159,3 +159,31 @@ slew at the top.
 The ECO's repair is not in this database, so the slew and hold misses
 stand. The trunk's layers were not read from the routed database. The
 second ECO trial of section 2 was judged by the flow's figures only.
+
+6. Flat timing on the derated views
+===================================
+
+After this run, the tile's views of run tile-07 were written again with
+the input check tables (commit ``57176b7``), and the project's flat
+timing check was run once more on this run's routed netlist and
+parasitics with those views. A first run counted 1,071 of 4,928 tile-pin
+checks apart, 968 of them at the result chain's hops between tiles, where
+the flat side read up to 43.1 ps more slack. At one of these pins the
+load's slack property read 526.10 ps while the worst path through it had
+482.06 ps and the top on the views 483.00 ps, because a pin's required
+time with clock reconvergence pessimism removed is not tied to the
+launching tile's clock path. The check now compares both sides with that
+removal off (``scripts/flat_timing/session.tcl``), and its selftest still
+catches every planted fault. The run then read::
+
+    corner  check    pins  untimed  failed  worst difference
+    ss      setup    2464      214       0           4.17 ps
+    ff      hold     2464      214      45          11.48 ps
+
+    TILE PINS FAIL: 45 of 4928 pin checks differ by more than 10 ps
+
+The 45 misses are hold checks at the row-end tiles' outputs (tiles 7 and
+15, ``chain_out_*`` and ``scan_out``), with the views 10.5 to 11.5 ps more
+optimistic than flat. Against the scalar views the same check had failed
+3,427 pins by up to 113.7 ps. The flat clock figures are unchanged
+(609.8 ps, skew 94.4 ps).

@@ -108,6 +108,12 @@ if {$::env(CLOCKS) eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
 
+# Both views are compared without clock reconvergence pessimism removal.
+# With it, a load pin's slack in the flat top read 44 ps above the worst
+# path through it at a result-chain hop (run top-08), since the pin's
+# required time is not tied to the launching tile's clock path.
+set ::sta_crpr_enabled 0
+
 # -----------------------------------------------------------------------------
 # Slack through every tile pin
 # -----------------------------------------------------------------------------
