@@ -741,10 +741,14 @@ top's registers nearest to the column. The tree builder grows a tree under
 each register root. Each register root is then delayed by a chain of buffers
 until the mean arrival of its registers equals the arrival at the column's
 tile clock pins plus the tile's mean insertion, which the tile's view gives as
-its clock tree path arcs. The trunk nets carry a rule of double width on M6
-and M7 and double spacing on M4 to M7. Double width on M4 and M5, where the
-kit allows only rectangles, left notches at the vias that the router could
-not clear (run top-06).
+its clock tree path arcs. The trunk nets carry a rule of triple width on M6
+and M7 and double spacing on M4 to M7. The kit forbids a width that is an
+even multiple of the minimum, which double width broke at short pieces
+(run top-08), and double width on M4 and M5, where the kit allows only
+rectangles, left notches at the vias that the router could not clear (run
+top-06). The global router chooses the top's layers by wire resistance,
+since without it half of the trunk went to M4 at default width and the
+column register roots came 50 to 100 ps apart (run top-09).
 
 14.3 Budget
 -----------
