@@ -17,3 +17,4 @@ top-07,2026-12-26,1e658bd,monal_fst,synthesis to GDS and views; sign-off FAIL (s
 top-08,2026-12-26,844583a,monal_fst,synthesis to GDS and views; ECO trials (repair off); sign-off FAIL (drc M7.W.3; open: electrical; slack; levels),8.0,0.0,-2.6,0,0 (router); 2 M7.W.3 (signoff),1416.6,9978
 top-09,2026-12-26,f13542a,monal_fst,floorplan to global route on the derated tile views; stopped in detailed route,-199.1,-7199.0,-17.7,0,,1445.6,10374
 tile-08,2026-12-26,72482ee,fst_tile,route (second electrical repair) to GDS and views; sign-off OPEN (electrical; slack),4.2,0.0,-4.8,0,0,9541.3,70256
+top-10,2026-12-27,72482ee,monal_fst,floorplan to GDS and views on the tile-08 views (layers by resistance); partial sign-off (slack open; electrical and clocks pass),-26.6,,-7.9,0,0 (router),5863.4,9880

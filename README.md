@@ -8,14 +8,15 @@ width 16, four interleaved contexts) test nonces in parallel, and the top
 dispatches grinding jobs, reports the lowest passing nonce and emits
 challenges and query indices.
 
-![Routed top, run top-08: 756.9 x 367.5 um, 16 tiles in two rows, M1 to M7](runs/top-08.png)
+![Routed top, run top-10: 756.9 x 367.5 um, 16 tiles in two rows, M1 to M7](runs/top-10.png)
 
 The design is not signed off. The tile was routed again in run tile-08 and
 its whole sign-off ended SIGNOFF OPEN on 5 slew pins and one hold endpoint.
 The top's last whole sign-off is that of run top-08, built on the tile's
 earlier views, whose input arcs were optimistic: it ended SIGNOFF FAIL on
 drc, and with the corrected views its setup at the tile inputs does not
-stand. The top rebuilt on the tile-08 views is run top-10 (see Status).
+stand. The top rebuilt on the tile-08 views (run top-10) is routed, with
+GDS and views, and has had a partial sign-off only (see Status).
 Every miss found is listed with its figure in `signoff/pending`.
 
 ## Targets and results
@@ -32,6 +33,8 @@ uncertainty.
 | Core clock, tile (signoff, every mode and corner) | 941 ps, slack >= 0 | setup +4.2 ps; hold -4.8 ps at FF on 1 of 17,139 endpoints | tile-08 |
 | Core clock, top (signoff, on the tile's scalar views) | 941 ps, slack >= 0 | setup +8.0 ps; hold -2.6 ps at FF on 1 of 4,594 endpoints | top-08 |
 | Core clock, top-08 on the derated tile views | slack >= 0 at the tile pins | setup -46.3 ps on the views, -50.4 ps flat, at `core_rst_n` of tiles 0 and 8 | top-08 |
+| Core clock, top on the derated tile views (signoff slack only) | 941 ps, slack >= 0 | setup -26.6 ps on 1 of 4,600 endpoints, output setup -21.4 ps on 2; hold -7.9 ps at FF on 11 of 4,594 | top-10 |
+| Slew and capacitance, top (signoff) | <= 320 ps | every pin within its limits (22 pins up to 486.8 ps in top-08) | top-10 |
 | Tile throughput | <= 192 cycles per permutation | 190 | tile bench `workload` |
 | Array throughput | <= 12 cycles per nonce | 11.875 | top bench `workload` |
 | Winning-nonce report | <= 24 cycles | 10 | `scripts/check_nonce_latency.sh` |
@@ -39,7 +42,7 @@ uncertainty.
 | Top's own cells (planned 12,000) | synthesis <= 36,000 | 8,551 synthesized, 9,978 routed | top-08 |
 | SLVT share | <= 32% | tile 21.8%, top 14.3% (21.7% of the 1,134,010 cells flat) | tile-08, top-08 |
 | Tile insertion and skew (SS) | <= 350 ps (280 designed), 80 ps | 249.9 ps late, 70.0 ps (own check) | tile-08 |
-| Top insertion and skew, flat (SS) | <= 595 ps, 100 ps | 609.8 ps, 94.4 ps flat (mean of early and late); 617.0 ps late, 51.8 ps on the tile's views | top-08 |
+| Top insertion and skew, flat (SS) | <= 595 ps, 100 ps | 609.8 ps, 94.4 ps flat (mean of early and late); 617.0 ps late, 51.8 ps on the tile's views; top-10: 643.0 ps late, 43.9 ps on the views | top-08, top-10 |
 | Tile shape | 1:2, 60% start | 88.56 x 177.12 um, 60.0% | tile-08 |
 | Top shape | two rows, strip, channels <= 12 um | 756.9 x 367.5 um, 4.0 um channels, 10.1 um ends, 8.1 um strip (22% start) | top-08 |
 | Scan chains | every chain returns its pattern | tile 4 chains pass; top 10 chains pass (routed netlists) | tile-08, top-08 |
@@ -89,7 +92,12 @@ gives triple width, which the deck allows.
 The top on the derated views (run top-09) missed setup by 105 ps at its
 first global route, because the router put half of the clock trunk on M4
 and long strip nets on M2. The top's route stage now chooses layers by
-wire resistance. TOP10_STATUS
+wire resistance. Rebuilt that way on the tile-08 views (run top-10), the
+top routes with no violation and has its GDS and views. A partial
+sign-off of slack, electrical and clocks finds every slew and capacitance
+limit met, setup -26.6 ps on one register and -21.4 ps at two outputs,
+and hold -7.9 ps at FF on 11 of the `cmt_data` input registers. Its whole
+sign-off, with drc, has not been run.
 
 Open, each in `signoff/pending` with its figure: the ECO stage's repair,
 which is off in both blocks because its route did not come out clean, and
