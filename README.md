@@ -32,7 +32,7 @@ uncertainty.
 |---|---|---|---|
 | Core clock, tile (signoff, every mode and corner) | 941 ps, slack >= 0 | setup +4.2 ps; hold -4.8 ps at FF on 1 of 17,139 endpoints | tile-08 |
 | Core clock, top (signoff, on the tile's scalar views) | 941 ps, slack >= 0 | setup +8.0 ps; hold -2.6 ps at FF on 1 of 4,594 endpoints | top-08 |
-| Core clock, top-08 on the derated tile views | slack >= 0 at the tile pins | setup -46.3 ps on the views, -50.4 ps flat, at `core_rst_n` of tiles 0 and 8 | top-08 |
+| Core clock, top-08 on the derated tile views | slack >= 0 at the tile pins | setup -20.0 ps on the views, -24.1 ps flat, at `core_rst_n` of tiles 0 and 8 | top-08 |
 | Core clock, top on the derated tile views (signoff slack only) | 941 ps, slack >= 0 | setup -26.6 ps on 1 of 4,600 endpoints, output setup -21.4 ps on 2; hold -7.9 ps at FF on 11 of 4,594 | top-10 |
 | Slew and capacitance, top (signoff) | <= 320 ps | every pin within its limits (22 pins up to 486.8 ps in top-08) | top-10 |
 | Tile throughput | <= 192 cycles per permutation | 190 | tile bench `workload` |
@@ -42,7 +42,7 @@ uncertainty.
 | Top's own cells (planned 12,000) | synthesis <= 36,000 | 8,551 synthesized, 9,978 routed | top-08 |
 | SLVT share | <= 32% | tile 21.8%, top 14.3% (21.7% of the 1,134,010 cells flat) | tile-08, top-08 |
 | Tile insertion and skew (SS) | <= 350 ps (280 designed), 80 ps | 249.9 ps late, 70.0 ps (own check) | tile-08 |
-| Top insertion and skew, flat (SS) | <= 595 ps, 100 ps | 609.8 ps, 94.4 ps flat (mean of early and late); 617.0 ps late, 51.8 ps on the tile's views; top-10: 643.0 ps late, 43.9 ps on the views | top-08, top-10 |
+| Top insertion and skew, flat (SS) | <= 595 ps, 100 ps | 609.8 ps, 94.4 ps flat (mean of early and late); 617.0 ps late, 51.8 ps on the tile's views; top-10: 611.0 ps, 82.1 ps flat, 643.0 ps late, 43.9 ps on the views | top-08, top-10 |
 | Tile shape | 1:2, 60% start | 88.56 x 177.12 um, 60.0% | tile-08 |
 | Top shape | two rows, strip, channels <= 12 um | 756.9 x 367.5 um, 4.0 um channels, 10.1 um ends, 8.1 um strip (22% start) | top-08 |
 | Scan chains | every chain returns its pattern | tile 4 chains pass; top 10 chains pass (routed netlists) | tile-08, top-08 |
@@ -51,7 +51,7 @@ uncertainty.
 | Mutants | >= 85% of 30, 70% of 20 | tile 28/30, 19/20; top 28/30, 14/20 | tile-08, CI |
 | Static IR drop | <= 3% in all (1.5% a level) | tile 0.35%; top 0.39% (VDD), 0.32% (VSS) | tile-08, top-08 |
 | Idle power | <= 15% of grinding | 2.69%: 9.17 mW idle against 341.4 mW grinding at TT, routed top and tiles | top-08 |
-| Flat against Liberty timing | within 10 ps | on the derated views: setup within 4.2 ps on every pin; 45 of 4,928 checks apart, all FF hold at the row-end tiles' outputs, up to 11.5 ps (3,427 up to 113.7 ps on the scalar views) | top-08 |
+| Flat against Liberty timing | within 10 ps | on the derated views: setup within 4.3 ps on every pin; 45 of 4,928 checks apart, all FF hold at the row-end tiles' outputs, up to 11.5 ps (3,427 up to 113.7 ps on the scalar views, top-08) | top-10 |
 
 The whole macro is about 2.6 times the planned cell count, because the tile
 maps to about 66,000 cells against the 26,000 of the plan (its 8,572 flip-flops
