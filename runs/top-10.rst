@@ -69,6 +69,13 @@ top-level paths that the global-route estimate had passing, at the
 ``cmt_data`` input registers and the ``cmt_ready`` and ``cmd_ready``
 outputs.
 
+A second partial run (``--only routing,corners,parasitics,placement,sdc,
+constrained,exceptions,grid,structure,crossings -j 5``) passed all ten
+checks, among them corners, which reads the tile's derated views at every
+corner, and routing::
+
+    SIGNOFF PARTIAL monal_fst (not signed off): 10 passed
+
 3. The project's own checks
 ===========================
 

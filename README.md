@@ -93,10 +93,12 @@ The top on the derated views (run top-09) missed setup by 105 ps at its
 first global route, because the router put half of the clock trunk on M4
 and long strip nets on M2. The top's route stage now chooses layers by
 wire resistance. Rebuilt that way on the tile-08 views (run top-10), the
-top routes with no violation and has its GDS and views. A partial
-sign-off of slack, electrical and clocks finds every slew and capacitance
-limit met, setup -26.6 ps on one register and -21.4 ps at two outputs,
-and hold -7.9 ps at FF on 11 of the `cmt_data` input registers. Its whole
+top routes with no violation and has its GDS and views. Partial
+sign-off runs pass electrical, clocks, routing, corners, parasitics,
+placement, grid, structure, crossings and the constraint checks, with every
+slew and capacitance limit met, and leave slack open: setup -26.6 ps on
+one register and -21.4 ps at two outputs, and hold -7.9 ps at FF on 11 of
+the `cmt_data` input registers. Its whole
 sign-off, with drc, has not been run.
 
 Open, each in `signoff/pending` with its figure: the ECO stage's repair,
