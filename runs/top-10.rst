@@ -76,6 +76,16 @@ corner, and routing::
 
     SIGNOFF PARTIAL monal_fst (not signed off): 10 passed
 
+A third (``--only lvs,size,equiv,power,ir -j 6``) passed all five::
+
+    PASS  lvs          7 of 7 items passed, 920 s
+    PASS  ir           2 of 2 items passed, 695 s
+    SIGNOFF PARTIAL monal_fst (not signed off): 5 passed
+
+The static IR drop is 8.97 mV (1.28%), inside the level's 1.5% but more
+than three times run top-08's 0.39%. The cause was not examined. Power is
+340.6 mW, 335.8 mW of it in the tiles.
+
 3. The project's own checks
 ===========================
 
@@ -111,6 +121,5 @@ latest late arrival, and the top's own registers are clocked between
 4. What went unchecked
 ======================
 
-drc, lvs, gate-level simulation, IR drop, power and the rest of the whole
-sign-off were not run on this top, nor were the idle-power and four-state
-checks. The trunk's layers were not read from the routed database.
+drc, gate-level simulation, rtl, mutants and the rest of the whole sign-off
+were not run on this top, nor were the idle-power and four-state checks. The trunk's layers were not read from the routed database.

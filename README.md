@@ -95,11 +95,12 @@ and long strip nets on M2. The top's route stage now chooses layers by
 wire resistance. Rebuilt that way on the tile-08 views (run top-10), the
 top routes with no violation and has its GDS and views. Partial
 sign-off runs pass electrical, clocks, routing, corners, parasitics,
-placement, grid, structure, crossings and the constraint checks, with every
+placement, grid, structure, crossings, lvs, equiv, size, power, ir (1.28%)
+and the constraint checks, with every
 slew and capacitance limit met, and leave slack open: setup -26.6 ps on
 one register and -21.4 ps at two outputs, and hold -7.9 ps at FF on 11 of
 the `cmt_data` input registers. Its whole
-sign-off, with drc, has not been run.
+sign-off, with drc and the gate-level runs, has not been run.
 
 Open, each in `signoff/pending` with its figure: the ECO stage's repair,
 which is off in both blocks because its route did not come out clean, and
