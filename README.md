@@ -49,7 +49,7 @@ uncertainty.
 | Four-state reset, grind after reset | no unknown control output | tile and top pass, grind outcome as the model | top-07, top-08 |
 | Coverage, lines and branches | >= 90% | tile 99.6%, 99.4%; top 98.4%, 96.1% | tile-08, CI |
 | Mutants | >= 85% of 30, 70% of 20 | tile 28/30, 19/20; top 28/30, 14/20 | tile-08, CI |
-| Static IR drop | <= 3% in all (1.5% a level) | tile 0.35%; top 0.39% (VDD), 0.32% (VSS) | tile-08, top-08 |
+| Static IR drop | <= 3% in all (1.5% a level) | tile 0.35%; top 1.28% (top-08: 0.39% VDD, 0.32% VSS) | tile-08, top-10 |
 | Idle power | <= 15% of grinding | 2.69%: 9.17 mW idle against 341.4 mW grinding at TT, routed top and tiles | top-08 |
 | Flat against Liberty timing | within 10 ps | on the derated views: setup within 4.3 ps on every pin; 45 of 4,928 checks apart, all FF hold at the row-end tiles' outputs, up to 11.5 ps (3,427 up to 113.7 ps on the scalar views, top-08) | top-10 |
 
