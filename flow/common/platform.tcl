@@ -34,7 +34,7 @@ source $platform_dir/liberty_suppressions.tcl
 # Cells the flow never picks, and the wire estimate
 proc flow_setup {} {
   set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}]
-  source $::platform_dir/setRC.tcl
+  source [file join [file dirname [dict get [info frame 0] file]] layer_rc.tcl]
 }
 
 proc flow_load_netlist {netlist top} {

@@ -49,8 +49,13 @@ flow_report 6_groute
 # -----------------------------------------------------------------------------
 # Repair on the global routes
 # -----------------------------------------------------------------------------
-set setup_margin 5
-set hold_margin  10
+# On the 20 worst endpoints, the extraction reads setup 13 ps (tile) and
+# 27 ps (top) worse than this estimate, and hold 9 and 21 ps worse, at the
+# 90th percentile (runs tile-08 and top-10). Most of the top's share is skew
+# on its clock trunk, because the extraction gives the triple-width wire
+# the resistance of a single one and the estimate does not.
+set setup_margin [dict get {fst_tile 15 monal_fst 30} $::env(BLOCK)]
+set hold_margin  [dict get {fst_tile 12 monal_fst 25} $::env(BLOCK)]
 flow_repair_design
 global_route -start_incremental
 detailed_placement {*}$legalize
@@ -65,12 +70,14 @@ global_route -end_incremental {*}$congestion -congestion_report_file $reports/6_
 # Slew repair after timing repair
 # Setup repair removes buffers and the incremental routes then detour some
 # nets, so slews passed the limit after the only electrical repair (22 pins
-# in run top-08). This round keeps 20% inside the limit, since the detailed
-# routes load nets up to 10% more than the global routes.
+# in run top-08). This round keeps 30% inside the slew limit and 20% inside
+# the capacitance limit. On pins over 200 ps the extraction reads slews up
+# to 42% above this estimate, and on nets over 10 fF loads up to 20% above
+# (90th percentiles, runs tile-08 and top-10).
 estimate_parasitics -global_routing
 set scan_enable [get_ports scan_en]
 unset_case_analysis $scan_enable
-repair_design -slew_margin 20 -cap_margin 10 -verbose
+repair_design -slew_margin 30 -cap_margin 20 -verbose
 set_case_analysis 0 $scan_enable
 global_route -start_incremental
 detailed_placement {*}$legalize

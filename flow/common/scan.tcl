@@ -147,6 +147,19 @@ proc scan_stitch_chain {in_port out_port flops} {
   }
 }
 
+# Stitch every chain of an order between its scan_in and scan_out ports and
+# write the chain report. Returns the chains as port, port, flops triples.
+proc scan_stitch_chains {order async_ports report} {
+  set chains {}
+  dict for {chain flops} $order {
+    set flops [scan_safe_end $flops $async_ports]
+    scan_stitch_chain "scan_in\[$chain\]" "scan_out\[$chain\]" $flops
+    lappend chains "scan_in\[$chain\]" "scan_out\[$chain\]" $flops
+  }
+  scan_report $report $chains
+  return $chains
+}
+
 # Record each chain's length and ends for the reports.
 proc scan_report {file chains} {
   set channel [open $file w]
@@ -157,4 +170,58 @@ proc scan_report {file chains} {
       [[lindex $flops 0] getName] [[lindex $flops end] getName]] ,]
   }
   close $channel
+}
+
+# -----------------------------------------------------------------------------
+# Chain order
+# -----------------------------------------------------------------------------
+
+# Chain j takes the j-th share of the flops from the west. It climbs the
+# western half of its share and comes down the eastern half, so both of
+# its ends lie near its pins on the south edge.
+proc scan_order_columns {count} {
+  set placed {}
+  foreach flop [scan_flops] {
+    lappend placed [concat [scan_location $flop] [list $flop]]
+  }
+  set placed [lsort -integer -index 0 $placed]
+  set length [expr {int(ceil([llength $placed] / double($count)))}]
+  set order [dict create]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set group [lrange $placed [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+    set half  [expr {[llength $group] / 2}]
+    set up    [lsort -integer -index 1 [lrange $group 0 [expr {$half - 1}]]]
+    set down  [lsort -integer -decreasing -index 1 [lrange $group $half end]]
+    set flops {}
+    foreach entry [concat $up $down] {
+      lappend flops [lindex $entry 2]
+    }
+    dict set order $chain $flops
+  }
+  return $order
+}
+
+# Each clock's flops form one chain, from west to east. The domains map a
+# clock root to its chain, and a flop on any other clock stops the stage.
+proc scan_order_clocks {domains} {
+  set members [dict create]
+  dict for {root chain} $domains {
+    dict set members $chain {}
+  }
+  foreach flop [scan_flops] {
+    set root [scan_clock_root $flop]
+    if {![dict exists $domains $root]} {
+      error "flop [$flop getName] is clocked from $root"
+    }
+    dict lappend members [dict get $domains $root] [concat [scan_location $flop] [list $flop]]
+  }
+  set order [dict create]
+  dict for {chain placed} $members {
+    set flops {}
+    foreach entry [lsort -integer -index 0 $placed] {
+      lappend flops [lindex $entry 2]
+    }
+    dict set order $chain $flops
+  }
+  return $order
 }

@@ -7,7 +7,7 @@ RUN      := flow/common/run_stage.sh
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 YOSYS    := yosys -c
 
-COMMON_TCL := flow/common/platform.tcl flow/common/scan.tcl flow/common/report.tcl
+COMMON_TCL := flow/common/platform.tcl flow/common/layer_rc.tcl flow/common/scan.tcl flow/common/report.tcl
 
 # -----------------------------------------------------------------------------
 # flow_views BLOCK STAGE VIEW_DIR INPUTS
@@ -19,7 +19,7 @@ define flow_views
 
 $(3)/views.stamp: $(4) FORCE
 	@mkdir -p $(3)
-	@$(STAMP) $$@ $(4) $$($(1)_SDC) $$($(1)_VIEW_FILES) flow/common/platform.tcl flow/common/views.tcl \
+	@$(STAMP) $$@ $(4) $$($(1)_SDC) $$($(1)_VIEW_FILES) flow/common/platform.tcl flow/common/layer_rc.tcl flow/common/views.tcl \
 	  $$(wildcard flow/$(1)/view_settings.tcl)
 
 $(3)/$(1).lef $(3)/$(1).v $(3)/$(1)_ss.lib $(3)/$(1)_tt.lib $(3)/$(1)_ff.lib &: $(3)/views.stamp
@@ -64,7 +64,8 @@ $$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/2_floorplan.stamp
 
 # Power grid
 $$($(1)_DIR)/3_pdn.stamp: $$($(1)_DIR)/2_floorplan.odb FORCE
-	@$(STAMP) $$@ $$($(1)_DIR)/2_floorplan.odb $(COMMON_TCL) flow/$(1)/settings.tcl flow/$(1)/pdn.tcl
+	@$(STAMP) $$@ $$($(1)_DIR)/2_floorplan.odb $(COMMON_TCL) flow/$(1)/settings.tcl flow/common/pdn.tcl \
+	  flow/$(1)/pdn.tcl
 
 $$($(1)_DIR)/3_pdn.odb: $$($(1)_DIR)/3_pdn.stamp
 	@$(RUN) $$($(1)_DIR) 3_pdn env $$($(1)_ENV) $(OPENROAD) flow/$(1)/pdn.tcl
@@ -72,7 +73,7 @@ $$($(1)_DIR)/3_pdn.odb: $$($(1)_DIR)/3_pdn.stamp
 # Placement
 $$($(1)_DIR)/4_place.stamp: $$($(1)_DIR)/3_pdn.odb FORCE
 	@$(STAMP) $$@ $$($(1)_DIR)/3_pdn.odb $$($(1)_VIEW_FILES) $$($(1)_SDC) $(COMMON_TCL) \
-	  flow/$(1)/settings.tcl flow/$(1)/place.tcl
+	  flow/$(1)/settings.tcl flow/common/spares.tcl flow/$(1)/place.tcl
 
 $$($(1)_DIR)/4_place.odb: $$($(1)_DIR)/4_place.stamp
 	@$(RUN) $$($(1)_DIR) 4_place env $$($(1)_ENV) $(OPENROAD) flow/$(1)/place.tcl

@@ -179,6 +179,76 @@ if {$check_tables} {
   puts "views: [expr {$tables - 1}] check arcs written as tables over [llength $check_transitions] transitions"
 }
 
+# -----------------------------------------------------------------------------
+# Early clock-to-output
+# -----------------------------------------------------------------------------
+# write_timing_model gives each clock-to-output arc the late delay, with the
+# larger of each pin's capacitance range, and the top derates it by 0.95 at
+# hold. Flat timing reads the tile's outputs up to 11.5 ps earlier at FF
+# (run top-10). In a corner that the view settings name, which is the hold
+# corner, every such arc is therefore lowered by the late-minus-early spread
+# of the port's arrival, computed here without derates for the unloaded
+# port. Setup at that corner then reads the early value, which is the
+# optimistic side where setup has the most slack.
+if {[info exists early_output_corners] && $corner in $early_output_corners} {
+  unset_timing_derate
+  proc port_arrival {port edge delay} {
+    set path_ends [find_timing_paths -${edge}_to $port -path_delay $delay -unconstrained \
+                     -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $path_ends] == 0} {
+      error "views: no $delay path to $port ($edge)"
+    }
+    return [sta::time_sta_ui [[lindex $path_ends 0] data_arrival_time]]
+  }
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+      set spread($name,$edge) [expr {[port_arrival $port $edge max] - [port_arrival $port $edge min]}]
+      if {$spread($name,$edge) < 0} {
+        error "views: early arrival of $name ($edge) after the late one"
+      }
+    }
+  }
+
+  set channel [open $view_lib]
+  set lines [split [read $channel] \n]
+  close $channel
+  set text {}
+  set pin {}
+  set arc {}
+  set lowered 0
+  set largest 0.0
+  for {set line_number 0} {$line_number < [llength $lines]} {incr line_number} {
+    set line [lindex $lines $line_number]
+    if {[regexp {^    pin\("(.+)"\) \{$} $line -> pin]} { set arc {} }
+    if {[regexp {timing_type : rising_edge;} $line]} {
+      set arc $pin
+    } elseif {[regexp {timing_type :} $line]} {
+      set arc {}
+    }
+    if {$arc ne "" && [regexp {^(\s*)values\("([^"]+)"\);$} $line -> indent values]
+        && [regexp {cell_(rise|fall)\(} [lindex $lines [expr {$line_number - 2}]] -> edge]} {
+      if {![info exists spread($arc,$edge)]} {
+        error "views: no early spread for $arc ($edge)"
+      }
+      set row {}
+      foreach value [split $values ,] {
+        lappend row [format %.5f [expr {$value - $spread($arc,$edge)}]]
+      }
+      lappend text "${indent}values(\"[join $row ,]\");"
+      set largest [expr {max($largest, $spread($arc,$edge))}]
+      incr lowered
+      continue
+    }
+    lappend text $line
+  }
+  set channel [open $view_lib w]
+  puts -nonewline $channel [join $text \n]
+  close $channel
+  puts [format "views: %d clock-to-output tables lowered to the early arrival, by up to %.1f ps" \
+    $lowered $largest]
+}
+
 # LEF and netlist
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef

@@ -4,7 +4,12 @@
 
 # ABC maps with the kit's script that maps for delay. The other script
 # left ripple chains on port paths, since ABC sees no input arrival times.
-fst_tile_VERILOG     := $(sort $(wildcard $(RTL_DIR)/*.sv))
+# The top's own modules are left out, so that a change to them leaves the
+# tile's stages as they are.
+fst_tile_TOP_ONLY    := monal_fst fst_challenge_packer fst_dispatch fst_query_sampler \
+                        fst_register_port fst_reset_control fst_row_end fst_sequencer fst_sync
+fst_tile_VERILOG     := $(filter-out $(patsubst %,$(RTL_DIR)/%.sv,$(fst_tile_TOP_ONLY)), \
+                          $(sort $(wildcard $(RTL_DIR)/*.sv)))
 fst_tile_BLACKBOXES  :=
 fst_tile_PERIOD_PS   := 941
 fst_tile_ABC_SCRIPT  := $(FLOW_HOME)/scripts/abc_area.script

@@ -3,6 +3,7 @@
 # =============================================================================
 source $::env(FLOW_DIR)/common/platform.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
+source $::env(FLOW_DIR)/common/spares.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/fst_tile/settings.tcl
 set block_dir $::env(BLOCK_DIR)
@@ -14,6 +15,11 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 set block [ord::get_db_block]
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+spare_place 30 30
+
+# -----------------------------------------------------------------------------
 # Global placement
 # -----------------------------------------------------------------------------
 global_placement -timing_driven -routability_driven -density $place_density \
@@ -23,30 +29,9 @@ global_placement -timing_driven -routability_driven -density $place_density \
 # Scan chains
 # -----------------------------------------------------------------------------
 
-# Chain j takes the j-th quarter of the flops from the west. It climbs the
-# western half of its quarter and comes down the eastern half, so both of
-# its ends lie near its pins on the south edge.
-set placed {}
-foreach flop [scan_flops] {
-  lappend placed [concat [scan_location $flop] [list $flop]]
-}
-set placed [lsort -integer -index 0 $placed]
-set length [expr {int(ceil([llength $placed] / double($scan_chains)))}]
-set chains {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set group [lrange $placed [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-  set half  [expr {[llength $group] / 2}]
-  set up    [lsort -integer -index 1 [lrange $group 0 [expr {$half - 1}]]]
-  set down  [lsort -integer -decreasing -index 1 [lrange $group $half end]]
-  set flops {}
-  foreach entry [concat $up $down] {
-    lappend flops [lindex $entry 2]
-  }
-  set flops [scan_safe_end $flops {}]
-  scan_stitch_chain "scan_in\[$chain\]" "scan_out\[$chain\]" $flops
-  lappend chains "scan_in\[$chain\]" "scan_out\[$chain\]" $flops
-}
-scan_report $block_dir/reports/4_place_scan_chains.csv $chains
+# Chain j takes the j-th quarter of the flops from the west, so its pins
+# lie under that quarter.
+scan_stitch_chains [scan_order_columns $scan_chains] {} $block_dir/reports/4_place_scan_chains.csv
 flow_check_constraints
 
 # -----------------------------------------------------------------------------

@@ -32,3 +32,15 @@ set supply_pin_layer    M5
 # -----------------------------------------------------------------------------
 set place_density       0.68
 set scan_chains         4
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+set clock_spine_buffer     BUFx16f_ASAP7_75t_SL
+set clock_tap_south_y      25.0
+set clock_tap_middle_y     70.0
+set clock_band_south       50.0
+set clock_band_north       115.0
+set clock_south_gates      {u_internal.u_value_gate.u_icg}
+set clock_cluster_size     30
+set clock_cluster_diameter 40

@@ -13,3 +13,6 @@ set clock_transition {
 
 # Input check tables
 set check_tables 1
+
+# Early clock-to-output arcs in the hold corner's view
+set early_output_corners {ff}

@@ -2,30 +2,20 @@
 # pdn.tcl  monal_fst power grid, strip rails and M6/M7 mesh
 # =============================================================================
 source $::env(FLOW_DIR)/common/platform.tcl
+source $::env(FLOW_DIR)/common/pdn.tcl
 source $::env(FLOW_DIR)/monal_fst/settings.tcl
 set block_dir $::env(BLOCK_DIR)
 
 flow_load_db $block_dir/2_floorplan.odb
 
-# Supply nets
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
-
 # Strip rails and die mesh
 # M5 straps are cut away over the tiles, whose own M5 straps take their
 # place. M6 and M7 run over the whole core, and only M7 reaches the die
 # edge, since a strap that reaches it becomes a supply pin.
-define_pdn_grid -name top -voltage_domains CORE -pins $supply_pin_layer
-add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+pdn_core_grid top
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 1.0
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0 \
   -extend_to_boundary
-add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 # The kit's via rule wants 45 nm between V6 cuts, which pdngen's default
 # array breaks.
