@@ -357,9 +357,10 @@ Bit   Set by
 
 ``core_rst_n`` and ``cfg_rst_n`` are active low and asynchronous. Each is
 synchronized into its own domain on assertion as well as on release. In the
-functional mode the logic behind a port takes its reset at the third or fourth
-rising edge of its clock after the reset input falls, and leaves it likewise
-after the input rises. Each reset must be held for at least its minimum length,
+functional mode the logic behind a port takes its reset at the fourth or
+fifth rising edge of ``core_clk`` after ``core_rst_n`` falls, or at the third
+or fourth rising edge of ``cfg_clk`` after ``cfg_rst_n`` falls, and leaves it
+likewise after the input rises. Each reset must be held for at least its minimum length,
 which is 32 ``core_clk`` cycles for ``core_rst_n`` and 4 ``cfg_clk`` cycles for
 ``cfg_rst_n`` (MONAL-FST Specification, section 11.3). Either reset may be
 asserted and released at any time relative to the other and to either clock.

@@ -550,6 +550,24 @@ reaches the tiles through a register pipeline of the same depth D_R to every
 tile (D_R = 3). In ``test_mode`` both synchronizers are
 bypassed.
 
+The west and east ports are 757 um apart, and a single forcing register
+between them missed the output budget at ``cmt_ready`` and ``cmd_ready`` by
+21.4 ps (run top-10). The synchronized core reset is therefore registered
+once more in three copies, listed below, which change in the same cycle. A
+synchronizer's first stage may feed only its second, so the copies load from
+the second stage, and the core reset reaches the logic one cycle later than
+the synchronizer alone would give. The forcing takes no part of the
+``test_mode`` bypass, so no path from a reset port reaches an output port in
+either mode.
+
+========================  ===============================================
+Register                  Drives
+========================  ===============================================
+``core_reset_q``          The synchronized core reset of the logic
+``port_enable_west_q``    The forcing of ``cmt_ready`` and ``cmd_ready``
+``port_enable_east_q``    The forcing of ``chl_valid`` and ``qry_valid``
+========================  ===============================================
+
 11.2 Effect of each reset
 -------------------------
 
@@ -587,10 +605,11 @@ Stage                                  Cycles
 =====================================  ======================
 Capture of the asynchronous edge       1
 Synchronizer                           2
+Reset copy register                    1
 Reset pipeline to the tiles, D_R       3
 Enable pipeline to the gates, D_E      at most 8
 Forced-open cycles after release       2
-Total, at most 32                      16
+Total, at most 32                      17
 =====================================  ======================
 
 ``cfg_rst_n`` must be held low for at least 4 ``cfg_clk`` cycles. One cycle
@@ -686,8 +705,11 @@ because the power grid places no via on a rail that lies on a tile's edge,
 and in run top-07 both VSS edge rails of the strip were fed only from their
 east ends (232 mV of drop). The strip is 30 rows (8.10 um), and the die is
 756.9 x 367.5 um (run top-08). The variants that led to this floorplan are
-compared in run top-06. The top's starting utilization is 22% (run top-08),
-against the 60% that the plan gives for the strip.
+compared in run top-06. The strip is a routing channel for the top-level
+wiring along the 757 um die as much as a cell area, so its height is set by
+congestion and timing. Its starting utilization is recorded (22% in run
+top-08) and is not a target, since the requirements fix the starting
+utilization of the tile alone.
 
 13.3 Pins
 ---------
@@ -710,6 +732,36 @@ west pins are spread over 60 um of edge centred on the strip, which gives about
 pin there must turn into the end channel. The port wires run over the row's
 end tile on M6 and drop into the strip beside their buffers. The east pins are
 placed the same way.
+
+13.4 Spare cells
+----------------
+
+Both levels carry spare gates for metal-only changes. They stand in groups of
+ten cells abutted in one row. A group holds two each of ``INVx2``, ``BUFx2``,
+``NAND2x1`` and ``NOR2x1`` (LVT), a ``TIEHIx1`` that holds the NAND2 inputs high
+and a ``TIELOx1`` that holds every other input low. The outputs are left open.
+The kit has no 2:1 multiplexer cell, and no spare flip-flop is placed, because
+an unclocked register fails the constraint checks. The groups are placed on a
+regular grid over the rows before global placement and are fixed, so the
+placer works around them. Every spare and tie net is dont_touch, so repair
+never sizes or removes one, and a change must clear that mark on the cells it
+uses. The names begin with ``spare_``. The grids are given below, with the
+counts and areas of a trial placement of both levels.
+
+=====  ========================================  ======  =====  ====  =========
+Level  Grid                                      Groups  Gates  Ties  Area
+=====  ========================================  ======  =====  ====  =========
+Tile   3 x 6 at 28.8 x 29.2 um                   18      144    36    12.6 um^2
+Top    15 x 2 along the strip, 48.4 um apart     30      240    60    21.0 um^2
+=====  ========================================  ======  =====  ====  =========
+
+On the tile no point of the core is more than about 15 um in x or y from a
+group, and the spares take 0.14% of its 9,065 um^2 of cells. The top's two
+lines lie on rows 7 and 22 of the strip's 30, a quarter of its height from
+each edge, so the middle row stays free for the clock trunk, and the spares
+take 1.6% of the top's 1,311 um^2 of cells. The spares are counted apart from
+the function's cells. In the trial placement the tile had 65,501 cells, of
+which 180 were spares, and the top had 9,665 cells, of which 300 were spares.
 
 14. Clock tree
 ==============
@@ -915,11 +967,24 @@ FF as well.
 ====================
 
 Sign-off's mutant check draws 30 mutants at each level. The survivors below
-change no behaviour at the ports, for the reason given, so no test can kill
-them. They stay listed as survivors and are not removed from the draw. One
-further top survivor, an inverted bit of tile 11's tested-word sum, moved the
-tested word by 16 and is killed by the four grinds with a word next to the
-difficulty limit at the end of the top testbench's ``grind`` run.
+change no behaviour at the ports, for the reason given, so no test at the
+ports can kill them. They stay listed as survivors and are not removed from
+the draw. One further top survivor, an inverted bit of tile 11's tested-word
+sum, moved the tested word by 16 and is killed by the four grinds with a word
+next to the difficulty limit at the end of the top testbench's ``grind`` run.
+
+Tile 2's gate enable stuck at 1 (``monal_fst.sv:330``) also shows nothing at
+the ports, because tiles 2 to 7 only capture the same idle data again, but it
+leaves them clocked between grinding calls against section 10. It is killed
+by the tile-clock watch of the top testbench, which fails on any rising edge
+out of a root or bank clock gate once the sequencer has been idle for 16
+cycles. That allows for the enable pipeline of at most ``TILES``/2 cycles
+after a command and for the forced-open window, which ends at most 16 cycles
+after a core reset's release (section 11.3). The watch reaches inside the
+design, which sign-off's main bench must not, so sign-off builds it only in
+an extra bench of the ``regs`` and ``grind_drain`` runs. That bench counts
+for the mutant check but not at a release, where the mutant remains a
+survivor.
 
 .. list-table::
    :header-rows: 1
@@ -949,10 +1014,6 @@ difficulty limit at the end of the top testbench's ``grind`` run.
      - ``fst_modsquare.sv:33``, bit 1 of the first packed row stuck at 0
      - That bit is the constant 0 of the first partial product, and the row
        merged into it is shifted by 36.
-   * - Top
-     - ``monal_fst.sv:328``, tile 2's gate enable stuck at 1
-     - Tiles 2 to 7 stay clocked while their inputs from tile 1 hold both
-       valids low, so they only capture the same idle data again.
    * - Top
      - ``fst_external_layer.sv:58``, tile 15's first word loaded every cycle
      - Lane 1 of a group is always issued in the cycle after lane 0, so the

@@ -13,7 +13,8 @@ module fst_reset_control #(
   input  logic             test_mode,
 
   output logic             core_reset_n,
-  output logic             core_port_enable,
+  output logic             core_port_enable_west,
+  output logic             core_port_enable_east,
   output logic             cfg_reset_n,
   output logic             cfg_port_enable,
 
@@ -47,14 +48,41 @@ module fst_reset_control #(
     .q   (cfg_sync_n)
   );
 
+  // Core reset copies
+  // The west and east ports lie 757 um apart, so each edge gets its own copy
+  // of the synchronized reset to force its handshake outputs, and the logic
+  // takes a third. All three load from the synchronizer's last stage, since
+  // its first stage may feed nothing else, and so the outputs still drop in
+  // the cycle in which the logic sees the reset. The keep stops synthesis
+  // from merging the copies.
+  logic core_reset_q;
+  logic port_enable_west_q;
+  logic port_enable_east_q;
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    core_reset_q <= core_sync_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    port_enable_west_q <= core_sync_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    port_enable_east_q <= core_sync_n;
+  end
+
   // Scan bypass
-  assign core_reset_n = test_mode ? core_rst_n : core_sync_n;
+  assign core_reset_n = test_mode ? core_rst_n : core_reset_q;
   assign cfg_reset_n  = test_mode ? cfg_rst_n : cfg_sync_n;
 
-  // Port gating takes the synchronizer output itself, so no path from a
-  // reset port reaches an output port even with test_mode set.
-  assign core_port_enable = core_sync_n;
-  assign cfg_port_enable  = cfg_sync_n;
+  // Port gating takes registers behind the synchronizer only, so no path
+  // from a reset port reaches an output port even with test_mode set.
+  assign core_port_enable_west = port_enable_west_q;
+  assign core_port_enable_east = port_enable_east_q;
+  assign cfg_port_enable       = cfg_sync_n;
 
   // ===========================================================================
   // Tile reset pipeline

@@ -572,11 +572,25 @@ module fst_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The job lane is kept as a count and as a one-hot select, which loads the
+  // decoded next count, so the two agree from the first edge on. The job
+  // word multiplexer is then an AND-OR of registered selects.
+  logic [3:0]  job_lane_next;
+  logic [15:0] job_lane_select_q;
+
+  always_comb begin
+    job_lane_next = job_lane_q;
     if (state_q == JOB_CLOCK) begin
-      job_lane_q <= '0;
+      job_lane_next = '0;
     end else if (state_q == JOB_STATE_WORDS) begin
-      job_lane_q <= job_lane_q + 4'd1;
+      job_lane_next = job_lane_q + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    job_lane_q <= job_lane_next;
+    for (int i = 0; i < 16; i++) begin
+      job_lane_select_q[i] <= job_lane_next == 4'(i);
     end
   end
 
@@ -589,8 +603,16 @@ module fst_sequencer #(
   logic [31:0] job_data_q;
   logic        job_both_q;
   logic [31:0] setup_word;
+  logic [30:0] job_lane_word;
 
   assign setup_word = {19'd0, NONCE_STEP, difficulty_q, in_count_q[2:0]};
+
+  always_comb begin
+    job_lane_word = '0;
+    for (int i = 0; i < 16; i++) begin
+      job_lane_word = job_lane_word | (lane_q[i] & {31{job_lane_select_q[i]}});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -618,7 +640,7 @@ module fst_sequencer #(
       end
       default: begin
         job_kind_q <= JOB_STATE;
-        job_data_q <= {1'b0, lane_q[job_lane_q]};
+        job_data_q <= {1'b0, job_lane_word};
       end
     endcase
   end

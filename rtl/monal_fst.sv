@@ -47,7 +47,8 @@ module monal_fst #(
   // ===========================================================================
 
   logic             core_reset_n;
-  logic             core_port_enable;
+  logic             core_port_enable_west;
+  logic             core_port_enable_east;
   logic             cfg_reset_n;
   logic             cfg_port_enable;
   logic [TILES-1:0] tile_reset_n;
@@ -57,18 +58,19 @@ module monal_fst #(
   fst_reset_control #(
     .TILES (TILES)
   ) u_reset_control (
-    .core_clk         (core_clk),
-    .cfg_clk          (cfg_clk),
-    .core_rst_n       (core_rst_n),
-    .cfg_rst_n        (cfg_rst_n),
-    .test_mode        (test_mode),
-    .core_reset_n     (core_reset_n),
-    .core_port_enable (core_port_enable),
-    .cfg_reset_n      (cfg_reset_n),
-    .cfg_port_enable  (cfg_port_enable),
-    .tile_reset_n     (tile_reset_n),
-    .gate_force       (gate_force),
-    .tiles_ready      (tiles_ready)
+    .core_clk              (core_clk),
+    .cfg_clk               (cfg_clk),
+    .core_rst_n            (core_rst_n),
+    .cfg_rst_n             (cfg_rst_n),
+    .test_mode             (test_mode),
+    .core_reset_n          (core_reset_n),
+    .core_port_enable_west (core_port_enable_west),
+    .core_port_enable_east (core_port_enable_east),
+    .cfg_reset_n           (cfg_reset_n),
+    .cfg_port_enable       (cfg_port_enable),
+    .tile_reset_n          (tile_reset_n),
+    .gate_force            (gate_force),
+    .tiles_ready           (tiles_ready)
   );
 
   // ===========================================================================
@@ -148,7 +150,7 @@ module monal_fst #(
   ) u_sequencer (
     .clk                   (core_clk),
     .reset_n               (core_reset_n),
-    .port_enable           (core_port_enable),
+    .port_enable           (core_port_enable_west),
     .cmd_valid             (cmd_valid),
     .cmd_data              (cmd_data),
     .cmd_ready             (cmd_ready),
@@ -192,7 +194,7 @@ module monal_fst #(
   fst_challenge_packer u_challenge_packer (
     .clk         (core_clk),
     .reset_n     (core_reset_n),
-    .port_enable (core_port_enable),
+    .port_enable (core_port_enable_east),
     .word_valid  (challenge_word_valid),
     .word        (sample_word),
     .credit      (challenge_credit),
@@ -204,7 +206,7 @@ module monal_fst #(
   fst_query_sampler u_query_sampler (
     .clk         (core_clk),
     .reset_n     (core_reset_n),
-    .port_enable (core_port_enable),
+    .port_enable (core_port_enable_east),
     .setup       (query_setup),
     .log_size    (query_log_size),
     .word_valid  (query_word_valid),

@@ -3,6 +3,7 @@
 # =============================================================================
 source $::env(FLOW_DIR)/common/platform.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
+source $::env(FLOW_DIR)/common/spares.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/monal_fst/settings.tcl
 set block_dir $::env(BLOCK_DIR)
@@ -29,6 +30,92 @@ buffer_ports -inputs -buffer_cell HB4xp67_ASAP7_75t_L
 set_case_analysis 0 [get_ports test_mode]
 set_dont_use [get_lib_cells HB4xp67_ASAP7_75t_L]
 buffer_ports -outputs
+
+# -----------------------------------------------------------------------------
+# Port enable copies
+# -----------------------------------------------------------------------------
+
+# Each copy of the core port enable is fixed at the end of the strip row
+# nearest its edge's handshake pins, before the spares and the placer take
+# the row ends. A placed copy would not stay there, because global
+# placement starts every movable cell afresh. The long wire is left on the
+# copy's input from the synchronizer, which has the whole period.
+# Synthesis may name a copy after the net it drives at the top.
+set enable_ports {
+  west {cmt_ready cmd_ready}
+  east {chl_valid qry_valid}
+}
+foreach {edge ports} $enable_ports {
+  set copies {}
+  foreach inst [$block getInsts] {
+    set name   [string map {\\ {}} [$inst getName]]
+    set master [[$inst getMaster] getName]
+    if {([string match "u_reset_control.port_enable_${edge}_q*" $name]
+         || [string match "core_port_enable_${edge}\$*" $name])
+        && ([string match SDF* $master] || [string match DFF* $master])} {
+      lappend copies $inst
+    }
+  }
+  if {![llength $copies]} {
+    error "no port enable register for the $edge ports"
+  }
+
+  set pin_y 0.0
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+      error "port $port has no pin"
+    }
+    set box [$bterm getBBox]
+    set pin_y [expr {$pin_y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $ports]}]
+  }
+  set row ""
+  foreach candidate [$block getRows] {
+    set box      [$candidate getBBox]
+    set distance [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - $pin_y)}]
+    if {$row eq "" || $distance < $nearest} {
+      set row     $candidate
+      set nearest $distance
+    }
+  }
+  set row_box [$row getBBox]
+  set site    [[$row getSite] getWidth]
+
+  set blockers {}
+  foreach inst [$block getInsts] {
+    if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]} {
+      lappend blockers [list [$box xMin] [$box xMax]]
+    }
+  }
+  # West copies walk east from the row start, east copies west from its end.
+  set step [expr {$edge eq "west" ? $site : -$site}]
+  foreach copy $copies {
+    set width [[$copy getMaster] getWidth]
+    set x [expr {$edge eq "west" ? [$row_box xMin] : [$row_box xMax] - $site * int(ceil(double($width) / $site))}]
+    set moved 1
+    while {$moved} {
+      set moved 0
+      foreach blocker $blockers {
+        lassign $blocker left right
+        if {$x < $right && $x + $width > $left} {
+          incr x $step
+          set moved 1
+        }
+      }
+      if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} {
+        error "no free site for [$copy getName] in row [$row getName]"
+      }
+    }
+    $copy setOrient [$row getOrient]
+    $copy setLocation $x [$row_box yMin]
+    $copy setPlacementStatus FIRM
+    lappend blockers [list $x [expr {$x + $width}]]
+    puts [format "port enable %s at (%.3f, %.3f) for %s" [$copy getName] \
+      [expr {$x / double([$block getDefUnits])}] [expr {[$row_box yMin] / double([$block getDefUnits])}] $ports]
+  }
+}
 
 # -----------------------------------------------------------------------------
 # Strip fence
@@ -60,6 +147,14 @@ foreach inst [$block getInsts] {
 }
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# Two lines of groups, a quarter of the strip from each edge, keep the
+# strip's middle row free for the clock trunk.
+spare_place 50 4
+
+# -----------------------------------------------------------------------------
 # Global placement
 # -----------------------------------------------------------------------------
 
@@ -77,26 +172,8 @@ odb::dbRegion_destroy $strip_region
 # chain 8 on cfg_clk and chain 9 on core_clk, so that no chain changes
 # clock and none needs a lockup latch. Each runs west to east along the
 # strip, from its scan_in pin to its scan_out pin.
-set domains {cfg_clk 8 core_clk 9}
-set members [dict create 8 {} 9 {}]
-foreach flop [scan_flops] {
-  set root [scan_clock_root $flop]
-  if {![dict exists $domains $root]} {
-    error "flop [$flop getName] is clocked from $root"
-  }
-  dict lappend members [dict get $domains $root] [concat [scan_location $flop] [list $flop]]
-}
-set chains {}
-dict for {chain placed} $members {
-  set flops {}
-  foreach entry [lsort -integer -index 0 $placed] {
-    lappend flops [lindex $entry 2]
-  }
-  set flops [scan_safe_end $flops {core_rst_n cfg_rst_n}]
-  scan_stitch_chain "scan_in\[$chain\]" "scan_out\[$chain\]" $flops
-  lappend chains "scan_in\[$chain\]" "scan_out\[$chain\]" $flops
-}
-scan_report $block_dir/reports/4_place_scan_chains.csv $chains
+set members [scan_order_clocks {cfg_clk 8 core_clk 9}]
+set chains  [scan_stitch_chains $members {core_rst_n cfg_rst_n} $block_dir/reports/4_place_scan_chains.csv]
 
 # The stitch joins each chain's scan_out port to its last flop's output
 # net, in place of the port's buffer, and that net may feed logic too (run
