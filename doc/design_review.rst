@@ -8,7 +8,7 @@ MONAL-FST Design Review
 The plan was reviewed before any design work by working concrete cases through
 it and recomputing its budgets. Every fault was shown with a failing case, and
 the plan was corrected for each. Rows DR-1 to DR-10 come from that review and
-rows S-1 to S-4 from a second reading of the corrected plan. Each row names the
+rows S-1 to S-5 from a second reading of the corrected plan. Each row names the
 test or run that covers the case. The findings are listed below.
 
 .. list-table::
@@ -172,3 +172,19 @@ test or run that covers the case. The findings are listed below.
        handshake outputs are forced low by the synchronized reset in the
        cycle in which the logic sees it.
      - ``tb/monal_fst_tb.sv +test=reset_edge``.
+   * - S-5
+     - For k up to 24 the threshold T is p - 1, so the sampler must reject
+       exactly the word p - 1 and accept p - 2. No port can steer a squeeze
+       to p - 1, so the top testbench cannot tell a threshold or compare
+       that is off by one from the correct one.
+     - low
+     - None in the RTL, which takes the threshold as p - 1 with its low k
+       bits cleared, equal to T for every k from 1 to 30. The missing test
+       is added at the sampler's own ports.
+     - ``tb/fst_query_sampler_tb.sv`` (``tb/run_sampler.sh``, run in CI).
+       For every k from 1 to 30 it sends p - 1, p - 2, T - 1, T, 0, p,
+       2^31 - 1, twelve words around T and 40 random words, and checks each
+       verdict and each index (the word mod 2^k). For k = 0 and 31 it sends
+       no word and expects no verdict or index. The bench fails with its own
+       threshold one above or one below T, and on a copy of the sampler
+       whose compare includes T.

@@ -135,3 +135,17 @@ reason = "held on cfg_clk from the request until the acknowledge, and read on co
 scheme = "qualified"
 from   = ["u_register_port.cross_rdata_q"]
 reason = "loaded on core_clk once per access before the acknowledge, and taken on cfg_clk only after the synchronized acknowledge"
+
+# ------------------------------------------------------------------------------
+# Tile clocks watched inside the design
+# ------------------------------------------------------------------------------
+
+# The main bench stays portable to the netlists. This build also binds a probe
+# to every clock gate cell and fails on an edge while the sequencer is idle,
+# which no port shows.
+[[extra_bench]]
+top       = "monal_fst_tb"
+files     = ["tb/monal_fst_tb.sv"]
+defines   = ["TILE_CLOCK_WATCH"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=regs", "+test=grind_drain"]
