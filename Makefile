@@ -62,6 +62,12 @@ ci-flow: tile-place tile-check check-selftest
 check-selftest:
 	python3 scripts/check_floorplan.py --selftest
 
+# The routed top's clock trunk on M6 and M7. It needs the routed database,
+# so it stands apart from top-check, which runs after placement.
+.PHONY: top-check-routed
+top-check-routed: $(monal_fst_DIR)/7_eco.odb
+	openroad -python -exit scripts/check_floorplan.py --level monal_fst --routed $(monal_fst_DIR)/7_eco.odb
+
 # Landing checks of .ci/run: model, benches and mutants of both levels,
 # the tile through global placement, and early sign-off of both levels.
 .PHONY: ci

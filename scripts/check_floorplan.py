@@ -1,12 +1,16 @@
 #!/usr/bin/env python3
 # =============================================================================
-# check_floorplan.py  Floorplan and scan targets on the placed design
+# check_floorplan.py  Floorplan, scan and clock trunk targets
 # =============================================================================
-"""Hold a level's placed database and flow settings to the floorplan and scan targets.
+"""Hold a level's placed database and flow settings to the floorplan and scan targets, and the
+routed top's clock trunk to M6 and M7.
 
     openroad -python -exit scripts/check_floorplan.py --level fst_tile \\
         --floorplan build/flow/fst_tile/2_floorplan.odb --placed build/flow/fst_tile/4_place.odb
+    openroad -python -exit scripts/check_floorplan.py --level monal_fst --routed build/flow/monal_fst/7_eco.odb
     python3 scripts/check_floorplan.py --selftest
+    python3 scripts/check_floorplan.py --selftest --level monal_fst
+    python3 scripts/check_floorplan.py --selftest --level monal_fst --routed build/flow/monal_fst/7_eco.odb
 
 Exit status 1 on any miss, 2 when the check cannot run.
 """
@@ -36,8 +40,6 @@ TARGETS = {
         "scan_chains": 4,
     },
     "monal_fst": {
-        "utilization": 0.60,
-        "utilization_tolerance": 0.02,
         "max_routing_layer": "M7",
         "supply_pin_layer": "M7",
         "pin_layers": {"M4", "M6"},
@@ -166,8 +168,9 @@ def check_settings(report, level, settings):
                   "settings", f"min_routing_layer {settings['min_routing_layer']} is not below the top layer")
     report.expect(settings["supply_pin_layer"] == target["supply_pin_layer"], "settings",
                   f"supply_pin_layer {settings['supply_pin_layer']}, expected {target['supply_pin_layer']}")
-    report.expect(abs(float(settings["utilization"]) - target["utilization"]) < 1e-9, "settings",
-                  f"utilization {settings['utilization']}, expected {target['utilization']}")
+    if "utilization" in target:
+        report.expect(abs(float(settings["utilization"]) - target["utilization"]) < 1e-9, "settings",
+                      f"utilization {settings['utilization']}, expected {target['utilization']}")
 
 
 def check_utilization(report, level, floorplan):
@@ -175,9 +178,12 @@ def check_utilization(report, level, floorplan):
     area = sum(floorplan.area(inst.getMaster()) for inst in floorplan.cells())
     rows = floorplan.core_rows_area()
     utilization = area / rows if rows else 0.0
-    report.expect(abs(utilization - target["utilization"]) <= target["utilization_tolerance"],
-                  "utilization", f"starting utilization {utilization:.3f}, target "
-                  f"{target['utilization']:.2f} +- {target['utilization_tolerance']:.2f}")
+    # The requirements fix the tile's starting utilization only. The top's
+    # strip is sized for routing and timing, so its figure is reported.
+    if "utilization" in target:
+        report.expect(abs(utilization - target["utilization"]) <= target["utilization_tolerance"],
+                      "utilization", f"starting utilization {utilization:.3f}, target "
+                      f"{target['utilization']:.2f} +- {target['utilization_tolerance']:.2f}")
     return utilization
 
 
@@ -517,6 +523,107 @@ def check_top(report, settings, floorplan, placed):
 
 
 # -----------------------------------------------------------------------------
+# Routed trunk
+# -----------------------------------------------------------------------------
+TRUNK_PREFIX = "clock_trunk"
+TRUNK_LAYERS = ("M6", "M7")
+# Lower-layer shapes within this distance of one of the net's pins belong
+# to that pin's via stack or pin access.
+PIN_ACCESS = 1.0
+
+
+def below_trunk(layer):
+    return layer in ROUTING_LAYERS and ROUTING_LAYERS.index(layer) < ROUTING_LAYERS.index(TRUNK_LAYERS[0])
+
+
+def wire_shapes(design, net):
+    """(layer, box in um) of every wire segment and patch in a net's detailed route."""
+    odb = design.odb
+    wire = net.getWire()
+    if wire is None:
+        return []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    shapes, points = [], {}
+    layer, last = None, None
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode == odb.dbWireDecoder.PATH:
+            layer, last = decoder.getLayer(), None
+        elif opcode in (odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
+            layer, last = decoder.getLayer(), points.get(decoder.getJunctionValue())
+        elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            raw = decoder.getPoint() if opcode == odb.dbWireDecoder.POINT else decoder.getPoint_ext()
+            point = (raw[0], raw[1])
+            if last is not None and point != last:
+                shapes.append((layer.getName(), (min(last[0], point[0]), min(last[1], point[1]),
+                                                 max(last[0], point[0]), max(last[1], point[1]))))
+            last = point
+            points[decoder.getJunctionId()] = point
+        elif opcode in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
+            via = decoder.getVia() if opcode == odb.dbWireDecoder.VIA else decoder.getTechVia()
+            bottom, top = via.getBottomLayer(), via.getTopLayer()
+            layer = top if layer is not None and layer.getName() == bottom.getName() else bottom
+            points[decoder.getJunctionId()] = last
+        elif opcode == odb.dbWireDecoder.RECT and last is not None:
+            # The binding cannot return a patch's offsets, so a patch counts at its anchor point.
+            shapes.append((layer.getName(), (last[0], last[1], last[0], last[1])))
+    return [(name, tuple(design.um(v) for v in box)) for name, box in shapes]
+
+
+def guide_shapes(design, net):
+    """(layer, box in um) of a net's global-route guides."""
+    return [(guide.getLayer().getName(), design.box(guide.getBox())) for guide in net.getGuides()]
+
+
+def inside(box, outer):
+    return box[0] >= outer[0] - TOLERANCE and box[1] >= outer[1] - TOLERANCE \
+        and box[2] <= outer[2] + TOLERANCE and box[3] <= outer[3] + TOLERANCE
+
+
+def check_trunk(report, routed):
+    """Every trunk net routed on M6 and M7, lower layers only at its pins."""
+    nets = sorted((net for net in routed.block.getNets() if net.getName().startswith(TRUNK_PREFIX)),
+                  key=lambda net: net.getName())
+    lengths, sources = {}, {"wires": 0, "guides": 0}
+    if not report.expect(nets, "trunk", f"no net named {TRUNK_PREFIX}*"):
+        return nets, lengths, sources
+    for net in nets:
+        name = net.getName()
+        pins = []
+        for iterm in net.getITerms():
+            x0, y0, x1, y1 = routed.box(iterm.getBBox())
+            pins.append((x0 - PIN_ACCESS, y0 - PIN_ACCESS, x1 + PIN_ACCESS, y1 + PIN_ACCESS))
+        shapes, source = wire_shapes(routed, net), "wires"
+        if not shapes:
+            shapes, source = guide_shapes(routed, net), "guides"
+        if not report.expect(shapes, "trunk", f"{name} has neither wires nor guides"):
+            continue
+        sources[source] += 1
+        stray = {}
+        for layer, box in shapes:
+            extent = max(box[2] - box[0], box[3] - box[1])
+            lengths[layer] = lengths.get(layer, 0.0) + extent
+            if below_trunk(layer) and not any(inside(box, pin) for pin in pins):
+                stray.setdefault(layer, []).append((extent, box))
+        report.expect(not stray, "trunk", f"{name} leaves M6 and M7 away from its pins: " + ", ".join(
+            f"{layer} {sum(e for e, _ in pieces):.2f} um in {len(pieces)} {source[:-1]} pieces from "
+            f"({pieces[0][1][0]:.2f}, {pieces[0][1][1]:.2f})" for layer, pieces in sorted(stray.items())))
+    return nets, lengths, sources
+
+
+def run_routed_check(level, routed_path):
+    report = Report()
+    routed = Design(routed_path)
+    nets, lengths, sources = check_trunk(report, routed)
+    summary = f"{level} trunk: {len(nets)} nets, {sources['wires']} by wires, {sources['guides']} by guides; " + \
+        ", ".join(f"{layer} {length:.1f} um" for layer, length in sorted(lengths.items()))
+    return report, summary
+
+
+# -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
 def run_check(level, floorplan_path, placed_path, settings_path):
@@ -551,6 +658,20 @@ def main_check(args):
     return 1 if report.failures else 0
 
 
+def main_routed(args):
+    try:
+        report, summary = run_routed_check(args.level, args.routed)
+    except Exception as error:  # a check that cannot run fails
+        print(f"CHECK ERROR {args.level} trunk: {error}")
+        return 2
+    print(summary)
+    for failure in report.failures:
+        print(f"MISS {failure}")
+    verdict = "FAIL" if report.failures else "PASS"
+    print(f"TRUNK CHECK {verdict} {args.level}: {report.passes} passed, {len(report.failures)} missed")
+    return 1 if report.failures else 0
+
+
 # -----------------------------------------------------------------------------
 # Self-test
 # -----------------------------------------------------------------------------
@@ -580,7 +701,10 @@ def mutate(level, name, design, settings_path, workdir):
         flop.findITerm("SI").disconnect()
     elif name == "tile_orientation":
         tile = next(i for i in block.getInsts() if tile_index(i.getName()) == 0)
+        status = tile.getPlacementStatus()
+        tile.setPlacementStatus("PLACED")
         tile.setOrient("MX")
+        tile.setPlacementStatus(status)
     placed_copy = os.path.join(workdir, f"{name}.odb")
     odb.write_db(design.db, placed_copy)
     return placed_copy, settings_copy
@@ -588,6 +712,8 @@ def mutate(level, name, design, settings_path, workdir):
 
 def selftest_inner(args):
     level = args.level
+    if args.routed:
+        return selftest_routed_only(level, args.routed)
     build = os.path.join(ROOT, "build", "flow", level)
     floorplan_path = args.floorplan or os.path.join(build, "2_floorplan.odb")
     placed_path = args.placed or os.path.join(build, "4_place.odb")
@@ -618,9 +744,114 @@ def selftest_inner(args):
             status = "caught" if caught else "MISSED"
             failed += 0 if caught else 1
             print(f"fault {fault:18s} {status}: {caught[0] if caught else report.failures[:1]}")
+    count = len(faults)
+    if level == "monal_fst":
+        routed_path = args.routed or os.path.join(build, "7_eco.odb")
+        try:
+            routed_count, routed_failed = selftest_routed(level, routed_path)
+        except Exception as error:
+            print(f"SELFTEST ERROR {level}: the routed trunk cannot be checked: {error}")
+            return 2
+        if routed_count is None:
+            return 1
+        count += routed_count
+        failed += routed_failed
     verdict = "FAIL" if failed else "PASS"
-    print(f"SELFTEST {verdict} {level}: {len(faults) - failed} of {len(faults)} faults caught")
+    print(f"SELFTEST {verdict} {level}: {count - failed} of {count} faults caught")
     return 1 if failed else 0
+
+
+def selftest_routed_only(level, routed_path):
+    try:
+        count, failed = selftest_routed(level, routed_path)
+    except Exception as error:
+        print(f"SELFTEST ERROR {level}: the routed trunk cannot be checked: {error}")
+        return 2
+    if count is None:
+        return 1
+    verdict = "FAIL" if failed else "PASS"
+    print(f"SELFTEST {verdict} {level} trunk: {count - failed} of {count} faults caught")
+    return 1 if failed else 0
+
+
+def encode_route(design, net, stray_layer=None):
+    """Give a net a clean route in place of its own: a via stack at every pin, M7 to the first
+    pin's row and M6 along it, with a 20 um piece on the stray layer beside the M6 run."""
+    odb = design.odb
+    tech = design.db.getTech()
+    layers = {name: tech.findLayer(name) for name in ROUTING_LAYERS}
+    vias = {}
+    for via in tech.getVias():
+        bottom, top = via.getBottomLayer(), via.getTopLayer()
+        if bottom is None or top is None or bottom.getName() not in ROUTING_LAYERS[:-1]:
+            continue
+        if ROUTING_LAYERS[ROUTING_LAYERS.index(bottom.getName()) + 1] == top.getName():
+            if bottom.getName() not in vias or via.isDefault():
+                vias[bottom.getName()] = via
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+    pins = []
+    for iterm in net.getITerms():
+        box = iterm.getBBox()
+        pins.append(((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2))
+    row = pins[0][1]
+    xs = [x for x, _ in pins]
+    wire = odb.dbWire_create(net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    if max(xs) > min(xs):
+        encoder.newPath(layers["M6"], "ROUTED")
+        encoder.addPoint(min(xs), row)
+        encoder.addPoint(max(xs), row)
+    for x, y in pins:
+        encoder.newPath(layers["M1"], "ROUTED")
+        encoder.addPoint(x, y)
+        for name in ROUTING_LAYERS[:ROUTING_LAYERS.index("M7")]:
+            encoder.addTechVia(vias[name])
+        if y != row:
+            encoder.addPoint(x, row)
+        encoder.addTechVia(vias["M6"])
+    if stray_layer:
+        start = (min(xs) + max(xs)) // 2
+        encoder.newPath(layers[stray_layer], "ROUTED")
+        encoder.addPoint(start, row)
+        encoder.addPoint(start + 20 * design.dbu, row)
+    encoder.end()
+
+
+def selftest_routed(level, routed_path):
+    """Clean routes on the routed database's trunk pass; a piece on M4 and an unrouted net fail.
+    Returns (faults, missed), or (None, None) when the clean routes miss."""
+    design = Design(routed_path)
+    nets = [net for net in design.block.getNets() if net.getName().startswith(TRUNK_PREFIX)]
+    if not nets:
+        raise ValueError(f"{routed_path} has no net named {TRUNK_PREFIX}*")
+    for net in nets:
+        encode_route(design, net)
+    report = Report()
+    check_trunk(report, design)
+    if report.failures:
+        print(f"SELFTEST FAIL {level}: the clean trunk routes miss {len(report.failures)} targets,"
+              f" so the faults prove nothing: {report.failures[:2]}")
+        return None, None
+    print(f"clean {level} trunk: {report.passes} passed on {len(nets)} rerouted nets")
+    victim = nets[len(nets) // 2]
+    missed = 0
+    for fault in ("trunk_on_m4", "trunk_unrouted"):
+        if fault == "trunk_on_m4":
+            encode_route(design, victim, "M4")
+            pattern = f"trunk: {victim.getName()} leaves M6 and M7 away from its pins: M4 20.00 um"
+        else:
+            design.odb.dbWire_destroy(victim.getWire())
+            victim.clearGuides()
+            pattern = f"trunk: {victim.getName()} has neither wires nor guides"
+        report = Report()
+        check_trunk(report, design)
+        caught = [failure for failure in report.failures if failure.startswith(pattern)]
+        missed += 0 if caught else 1
+        print(f"fault {fault:18s} {'caught' if caught else 'MISSED'}: {caught[0] if caught else report.failures[:1]}")
+        encode_route(design, victim)
+    return 2, missed
 
 
 def main():
@@ -629,6 +860,7 @@ def main():
     parser.add_argument("--floorplan", help="floorplan database (starting utilization)")
     parser.add_argument("--placed", help="placed database")
     parser.add_argument("--settings", help="flow settings, default flow/LEVEL/settings.tcl")
+    parser.add_argument("--routed", help="routed database, whose clock trunk is held to M6 and M7")
     parser.add_argument("--selftest", action="store_true", help="run the check on deliberately broken copies")
     args = parser.parse_args()
 
@@ -644,9 +876,14 @@ def main():
 
     if args.selftest:
         return selftest_inner(args)
+    if args.routed and not args.floorplan and not args.placed:
+        return main_routed(args)
     if not args.floorplan or not args.placed:
-        parser.error("--floorplan and --placed are required")
-    return main_check(args)
+        parser.error("--floorplan and --placed are required, or --routed alone")
+    status = main_check(args)
+    if args.routed:
+        status = max(status, main_routed(args))
+    return status
 
 
 if __name__ == "__main__":

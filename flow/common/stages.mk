@@ -14,7 +14,7 @@ COMMON_TCL := flow/common/platform.tcl flow/common/layer_rc.tcl flow/common/scan
 # -----------------------------------------------------------------------------
 # LEF, netlist and one Liberty view per corner. Each corner is written in a
 # session of its own, since a session with both gives the fast view the
-# slow clock-to-output.
+# slow clock-to-output. The three sessions run side by side.
 define flow_views
 
 $(3)/views.stamp: $(4) FORCE
@@ -23,12 +23,15 @@ $(3)/views.stamp: $(4) FORCE
 	  $$(wildcard flow/$(1)/view_settings.tcl)
 
 $(3)/$(1).lef $(3)/$(1).v $(3)/$(1)_ss.lib $(3)/$(1)_tt.lib $(3)/$(1)_ff.lib &: $(3)/views.stamp
-	@$(RUN) $$($(1)_DIR) $(2)_views_ss env $$($(1)_ENV) STAGE=$(2) VIEW_DIR=$(3) FLOW_CORNERS=ss \
-	  $(OPENROAD) flow/common/views.tcl
-	@$(RUN) $$($(1)_DIR) $(2)_views_tt env $$($(1)_ENV) STAGE=$(2) VIEW_DIR=$(3) FLOW_CORNERS=tt \
-	  $(OPENROAD) flow/common/views.tcl
-	@$(RUN) $$($(1)_DIR) $(2)_views_ff env $$($(1)_ENV) STAGE=$(2) VIEW_DIR=$(3) FLOW_CORNERS=ff \
-	  $(OPENROAD) flow/common/views.tcl
+	@jobs=""; \
+	for corner in ss tt ff; do \
+	  $(RUN) $$($(1)_DIR) $(2)_views_$$$$corner env $$($(1)_ENV) STAGE=$(2) VIEW_DIR=$(3) \
+	    FLOW_CORNERS=$$$$corner $(OPENROAD) flow/common/views.tcl & \
+	  jobs="$$$$jobs $$$$!"; \
+	done; \
+	status=0; \
+	for job in $$$$jobs; do wait $$$$job || status=1; done; \
+	exit $$$$status
 
 endef
 

@@ -8,6 +8,7 @@ source $::env(FLOW_DIR)/monal_fst/settings.tcl
 set block_dir $::env(BLOCK_DIR)
 
 flow_load_db $block_dir/4_place.odb
+set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 flow_read_constraints $::env(SDC_FILE)
@@ -15,21 +16,27 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 
 # Cells and spacing of the trunk
-set root_gate_master     ICGx4_ASAP7_75t_L
-set trunk_buffer_master  BUFx16f_ASAP7_75t_SL
-set tap_buffer_master    BUFx12f_ASAP7_75t_SL
+# The spacing is near the optimum of the repeater on M6 at the extraction's
+# resistance, which is that of the minimum width whatever the rule's width.
+set root_gate_master     ICGx5p33DC_ASAP7_75t_SL
+set trunk_buffer_master  BUFx12f_ASAP7_75t_SL
 set register_root_master BUFx12f_ASAP7_75t_SL
-set delay_buffer_master  BUFx4_ASAP7_75t_L
 set register_buffers     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set trunk_repeat_spacing 100.0
-set balance_step         16.0
+set trunk_repeat_spacing 130.0
+
+# Delay chains, masters from the slowest
+set head_master          BUFx6f_ASAP7_75t_L
+set delay_masters        {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_L
+                          BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set balance_tolerance    2.0
+set short_chain_limit    40.0
 
 proc um {value} {
   return [expr {round($value * $::dbu)}]
 }
 
-# Buffer of the trunk at a point in the strip, driving a new net
-proc trunk_buffer {name master x input} {
+# Buffer in the trunk's row, driving a new net
+proc place_buffer {name master x input} {
   set instance [odb::dbInst_create $::block [$::db findMaster $master] $name]
   $instance setLocation [um $x] [um $::trunk_y]
   $instance setOrient [$::trunk_row getOrient]
@@ -37,9 +44,132 @@ proc trunk_buffer {name master x input} {
   [$instance findITerm A] connect $input
   set output [odb::dbNet_create $::block ${name}_net]
   [$instance findITerm Y] connect $output
-  $output setSigType CLOCK
-  lappend ::trunk_nets $output
-  return $output
+  return $instance
+}
+
+# Buffer ahead of some loads of one net
+proc delay_before {loads name master x} {
+  set buffer [place_buffer $name $master $x [[lindex $loads 0] getNet]]
+  set output [[$buffer findITerm Y] getNet]
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  return $buffer
+}
+
+proc remove_buffer {buffer} {
+  set input  [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+# Rising-edge arrival at pins, mean in ps
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Delay buffers ahead of the anchor, the chain's last cell or the cell it
+# drives, until the pins' mean arrival is within the tolerance of the
+# target. Each takes the slowest master that does not overshoot. One that
+# overshoots by more than the gap it closes, even with the cell before it
+# trimmed, is taken out again.
+# A net whose pins change loses its parasitics, so a chain grows only
+# between cells that stand together, where the wires are negligible.
+proc grow_chain {chain anchor pins target prefix x} {
+  set arrival [mean_arrival $pins]
+  while {$target - $arrival > $::balance_tolerance && [llength $chain] < 30} {
+    set buffer [delay_before [list [$anchor findITerm A]] ${prefix}_[llength $chain] \
+      [lindex $::delay_masters 0] $x]
+    foreach master $::delay_masters {
+      $buffer swapMaster [$::db findMaster $master]
+      set trial [mean_arrival $pins]
+      if {$trial <= $target + $::balance_tolerance} {
+        break
+      }
+    }
+    if {$trial - $target > $target - $arrival} {
+      set middle [lrange $chain 1 end-[expr {[lindex $chain end] eq $anchor}]]
+      set kept 0
+      if {$middle ne {}} {
+        set previous [lindex $middle end]
+        set master   [[$previous getMaster] getName]
+        trim_chain [list $previous $buffer] $pins $target
+        set trial [mean_arrival $pins]
+        set kept  [expr {abs($trial - $target) < $target - $arrival}]
+        if {!$kept} {
+          $previous swapMaster [$::db findMaster $master]
+        }
+      }
+      if {!$kept} {
+        remove_buffer $buffer
+        break
+      }
+    }
+    set arrival $trial
+    if {[lindex $chain end] eq $anchor} {
+      set chain [linsert $chain end-1 $buffer]
+    } else {
+      lappend chain $buffer
+    }
+  }
+  return $chain
+}
+
+# Two cells inside a chain take the pair of masters that comes closest to
+# the target. Only cells between two others of the chain are changed, since
+# a change of master drops the parasitics of the cell's nets.
+proc trim_chain {cells pins target} {
+  if {$cells eq {}} {
+    return
+  }
+  set original {}
+  foreach cell $cells {
+    lappend original [[$cell getMaster] getName]
+  }
+  set best [list [expr {abs([mean_arrival $pins] - $target)}] $original]
+  foreach first $::delay_masters {
+    foreach second $::delay_masters {
+      set masters [lrange [list $first $second] end-[expr {[llength $cells] - 1}] end]
+      foreach cell $cells master $masters {
+        $cell swapMaster [$::db findMaster $master]
+      }
+      set error [expr {abs([mean_arrival $pins] - $target)}]
+      if {$error < [lindex $best 0]} {
+        set best [list $error $masters]
+      }
+    }
+  }
+  foreach cell $cells master [lindex $best 1] {
+    $cell swapMaster [$::db findMaster $master]
+  }
+}
+
+# A cell on a net with real wire takes the master that comes closest to
+# the target, with the parasitics estimated again for each
+proc choose_master {cell pins target} {
+  set best {}
+  foreach master $::delay_masters {
+    $cell swapMaster [$::db findMaster $master]
+    estimate_parasitics -placement
+    set error [expr {abs([mean_arrival $pins] - $target)}]
+    if {$best eq {} || $error < [lindex $best 0]} {
+      set best [list $error $master]
+    }
+  }
+  $cell swapMaster [$::db findMaster [lindex $best 1]]
+  estimate_parasitics -placement
 }
 
 # -----------------------------------------------------------------------------
@@ -47,24 +177,42 @@ proc trunk_buffer {name master x input} {
 # -----------------------------------------------------------------------------
 # The floorplan stands each tile's root gate under the tile's clock pin.
 # The gates are sized up from the RTL's smallest drive, since each drives
-# the clock pin of a tile across the strip edge.
-set db [ord::get_db]
+# the clock pin of a tile across the strip edge. A gate is centred on the
+# pin again and legalized with the trunk, since the wider cell can land on
+# a tap cell.
 set gates {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    $inst swapMaster [$db findMaster $root_gate_master]
-    lappend gates $inst
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
   }
+  set tile_pin {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set tile_pin $iterm
+    }
+  }
+  $inst swapMaster [$db findMaster $root_gate_master]
+  if {$tile_pin ne {}} {
+    set site  [[lindex [$block getRows] 0] getSite]
+    set width [$site getWidth]
+    set row_x [[[lindex [$block getRows] 0] getBBox] xMin]
+    set pin_x [expr {([[$tile_pin getBBox] xMin] + [[$tile_pin getBBox] xMax]) / 2}]
+    set x [expr {$pin_x - [[$inst getMaster] getWidth] / 2}]
+    set x [expr {$row_x + round(double($x - $row_x) / $width) * $width}]
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [[$inst getBBox] yMin]
+  }
+  lappend gates $inst
 }
 
 # -----------------------------------------------------------------------------
 # Trunk
 # -----------------------------------------------------------------------------
-# The trunk is a binary tree in x over the eight tile columns, rooted at
-# the strip's centre and fed from the west port by a repeated line. Every
-# column tap is then the same wire length and the same number of buffers
-# from the port, so the sixteen clock pins arrive together. Each tap feeds
-# the two root gates of its column and the top's registers nearest to it.
+# The trunk is one repeated line east along the strip's middle row, from a
+# repeater past the west port keep-out to the last tile column. Each column
+# taps the line as it passes, and every column but the last delays its
+# taps until its tiles' clock pins meet the last column's. The latest
+# clock pin thus sees only the port, the line's repeaters and its gate.
 set rows {}
 foreach row [$block getRows] {
   lappend rows [list [[$row getBBox] yMin] $row]
@@ -72,74 +220,48 @@ foreach row [$block getRows] {
 set rows [lsort -integer -index 0 $rows]
 set trunk_row [lindex $rows [expr {[llength $rows] / 2}] 1]
 set trunk_y   [expr {[[$trunk_row getBBox] yMin] / double($dbu)}]
-
-# The port's repeater stands at the strip's west end, past the port
-# keep-out, and the port drives the 30 um wire to it.
 set port_repeat_x [expr {[[$trunk_row getBBox] xMin] / double($dbu) + 1.0}]
 
 set columns {}
 foreach gate $gates {
   set x [expr {([[$gate getBBox] xMin] + [[$gate getBBox] xMax]) / 2.0 / $dbu}]
-  set column [expr {round($x)}]
-  dict lappend columns $column $gate
+  dict lappend columns [expr {round($x)}] $gate
 }
 set column_xs [lsort -real [dict keys $columns]]
 if {[llength $column_xs] != 8} {
   error "expected eight tile columns of root gates, found [llength $column_xs]"
 }
 
-set clock_net  [[$block findBTerm core_clk] getNet]
-set sinks      [$clock_net getITerms]
-set trunk_nets [list $clock_net]
-set trunk_x    [expr {([lindex $column_xs 0] + [lindex $column_xs end]) / 2.0}]
-
-# Port to the centre, one repeater at the strip's west end and then one per
-# spacing, so that the port's driver sees only a short wire
-set net   [trunk_buffer clock_trunk_port $trunk_buffer_master $port_repeat_x $clock_net]
-set steps [expr {int(ceil(($trunk_x - $port_repeat_x) / $trunk_repeat_spacing))}]
-for {set step 1} {$step < $steps} {incr step} {
-  set net [trunk_buffer clock_trunk_repeat_$step $trunk_buffer_master \
-    [expr {$port_repeat_x + $step * ($trunk_x - $port_repeat_x) / $steps}] $net]
+# Repeaters at equal spacing up to the last column
+set clock_net [[$block findBTerm core_clk] getNet]
+set sinks     [$clock_net getITerms]
+set span      [expr {[lindex $column_xs end] - $port_repeat_x}]
+set segments  [expr {int(ceil($span / $trunk_repeat_spacing))}]
+set spacing   [expr {$span / $segments}]
+set repeater  [place_buffer clock_trunk_port $trunk_buffer_master $port_repeat_x $clock_net]
+set trunk_nets [list [[$repeater findITerm Y] getNet]]
+for {set step 1} {$step < $segments} {incr step} {
+  set repeater [place_buffer clock_trunk_$step $trunk_buffer_master \
+    [expr {$port_repeat_x + $step * $spacing}] [lindex $trunk_nets end]]
+  lappend trunk_nets [[$repeater findITerm Y] getNet]
 }
 
-# Binary tree down to the column taps
-set level_nets [list [trunk_buffer clock_trunk_root $trunk_buffer_master $trunk_x $net]]
-set level_xs   [list [list $column_xs]]
-set taps {}
-for {set level 1} {$level <= 3} {incr level} {
-  set next_nets {}
-  set next_xs   {}
-  foreach parent $level_nets group $level_xs {
-    set group [lindex $group 0]
-    set half  [expr {[llength $group] / 2}]
-    foreach part [list [lrange $group 0 [expr {$half - 1}]] [lrange $group $half end]] {
-      set x [expr {([lindex $part 0] + [lindex $part end]) / 2.0}]
-      set name clock_trunk_${level}_[llength $next_nets]
-      if {$level == 3} {
-        set master $tap_buffer_master
-      } else {
-        set master $trunk_buffer_master
-      }
-      lappend next_nets [trunk_buffer $name $master $x $parent]
-      lappend next_xs   [list $part]
-    }
-  }
-  set level_nets $next_nets
-  set level_xs   $next_xs
-}
-set taps $level_nets
-
-# Column loads: the root gates, and one register root for the top's
-# registers nearest to the column
+# Column taps: the two root gates, and the head of the chain to the root
+# of the top's registers nearest to the column
+set register_heads {}
 set register_roots {}
-foreach tap $taps column_x $column_xs {
+foreach column_x $column_xs index {0 1 2 3 4 5 6 7} {
+  set step [expr {min(int(($column_x - $port_repeat_x) / $spacing), $segments - 1)}]
+  set tap  [lindex $trunk_nets $step]
   foreach gate [dict get $columns $column_x] {
     set clock_pin [$gate findITerm CLK]
     $clock_pin disconnect
     $clock_pin connect $tap
   }
-  set root [trunk_buffer clock_registers_[llength $register_roots] $register_root_master $column_x $tap]
-  lappend register_roots $root
+  set head [place_buffer clock_register_delay_${index}_0 [lindex $delay_masters 0] $column_x $tap]
+  set root [place_buffer clock_registers_$index $register_root_master $column_x [[$head findITerm Y] getNet]]
+  lappend register_heads $head
+  lappend register_roots [[$root findITerm Y] getNet]
 }
 foreach sink $sinks {
   if {![$sink isInputSignal]} continue
@@ -155,26 +277,21 @@ foreach sink $sinks {
   $sink disconnect
   $sink connect [lindex $register_roots $nearest]
 }
-foreach root $register_roots {
-  set trunk_nets [lsearch -all -inline -not -exact $trunk_nets $root]
+foreach net $trunk_nets {
+  $net setSigType CLOCK
 }
 
 # Trunk rule
-# Triple width is given on M6 and M7 only. The kit's rules M6.W.3 and M7.W.3
-# forbid a width that is an even multiple of the minimum, and a short
-# double-width piece failed them (run top-08). On M4 and M5 the kit allows only
-# rectangles, and the router could not join a double-width wire to its vias
-# there without a notch (DRT "Rect Only", run top-06).
-# The port's own net keeps the default rule: where the double-width wire
-# met the M6 pin, the router left three Rect Only markers (run top-07).
-create_ndr -name clock_trunk -width {M6:M7 *3} -spacing {M4:M7 *2}
+# Double spacing on M4 to M7 keeps the coupling off the trunk. The kit's
+# extraction rules give a wider wire the resistance of a single one (the
+# triple-width trunk of run top-10 read 11.8 ohm/um on M6), so a wider rule
+# would only add capacitance, and it made the global route's estimate
+# disagree with the extraction.
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
 foreach net $trunk_nets {
-  if {[llength [$net getBTerms]] > 0} {
-    continue
-  }
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
-puts "clock trunk: [llength $trunk_nets] nets, [llength $taps] column taps at y $trunk_y"
+puts "clock trunk: [llength $trunk_nets] nets at $spacing um spacing, y $trunk_y"
 detailed_placement
 foreach net $trunk_nets {
   foreach iterm [$net getITerms] {
@@ -183,14 +300,107 @@ foreach net $trunk_nets {
     }
   }
 }
+foreach gate $gates {
+  $gate setPlacementStatus FIRM
+}
+
+# -----------------------------------------------------------------------------
+# Balance the tile columns
+# -----------------------------------------------------------------------------
+# Arrivals are read without the derates, as the budget counts them. Clock
+# wires are estimated at the trunk's extracted values per um of Steiner
+# length, vias included (run top-10), where the double spacing gives a third
+# less capacitance than the layer's fitted value. The register trees get
+# the same values, which reads their short wires a little fast.
+set_wire_rc -clock -resistance 0.0148 -capacitance 0.150
+set_propagated_clock [all_clocks]
+unset_timing_derate
+estimate_parasitics -placement
+
+# A pin's arrival can be read only once the timing graph is built
+sta::worst_slack_cmd max
+set tile_pins {}
+foreach column_x $column_xs {
+  set pins {}
+  foreach gate [dict get $columns $column_x] {
+    set gate_net [[$gate findITerm GCLK] getNet]
+    lappend pins {*}[get_pins -of_objects [get_nets [$gate_net getName]] -filter "direction == input"]
+  }
+  lappend tile_pins $pins
+}
+
+# Chains are made before the target is read, since they lighten the
+# line's load. A column that is early by less than two buffers gets one
+# buffer, whose master is chosen, and any other early column a head on
+# the line and a tail at its gates, with buffers added between them.
+set natural {}
+foreach pins $tile_pins {
+  lappend natural [mean_arrival $pins]
+}
+set latest [tcl::mathfunc::max {*}$natural]
+set tile_chains {}
+foreach column_x $column_xs index {0 1 2 3 4 5 6 7} arrival $natural {
+  set loads [list [[lindex $register_heads $index] findITerm A]]
+  foreach gate [dict get $columns $column_x] {
+    lappend loads [$gate findITerm CLK]
+  }
+  set chain {}
+  if {$latest - $arrival > $short_chain_limit} {
+    set tail  [delay_before $loads clock_tile_delay_${index}_1 $head_master $column_x]
+    set chain [list [delay_before [list [$tail findITerm A]] clock_tile_delay_${index}_0 \
+      $head_master $column_x] $tail]
+  } elseif {$latest - $arrival > $balance_tolerance} {
+    set chain [list [delay_before $loads clock_tile_delay_${index}_0 $head_master $column_x]]
+  }
+  lappend tile_chains $chain
+}
+
+# The target is the latest column without a chain
+proc line_target {} {
+  set target 0.0
+  foreach pins $::tile_pins chain $::tile_chains {
+    if {$chain eq {}} {
+      set target [expr {max($target, [mean_arrival $pins])}]
+    }
+  }
+  return $target
+}
+estimate_parasitics -placement
+set target [line_target]
+foreach pins $tile_pins chain $tile_chains {
+  if {[llength $chain] == 1} {
+    choose_master $chain $pins $target
+  }
+}
+set target [line_target]
+set grown {}
+foreach column_x $column_xs index {0 1 2 3 4 5 6 7} pins $tile_pins chain $tile_chains {
+  if {[llength $chain] > 1} {
+    set chain [grow_chain $chain [lindex $chain end] $pins $target clock_tile_delay_${index} $column_x]
+    trim_chain [lrange [lrange $chain 1 end-1] end-1 end] $pins $target
+  }
+  lappend grown $chain
+}
+set tile_chains $grown
+
+# Legalized, the chains' cells move a little, so they are trimmed once
+# more on the new wires. A column still off the target has the master of
+# its last cell chosen as well.
+detailed_placement
+estimate_parasitics -placement
+foreach pins $tile_pins chain $tile_chains {
+  trim_chain [lrange [lrange $chain 1 end-1] end-1 end] $pins $target
+  if {$chain ne {} && abs([mean_arrival $pins] - $target) > $balance_tolerance} {
+    choose_master [lindex $chain end] $pins $target
+  }
+}
 
 # -----------------------------------------------------------------------------
 # Register trees
 # -----------------------------------------------------------------------------
 # The builder grows a tree under each register root and on cfg_clk, and
-# leaves the trunk as it is. Its long-wire repair stays off, since it
-# buffers one branch of the trunk and not its twin.
-set_wire_rc -clock -layer M6
+# leaves the trunk as it is. Its long-wire repair stays off, since it would
+# buffer the balanced line.
 set tree_nets [list [[[$block findBTerm cfg_clk] getNet] getName]]
 foreach root $register_roots {
   lappend tree_nets [$root getName]
@@ -202,15 +412,17 @@ clock_tree_synthesis -clk_nets $tree_nets -buf_list $register_buffers \
 set ::clock_tree_built 1
 flow_read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+unset_timing_derate
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
-# Balance to the tiles
+# Balance the registers
 # -----------------------------------------------------------------------------
 # A tile's registers see its clock pin's arrival plus the tile's own
-# insertion, whose mean the view gives as its clock tree path arcs. Each
+# insertion, whose mean the view gives as its clock tree path arcs. Every
 # column's registers are delayed by a chain of buffers in front of their
-# tree until their mean arrival reaches that of the column's tiles.
+# root until their mean arrival meets one target, the tiles' mean, so that
+# the top's registers agree across columns as well as with the tiles.
 set channel [open [lindex $macro_views 0]_ss.lib]
 set view [read $channel]
 close $channel
@@ -220,7 +432,8 @@ if {![regexp {timing_type : min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*valu
 }
 set tile_insertion [expr {($tile_min + $tile_max) / 2.0}]
 
-# Register and macro clock pins below a net, through the tree's buffers
+# Register clock pins below a net, through the tree's buffers. The
+# builder's dummy loads are left out.
 proc registers_below {net_name} {
   set pins {}
   set pending [list [get_nets $net_name]]
@@ -229,9 +442,9 @@ proc registers_below {net_name} {
     set pending [lrange $pending 1 end]
     foreach pin [get_pins -of_objects $net -filter "direction == input"] {
       set cell [get_cells -of_objects $pin]
-      if {[string match BUF* [get_property $cell ref_name]]} {
+      if {[get_property $cell is_buffer]} {
         lappend pending [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-      } else {
+      } elseif {[get_property $pin is_register_clock]} {
         lappend pins $pin
       }
     }
@@ -239,46 +452,61 @@ proc registers_below {net_name} {
   return $pins
 }
 
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-
-set balance_report [open $block_dir/reports/5_cts_balance.txt w]
-puts $balance_report [format "%-7s %9s %9s %9s %9s %8s" column tile_pin target before after buffers]
-foreach root $register_roots column_x $column_xs index {0 1 2 3 4 5 6 7} {
-  set gate      [lindex [dict get $columns $column_x] 0]
-  set gate_net  [[$gate findITerm GCLK] getNet]
-  set tile_pins [registers_below [$gate_net getName]]
-  set target    [expr {[mean_arrival $tile_pins] + $tile_insertion}]
+set tile_pin_mean   [mean_arrival [concat {*}$tile_pins]]
+set register_target [expr {$tile_pin_mean + $tile_insertion}]
+set register_pins   {}
+set register_before {}
+set register_chains {}
+foreach root $register_roots head $register_heads column_x $column_xs index {0 1 2 3 4 5 6 7} {
   set registers [registers_below [$root getName]]
-  set before    [mean_arrival $registers]
-  set arrival   $before
-  set root_buffer [[lindex [$root getITerms] 0] getInst]
   foreach iterm [$root getITerms] {
     if {[$iterm isOutputSignal]} {
       set root_buffer [$iterm getInst]
     }
   }
-  set added 0
-  while {$target - $arrival > $balance_step / 2 && $added < 40} {
-    set input [$root_buffer findITerm A]
-    set tap [$input getNet]
-    $input disconnect
-    set delayed [trunk_buffer clock_delay_${index}_$added $delay_buffer_master $column_x $tap]
-    $input connect $delayed
-    incr added
-    estimate_parasitics -placement
-    set arrival [mean_arrival $registers]
+  lappend register_pins   $registers
+  lappend register_before [mean_arrival $registers]
+  set chain [grow_chain [list $head] $root_buffer $registers $register_target \
+    clock_register_delay_${index} $column_x]
+  trim_chain [lrange [lrange $chain 1 end] end-1 end] $registers $register_target
+  lappend register_chains $chain
+}
+detailed_placement
+estimate_parasitics -placement
+foreach registers $register_pins chain $register_chains {
+  trim_chain [lrange [lrange $chain 1 end] end-1 end] $registers $register_target
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match clock_*_delay_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
   }
-  puts $balance_report [format "%-7d %9.1f %9.1f %9.1f %9.1f %8d" $index \
-    [mean_arrival $tile_pins] $target $before $arrival $added]
+}
+estimate_parasitics -placement
+
+set balance_report [open $block_dir/reports/5_cts_balance.txt w]
+puts $balance_report [format "Tile clock pins, ps without derates, target %.1f" $target]
+puts $balance_report [format "%-7s %9s %9s %9s %8s" column x natural after buffers]
+foreach column_x $column_xs index {0 1 2 3 4 5 6 7} pins $tile_pins arrival $natural chain $tile_chains {
+  puts $balance_report [format "%-7d %9.1f %9.1f %9.1f %8d" $index $column_x $arrival [mean_arrival $pins] \
+    [llength $chain]]
+}
+puts $balance_report ""
+puts $balance_report [format "Registers, ps without derates, target %.1f (tile pins %.1f, tile insertion %.1f)" \
+  $register_target $tile_pin_mean $tile_insertion]
+puts $balance_report [format "%-7s %9s %9s %9s %9s %9s %8s" column registers before after earliest latest buffers]
+foreach index {0 1 2 3 4 5 6 7} registers $register_pins before $register_before chain $register_chains {
+  set arrivals {}
+  foreach pin $registers {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  puts $balance_report [format "%-7d %9d %9.1f %9.1f %9.1f %9.1f %8d" $index [llength $registers] $before \
+    [mean_arrival $registers] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $chain]]
 }
 close $balance_report
-detailed_placement
+
+flow_read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency > $block_dir/reports/5_cts_latency.txt
 report_checks -path_delay min -group_path_count 200 -format end -digits 1 \

@@ -27,9 +27,9 @@ set min_routing_layer   M2
 set max_routing_layer   M7
 set groute_allow_congestion 1
 
-# Layers by resistance keep the strip's 100 um nets off M2 and the whole
-# clock trunk on M6 and M7. Without it half the trunk went to M4 and setup
-# missed by 105 ps at the first global route (run top-09).
+# Layers by resistance keep the strip's 100 um nets off M2. They did not
+# hold the clock trunk on M6 and M7: half of it went to M4 in run top-09,
+# and an 86 um piece in run top-10, so the clock range below confines it.
 set groute_resistance_aware 1
 
 # Repair buffers on the wires to the tiles' pins start over the tiles and
@@ -45,4 +45,9 @@ set place_density       0.68
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
-set min_clock_layer     M4
+# The router has no layer range for single nets. Its clock range holds
+# every clock net that drives no register clock pin, which it types as a
+# clock itself: the trunk, and with it the delay chains, the upper levels
+# of the register trees and the port's net. The range keeps the trunk on
+# M6 and M7, where it runs at the rule's width.
+set min_clock_layer     M6
