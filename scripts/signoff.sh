@@ -61,6 +61,8 @@ check clock_tree_tile scripts/check_clock_tree.sh --level fst_tile --db $TILE/7_
 check clock_tree_top scripts/check_clock_tree.sh --level monal_fst --db $TOP/7_eco.odb \
   --macro-views $TILE/fst_tile $(spefs $TOP) --max-insertion 595 --max-skew 100 \
   --out "$OUT/clock_tree_top"
+check trunk_layers openroad -python -exit scripts/check_floorplan.py --level monal_fst \
+  --routed $TOP/7_eco.odb
 check slvt_tile python3 scripts/check_slvt.py $TILE/7_eco.odb
 check slvt_top python3 scripts/check_slvt.py $TOP/7_eco.odb --tile $TILE/7_eco.odb
 
