@@ -1,17 +1,17 @@
 name,figure,value
 fst_tile,bench_perm_cycles,190
-fst_tile,cell_area_um2,9541.34
+fst_tile,cell_area_um2,9585.96
 fst_tile,core_area_um2,15116.5
 fst_tile,die_area_um2,15685.7
 fst_tile,excepted_endpoints,0
 fst_tile,exceptions,4
-fst_tile,hold_slack_ns,-0.004826
+fst_tile,hold_slack_ns,0.006042
 fst_tile,period_ns,0.941
-fst_tile,power_mw,20.985
-fst_tile,setup_slack_ns,0.004198
+fst_tile,power_mw,20.7889
+fst_tile,setup_slack_ns,0.018712
 fst_tile,synth_cells,65958
 fst_tile,timed_endpoints,34426
-fst_tile,wire_length_um,378881
+fst_tile,wire_length_um,375661
 monal_fst,bench_grind_end_ns,25098.2
 monal_fst,bench_grind_start_ns,4890.39
 monal_fst,bench_idle_end_ns,28866.2
