@@ -772,62 +772,69 @@ register port and its side of the crossings, through a tree of its own.
 14.1 Tile
 ---------
 
-The tile's tree starts at its clock pin in the middle of the south edge. Its
-11 clock gates are sized from the RTL's ``ICGx1`` to ``ICGx4`` before the tree
-is built, because the smallest gate in front of 500 to 1,000 sinks made the
-tree builder delay every free register to match. The tree uses SLVT buffers
-(``BUFx4``, ``BUFx8`` and ``BUFx12f``) in clusters of at most 16 sinks and
-30 um, estimated on M5 wires, and is routed on M4 and M5.
+The tile's tree starts at its clock pin in the middle of the south edge.
+The pin drives two ``BUFx16f`` taps on a spine straight above it, at 25 um
+and 70 um. Each of the 11 clock gates, sized from the RTL's ``ICGx1`` to
+``ICGx4``, hangs on the tap of the band that holds the centre of its
+registers, and the value gate, whose registers spread over the whole lower
+half, on the south tap. The free registers are split into three bands by
+height, and each band has a root of its own on a tap. The tree builder then
+grows a tree under every gate and root with SLVT buffers (``BUFx4``,
+``BUFx8`` and ``BUFx12f``) in clusters of at most 30 sinks and 40 um,
+estimated on M5 wires, and the tree is routed on M4 and M5. Every gate and
+band root is thus one buffer from the pin. The earlier tree sent the clock
+to a root in the middle of the tile and delayed the free registers by about
+40 ps to meet the gated ones, which put them latest (250 ps, run tile-08).
+The spine gives 214.6 ps late with 56.0 ps of skew at SS (run tile-09).
 
 14.2 Top
 --------
 
 The top's core clock is built by its own script rather than the tree
 builder, which over the 757 um strip gave 400 ps of port wire and chains of
-single buffers. A repeated line runs from a buffer beside the west port to
-the strip's centre, and a three-level binary tree in x branches from there to
-the eight tile columns, so every column tap is the same number of buffers and
-the same wire length from the port. Each tap drives the two root gates of its
-column, which stand under the tiles' clock pins, and a register root for the
-top's registers nearest to the column. The tree builder grows a tree under
-each register root. Each register root is then delayed by a chain of buffers
-until the mean arrival of its registers equals the arrival at the column's
-tile clock pins plus the tile's mean insertion, which the tile's view gives as
-its clock tree path arcs. The trunk nets carry a rule of triple width on M6
-and M7 and double spacing on M4 to M7. The kit forbids a width that is an
-even multiple of the minimum, which double width broke at short pieces
-(run top-08), and double width on M4 and M5, where the kit allows only
-rectangles, left notches at the vias that the router could not clear (run
-top-06). The global router chooses the top's layers by wire resistance,
-since without it half of the trunk went to M4 at default width and the
-column register roots came 50 to 100 ps apart (run top-09).
+single buffers. A repeater stands beside the west port, and a line of five
+``BUFx12f`` repeaters, 112 um apart, runs along the strip's middle row to
+the east column. Every column taps the line where it passes, and its two
+root gates (``ICGx5p33DC``, under the tiles' clock pins) are delayed by a
+chain of buffers to the arrival of the east column, so the line carries no
+stage that only equalizes. Each column also has a register root for the
+top's registers nearest to it, behind its own delay chain, and the tree
+builder grows a tree under each. Every register root is balanced to one
+common target, the tiles' mean arrival at their registers, which is the
+clock pins' arrival plus the tile's mean insertion from its view's clock
+tree path arcs. Registers of different columns then meet within a few
+picoseconds, against 55 ps apart in run top-10.
+
+The trunk nets carry double spacing on M4 to M7 at the default width. The
+kit's extraction gives a wider wire the resistance of a single one, so the
+triple width of runs top-09 and top-10 only added capacitance. The router
+has no layer range for one net, so its clock range starts at M6, which holds
+the trunk, the delay chains and the upper levels of the register trees on
+M6 and M7. The routed trunk is read by the floorplan check, which fails on a
+piece below M6 away from its pins.
 
 14.3 Budget
 -----------
 
 The insertion delay is at most 350 ps inside a tile (skew 80 ps) and at most
 595 ps from the port to any register of the flat design (skew 100 ps). The
-plan shared the 595 ps as listed below, for a trunk of about 460 um to the far
-tiles.
+tile came out at 66,000 cells rather than 26,000, so the die is 757 um wide
+and the trunk from the west port to the far column is about 700 um. The
+closure budget, at SS without derates, is given below with the figures of
+the runs that have the current trees.
 
-========================================================  ==========
-Part                                                      SS budget
-========================================================  ==========
-Port driver and root clock gate                           60 ps
-Buffered M6 trunk to the far clock pins (about 460 um)    190 ps
-Top, port to tile clock pin (sum of the above)            250 ps
-Tile, clock pin to register                               280 ps
-Total against 595 ps                                      530 ps
-========================================================  ==========
+=============================================  ==========  ====================
+Part                                           Budget      Measured
+=============================================  ==========  ====================
+Port to tile clock pin (trunk, gate)           350 ps      297.5 to 300.6 ps
+Tile clock pin to register                     215 ps      214.6 ps (derated)
+Flat, port to the latest register              570 ps      513.1 ps
+Flat skew over every core register             100 ps      78.0 ps
+=============================================  ==========  ====================
 
-The tile came out at 66,000 cells rather than 26,000, so the die is 757 um
-wide and the trunk from the west port to the far column is about 700 um. At
-about 0.4 ps/um for a repeated M6 line at SS, the top's part alone is about
-350 ps, and the tile's part must shrink to about 245 ps for the flat
-insertion to meet 595 ps. In run top-08 the tile clock pins arrive at 390
-to 423 ps at SS on the tile's views, the tile adds up to 250 ps, and the
-latest register is clocked at 617.0 ps with 51.8 ps of skew, so the
-insertion misses 595 ps by 22 ps.
+The tile pins are the clock stage's estimate of run top-11, the tile's
+figure is run tile-09's own check, and the flat figures are run top-11's
+flat check, which used the tile of run tile-08 (about 250 ps inside).
 
 15. Power
 =========
