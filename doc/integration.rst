@@ -63,6 +63,14 @@ adds a few picoseconds of internal latency that the views do not contain.
 The tile's views assume the edge that the top's root clock gates deliver,
 42 ps at SS, 29 ps at TT and 22 ps at FF (run top-08).
 
+The timing-model writer gives each clock-to-output arc the late delay,
+computed with the larger pin capacitance of each range in the kit's
+Liberty. In the FF view, which serves hold, the flow lowers every such arc
+to the early arrival, by up to 9.0 ps on the tile (run tile-09). Setup at
+FF read from that view is then the optimistic side, where FF setup has the
+most slack. With it, flat timing agrees with the top's timing on the views
+within 5.25 ps on every tile pin (run top-11).
+
 3. Port timing
 ==============
 
