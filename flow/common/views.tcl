@@ -192,18 +192,25 @@ if {$check_tables} {
 # optimistic side where setup has the most slack.
 if {[info exists early_output_corners] && $corner in $early_output_corners} {
   unset_timing_derate
+  # A constant output has no path and no arc; an arc without a spread
+  # stops the rewrite below.
   proc port_arrival {port edge delay} {
     set path_ends [find_timing_paths -${edge}_to $port -path_delay $delay -unconstrained \
                      -group_path_count 1 -endpoint_path_count 1]
     if {[llength $path_ends] == 0} {
-      error "views: no $delay path to $port ($edge)"
+      return {}
     }
     return [sta::time_sta_ui [[lindex $path_ends 0] data_arrival_time]]
   }
   foreach port [all_outputs] {
     set name [get_full_name $port]
     foreach edge {rise fall} {
-      set spread($name,$edge) [expr {[port_arrival $port $edge max] - [port_arrival $port $edge min]}]
+      set late  [port_arrival $port $edge max]
+      set early [port_arrival $port $edge min]
+      if {$late eq {} || $early eq {}} {
+        continue
+      }
+      set spread($name,$edge) [expr {$late - $early}]
       if {$spread($name,$edge) < 0} {
         error "views: early arrival of $name ($edge) after the late one"
       }
