@@ -16,8 +16,10 @@ sign-off: SIGNOFF PASS. The top has not been signed off on the tile's
 final views. Rebuilt on them (run top-12), it passes sign-off's
 electrical and clocks checks and the project's clock-tree check, misses
 setup on four east-input paths (-27.2 ps), and its routed trunk has four
-short pieces below M6. The whole sign-off of the top is still that of run
-top-08. Every miss found is listed with its figure in `signoff/pending`.
+short pieces below M6. Its flat check finds the tile-09 views up to
+110 ps optimistic at the tile inputs at SS (cause not found), so its
+slack at those pins is not yet trusted. The whole sign-off of the top is
+still that of run top-08. Every miss found is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
@@ -41,7 +43,7 @@ uncertainty.
 | Top's own cells (planned 12,000) | synthesis <= 36,000 | 8,317 synthesized, 11,686 routed (300 spares) | top-12 |
 | SLVT share | <= 32% | tile 21.1%; top 14.3% (21.7% flat) | tile-09, top-08 |
 | Tile insertion and skew (SS) | <= 350 ps (215 budgeted), 80 ps | 214.6 ps late, 56.0 ps (own check) | tile-09 |
-| Top insertion and skew (SS) | <= 595 ps (570 budgeted), 100 ps | 505.0 ps late, 36.3 ps on the views, tile pins 314.9 to 331.2 ps late (own check, top-12); flat 513.1 ps, skew 78.0 ps on the tile-08 tile (top-11) | top-12, top-11 |
+| Top insertion and skew (SS) | <= 595 ps (570 budgeted), 100 ps | 505.0 ps late, 36.3 ps on the views, tile pins 314.9 to 331.2 ps late; flat 483.1 ps, skew 66.1 ps (own checks) | top-12 |
 | Tile shape | 1:2, 60% start | 88.56 x 177.12 um, 59.8% | tile-09 |
 | Top shape | two rows, strip, channels <= 12 um | 756.9 x 367.5 um, 4.0 um channels, 10.1 um ends, 8.1 um strip (21% start, not a target) | top-11 |
 | Scan chains | every chain returns its pattern | tile 4 chains pass; top 10 chains pass | tile-09, top-08 |
@@ -50,7 +52,7 @@ uncertainty.
 | Mutants | >= 85% of 30, 70% of 20 | tile 28/30, 19/20; top 28/30, 14/20 (29/30 with the tile-clock watch) | tile-09, CI |
 | Static IR drop | <= 3% in all (1.5% a level) | tile 0.48%; top 1.28% with the tiles' power (top-08 counted none) | tile-09, top-10 |
 | Idle power | <= 15% of grinding | 2.69%: 9.17 mW idle against 341.4 mW grinding at TT | top-08 |
-| Flat against Liberty timing | within 10 ps | 0 of 4,928 tile-pin checks apart by more than 10 ps (worst 5.25 ps), with the early FF output arcs (45 up to 11.5 ps in run top-10) | top-11 |
+| Flat against Liberty timing | within 10 ps | top-12: 2,168 of 4,928 SS setup checks apart, the tile-09 views up to 110.4 ps better than flat at the tile inputs (cause not found); FF hold within 4.38 ps. top-11 (tile-08 tile): 0 apart, worst 5.25 ps | top-12, top-11 |
 
 The whole macro is about 2.6 times the planned cell count, because the tile
 maps to about 66,000 cells against the 26,000 of the plan (its 8,572 flip-flops
