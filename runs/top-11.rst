@@ -6,7 +6,7 @@ This run judged the top's own fixes of the closure work on the views of run
 tile-08, while the tile was rebuilt in run tile-09. It was built with
 ``make BUILD_DIR=build/top11 NUM_CORES=4
 fst_tile_ABSTRACT=build/tile08_save/fst_tile top-route`` and then
-``top-final`` from commit ``4ed3a21``, with the ECO stage's repair off.
+``top-final`` from commit ``5177647``, with the ECO stage's repair off.
 It is a trial and not a run of record, because the top's sign-off must
 read the tile's final views.
 
@@ -18,7 +18,7 @@ read the tile's final views.
   the east ones, and the place stage fixes each port copy at the strip row
   end nearest its pins. The sequencer's job mux takes a registered one-hot
   select.
-* Clock trunk (commit ``4ed3a21``). One repeated line of five 112 um stages
+* Clock trunk (commit ``5177647``). One repeated line of five 112 um stages
   runs from the west port to the east column, and every column taps it as
   it passes. The earlier columns delay their root gates by buffer chains,
   and every column's register root is balanced to one common target. The

@@ -3,7 +3,7 @@ top-12: the top rebuilt by make on the tile-09 views
 =====================================================
 
 This run rebuilt the top from synthesis to GDS with ``make NUM_CORES=4
-top-final top-views`` from commit ``4ed3a21`` (with the records of later
+top-final top-views`` from commit ``5177647`` (with the records of later
 commits), on the views of run tile-09. It has the same design and flow as
 the trial of run top-11, and differs in the tile views it reads. The
 ECO stage's repair is off.

@@ -25,7 +25,7 @@ still that of run top-08. Every miss found is listed with its figure in `signoff
 
 The tile's figures come from run tile-09 (flow of `80fc0c3`, tile RTL
 unchanged since `a4d2d82`). The top's figures come from run top-12 (flow
-and RTL of `4ed3a21`, on the tile-09 views) or from its trial on the
+and RTL of `5177647`, on the tile-09 views) or from its trial on the
 tile-08 views, run top-11, where the row says so; the top's last whole
 sign-off is that of run top-08 (flow of `844583a`). Timing is at SS for
 setup and FF for hold, with 5% derates and the specification's
