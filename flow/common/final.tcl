@@ -7,8 +7,6 @@ set block_dir $::env(BLOCK_DIR)
 
 flow_load_db $block_dir/7_eco.odb
 set ::clock_tree_built 1
-flow_read_constraints $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 
 # The DEF for the GDS is written first, because extract_parasitics drops
 # the router's patch shapes from the database.
@@ -28,6 +26,13 @@ foreach corner {ss tt ff} {
 foreach corner $corners {
   read_spef -corner $corner $block_dir/6_final_$corner.spef
 }
+
+# Constraints after the parasitics, as sign-off reads them
+# The port budgets take their reference register from the clock arrivals
+# when the constraints are read, so an earlier read times the ports on
+# estimated clock wires.
+flow_read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
 # -----------------------------------------------------------------------------
 # Reports and views

@@ -50,7 +50,10 @@ if {[dict exists $clock_transition $corner]} {
   }
 }
 
-set view_lib $view_dir/${design}_$corner.lib
+# The model is rewritten in steps below, so it is built under a scratch
+# name and renamed when complete. A reader in the meantime would otherwise
+# find the model's scalar check arcs.
+set view_lib $view_dir/${design}_$corner.lib.part
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_lib
 
 # -----------------------------------------------------------------------------
@@ -255,6 +258,8 @@ if {[info exists early_output_corners] && $corner in $early_output_corners} {
   puts [format "views: %d clock-to-output tables lowered to the early arrival, by up to %.1f ps" \
     $lowered $largest]
 }
+
+file rename -force $view_lib [file rootname $view_lib]
 
 # LEF and netlist
 if {$corner eq "ss"} {
