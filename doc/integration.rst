@@ -6,10 +6,17 @@ MONAL-FST Integration Notes
 ========
 
 MONAL-FST is delivered as one hard macro, ``monal_fst``, for each proof
-pipeline of the prover ASIC. It contains ``TILES`` copies of the hardened tile
-``fst_tile`` and the top's own logic, in the ASAP7 kit with no SRAM macro.
-The routed macro is 756.9 x 367.5 um at 16 tiles (run top-08). The function and the ports are specified in
-the MONAL-FST Specification and the MONAL-FST Interface Specification.
+pipeline of the prover ASIC. It contains 16 copies of the hardened tile
+``fst_tile`` in two rows and the top's own logic in a strip between them, in
+the ASAP7 kit with no SRAM macro. The macro is 756.864 x 367.470 um, with
+its origin at the south-west corner. The function and the ports are specified
+in the MONAL-FST Specification and the MONAL-FST Interface Specification.
+
+The figures in these notes come from the runs of record, tile-09 for the tile
+and top-12 for the top, unless a figure names another run. The tile passes its
+whole sign-off. The top has been signed off only in part on the tile-09 views
+(slack, electrical and clocks), so the macro is not yet released. Its open
+items are listed in section 10.
 
 2. Views
 ========
@@ -51,119 +58,387 @@ the tile's files follow the same pattern under ``build/views/fst_tile/``.
        ``build/views/monal_fst/monal_fst_shift.sdc``
      - Constraints of the functional and the scan shift mode
 
-Each Liberty view is written in a session with its corner alone, from
-constraints without the ports' driving cell and load, so that neither is
-counted into the arcs. The timing-model writer gives each input's setup and
-hold arc as a single value, for an ideal edge and without the 5% derates.
-The flow therefore replaces every such arc by a table over the input
-transition (0 to 480 ps), computed in the same session with the derates in
-force and counted from the port. The macro's views assume an ideal edge at
-core_clk and cfg_clk, so the integrating design's clock slew at these pins
-adds a few picoseconds of internal latency that the views do not contain.
-The tile's views assume the edge that the top's root clock gates deliver,
-42 ps at SS, 29 ps at TT and 22 ps at FF (run top-08).
+Each Liberty view is written in a session with its corner alone, from the
+functional constraints without the ports' driving cell, load and clock
+uncertainty, so that none of them is counted into the arcs. The
+timing-model writer gives each input's setup and hold arc as a single value,
+for an ideal edge and without the 5% derates. The flow therefore replaces
+every such arc by a table over the input transition (0 to 480 ps), computed
+in the same session with the derates in force and counted from the port.
+The macro's views assume an ideal edge at ``core_clk`` and ``cfg_clk``, so
+the chip's clock slew at these pins is not contained in them. The tile's
+views assume the edge that the top's root clock gates deliver, 42 ps at SS,
+29 ps at TT and 22 ps at FF, as measured on run top-08.
 
-The timing-model writer gives each clock-to-output arc the late delay,
-computed with the larger pin capacitance of each range in the kit's
-Liberty. In the FF view, which serves hold, the flow lowers every such arc
-to the early arrival, by up to 9.0 ps on the tile (run tile-09). Setup at
-FF read from that view is then the optimistic side, where FF setup has the
-most slack. With it, flat timing agrees with the top's timing on the views
-within 5.25 ps on every tile pin (run top-11).
+The timing-model writer gives each clock-to-output arc the late delay. In
+the FF view, which serves hold, the flow lowers every such arc to the early
+arrival, by up to 9.0 ps on the tile (run tile-09). The SS and TT views keep
+the late arcs, so hold must be judged with the FF view, and setup read from
+the FF view is optimistic.
 
-3. Port timing
+3. Modes and corners
+====================
+
+The macro is timed in two modes at three corners. The table below gives the
+view that the chip's timing reads at each corner, the macro's own constraints
+that its figures come from, and the worst slack of run top-12's partial
+sign-off.
+
+==========  ======  ====================  =======================  =========  ========
+Mode        Corner  Liberty view          Macro constraints        Setup      Hold
+==========  ======  ====================  =======================  =========  ========
+Functional  SS      ``monal_fst_ss.lib``  ``monal_fst.sdc``        -27.2 ps   +28.3 ps
+Functional  TT      ``monal_fst_tt.lib``  ``monal_fst.sdc``        +153.9 ps  +26.9 ps
+Functional  FF      ``monal_fst_ff.lib``  ``monal_fst.sdc``        +241.5 ps  +19.3 ps
+Shift       SS      ``monal_fst_ss.lib``  ``monal_fst_shift.sdc``  +286.4 ps  +28.3 ps
+Shift       TT      ``monal_fst_tt.lib``  ``monal_fst_shift.sdc``  +488.4 ps  +26.9 ps
+Shift       FF      ``monal_fst_ff.lib``  ``monal_fst_shift.sdc``  +598.9 ps  +19.3 ps
+==========  ======  ====================  =======================  =========  ========
+
+Setup is judged at SS and hold at FF. The Liberty views are written in the
+functional mode only, with ``scan_en`` and ``test_mode`` low. The shift mode
+is signed off inside the macro with its own constraints, and the chip's shift
+timing reads the arcs of ``scan_in`` and ``scan_out`` in the same views. The
+setup miss at SS is a known limit (section 10).
+
+4. Port timing
 ==============
 
-The port budgets are the delays allowed outside the macro. They count from the
-mean clock arrival at the macro's port registers, not from the clock pin. The
-registers that drive or receive these ports must therefore be clocked at that
-arrival, which is the macro's insertion latency given below for each corner.
-The figures are the latest and the earliest arrival at the reference register
-of each clock, with the 5% derates (run top-08); ``cfg_clk`` gives the latest
-only.
+The port budgets are the specification's delays outside the macro. They count
+from the clock arrival at one reference register of each clock, which the
+constraints choose when they are read. It is the register of that clock
+whose rising-edge arrival, midway between earliest and latest, lies nearest
+the mean over all of the top's registers of the clock (the tiles are left
+out). A maximum
+delay counts from the latest arrival at that register and a minimum delay
+from the earliest. The chip's registers on these ports must therefore be
+clocked at that arrival, and a register clocked earlier or later moves its
+budget by the difference. The budgets are given below.
 
-=============  ====================  ====================  ====================
-Clock          SS                    TT                    FF
-=============  ====================  ====================  ====================
-``core_clk``   595.2 / 523.3 ps      480.6 / 421.8 ps      417.7 / 366.8 ps
-``cfg_clk``    128.8 ps              98.5 ps               82.2 ps
-=============  ====================  ====================  ====================
+==============================================================  ===============  ===============
+Ports                                                           Maximum outside  Minimum outside
+==============================================================  ===============  ===============
+``cmt_`` and ``cmd_`` inputs, ``chl_ready``, ``qry_ready``      424 ps           0 ps
+``chl_`` and ``qry_`` outputs, ``cmt_ready``, ``cmd_ready``     376 ps           0 ps
+``reg_`` port on ``cfg_clk``                                    2.0 ns           0 ps
+``scan_in`` and ``scan_out`` in shift                           2.0 ns           0 ps
+==============================================================  ===============  ===============
 
-The budgets hold with the drive and load below. The maximum outside delays are
-424 ps for the ``cmt_`` and ``cmd_`` inputs and for ``chl_ready`` and
-``qry_ready``, 376 ps for the ``chl_`` and ``qry_`` outputs and for
-``cmt_ready`` and ``cmd_ready``, and 2.0 ns for the register port on
-``cfg_clk``. The minimum outside delay is 0 ps everywhere, so the macro holds
-its own hold time.
+``scan_in[8]`` and ``scan_out[8]`` run on ``cfg_clk`` and the other scan
+ports on ``core_clk``. The budgets hold with the conditions below.
 
-=====================  ===========================
+=====================  ==============================================
 Condition              Value
-=====================  ===========================
+=====================  ==============================================
 Input driver           ``BUFx4_ASAP7_75t_L``
 Output load            10 fF
-Setup uncertainty      28 ps (core), 100 ps (cfg)
+Setup uncertainty      28 ps (``core_clk``), 100 ps (``cfg_clk``)
 Hold uncertainty       8 ps
-=====================  ===========================
+Derates                5% early and late, on cells and nets
+=====================  ==============================================
 
-4. Pins
+The arrivals at the reference registers of run top-12 are given below, with
+the derates. Each corner was read in a session of its own from
+``7_eco.odb`` and the corner's SPEF, and the SPEF was read before the
+constraints, as in sign-off. The reference register differs between corners,
+because each session chooses its own. The mean equals sign-off's
+``clock_arrival`` figure of the same run at every corner.
+
+============  ======  ========  ========  ========  ==============================================
+Clock         Corner  Latest    Earliest  Mean      Reference register
+============  ======  ========  ========  ========  ==============================================
+``core_clk``  SS      493.0 ps  428.4 ps  460.7 ps  ``u_dispatch.start_b_q[8]$_DFFE_PP_``
+``core_clk``  TT      372.6 ps  325.0 ps  348.7 ps  ``u_sequencer.lane_q[8][9]$_SDFFCE_PN0P_``
+``core_clk``  FF      305.4 ps  267.0 ps  286.2 ps  ``u_sequencer.lane_q[4][28]$_SDFFCE_PN0P_``
+``cfg_clk``   SS      126.8 ps  110.2 ps  118.4 ps  ``u_register_port.cross_word_q[11]$_DFFE_PP_``
+``cfg_clk``   TT      94.8 ps   82.6 ps   88.7 ps   ``u_register_port.cross_wdata_q[9]$_DFFE_PP_``
+``cfg_clk``   FF      77.9 ps   68.0 ps   73.0 ps   ``u_register_port.ack_sync$_DFF_P_``
+============  ======  ========  ========  ========  ==============================================
+
+The figures count from the edge at the input of the constraints' driving
+cell on the clock port, so they contain its delay (21.9 ps late at SS on
+``core_clk``). Every port register lies within 36.7 ps of the mean at every
+corner (run top-12). The table is produced by ``scripts/boundary_latency.sh``,
+which takes the top's build folder and the tile's view prefix, for example::
+
+   scripts/boundary_latency.sh build/flow/monal_fst --tile-view build/flow/fst_tile/fst_tile
+
+It runs one corner per session, because with several corners loaded the fast
+corner is timed with slow delays. It exits with status 2 when an input is
+missing and 1 when a figure cannot be read.
+
+5. Pins
 =======
 
-The inputs, the register port, the clocks, the resets and the scan inputs are
-on the west edge (367 pins), and the outputs with their ready inputs and the
-scan outputs are on the east edge (170 pins). The signal pins are on M6 and
-are spread over 60 um of each edge, centred on the strip between the tile
-rows. The exact positions are in the LEF. The macro routes on M1 to
-M7, so chip routing can cross it on M8 and above.
+Every signal pin is a 0.032 x 0.069 um rectangle on M6 at the west or east
+edge, and neighbouring pins are at least 0.128 um apart. The inputs, the
+register port, the clocks, the resets and the scan inputs are on the west
+edge (367 pins), and the outputs with their ready inputs and the scan outputs
+are on the east edge (170 pins). The table below is generated from the LEF of
+run top-12 by ``scripts/pin_table.py``. An offset is the pin's centre along
+its edge, measured from the south-west corner, and a bus takes one row with
+its lowest and highest offset. The bits of a bus are not in index order and
+buses overlap, so the position of each bit must be taken from the LEF.
 
-5. Supplies
+.. pin table signals begin
+
+===============  ======  ====  =====  ====  =========  =======
+Port             Dir     Edge  Layer  Pins  From (um)  To (um)
+===============  ======  ====  =====  ====  =========  =======
+scan_in[9:0]     input   west  M6     10    162.000    213.328
+cmt_data[247:0]  input   west  M6     248   162.512    208.336
+cmd_valid        input   west  M6     1     185.552
+cmd_ready        output  west  M6     1     185.680
+cmd_data[15:0]   input   west  M6     16    185.808    187.728
+cfg_rst_n        input   west  M6     1     187.856
+cfg_clk          input   west  M6     1     187.984
+cmt_ready        output  west  M6     1     196.688
+cmt_valid        input   west  M6     1     196.816
+core_clk         input   west  M6     1     196.944
+core_rst_n       input   west  M6     1     197.072
+reg_ack          output  west  M6     1     197.200
+reg_addr[15:0]   input   west  M6     16    197.328    213.584
+reg_rdata[31:0]  output  west  M6     32    199.120    203.088
+reg_req          input   west  M6     1     203.216
+reg_wdata[31:0]  input   west  M6     32    203.344    207.312
+reg_write        input   west  M6     1     207.440
+scan_en          input   west  M6     1     207.568
+test_mode        input   west  M6     1     208.208
+scan_out[9:0]    output  east  M6     10    178.768    199.760
+chl_data[123:0]  output  east  M6     124   179.280    200.400
+qry_index[31:0]  output  east  M6     32    179.408    200.272
+chl_ready        input   east  M6     1     183.504
+qry_ready        input   east  M6     1     191.696
+qry_valid        output  east  M6     1     195.792
+chl_valid        output  east  M6     1     198.096
+===============  ======  ====  =====  ====  =========  =======
+
+.. pin table signals end
+
+The LEF obstructs M1 to M7 over the whole outline. Chip routing may cross the
+macro on M8 and M9 only, and must reach the signal pins on M6 from outside
+the outline.
+
+6. Supplies
 ===========
 
-``VDD`` and ``VSS`` are brought out as M7 straps over the whole macro. The
-macro's own grid uses M6 and M7 at the top level and M1, M2 and M5 inside each
-tile. Its static IR drop is held to 3% per rail, shared equally between the
-tiles and the top. The chip's grid adds its own drop above the M7 pins. The
-macro has one supply domain and no power switch.
+``VDD`` and ``VSS`` are brought out as M7 straps over the full height of the
+macro, listed below from the same LEF by the same script. The offsets are the
+strap centres from the west edge.
 
-6. Clocks and resets
+.. pin table supplies begin
+
+===  =====  =========  ======  ==========  ==========  ==========  =========
+Net  Layer  Direction  Straps  Width (um)  Pitch (um)  First (um)  Last (um)
+===  =====  =========  ======  ==========  ==========  ==========  =========
+VSS  M7     vertical   70      0.544       10.800      2.540       747.740
+VDD  M7     vertical   70      0.544       10.800      3.276       748.476
+===  =====  =========  ======  ==========  ==========  ==========  =========
+
+.. pin table supplies end
+
+The macro's own grid uses M6 and M7 at the top level and M1, M2 and M5 inside
+each tile. It has one supply domain and no power switch. Sign-off computes
+the drop with each strap fed over its whole length, so the chip's grid must
+join every strap.
+
+The specification holds the macro's static IR drop to 3% per rail, of which
+1.5% is the tile's and 1.5% the top's, and the two add (MONAL-FST
+Specification, section 15). It gives no share to the chip's grid, whose drop
+adds to the macro's. The drops measured so far are 0.48% (3.36 mV) in the
+tile (run tile-09) and 1.28% (8.97 mV) in the top's grid with the tiles'
+power (run top-10). The drop of run top-12 has not been computed.
+
+7. Clocks and resets
 ====================
 
 ``core_clk`` runs at up to 1.0625 GHz (941 ps) and ``cfg_clk`` at up to
-250 MHz. The two are asynchronous, and every crossing between them is inside
-the macro. Both clocks must run while a reset is asserted, because every
-register resets synchronously.
+250 MHz (4.0 ns). The two are asynchronous, and every crossing between them is
+inside the macro.
 
-``core_rst_n`` and ``cfg_rst_n`` are active low and may be asserted and
-released at any time, since the macro synchronizes both edges. ``core_rst_n``
-must be held low for at least 32 ``core_clk`` cycles and ``cfg_rst_n`` for at
-least 4 ``cfg_clk`` cycles. Either can be applied alone, as described in the
-MONAL-FST Interface Specification, section 8.
+``core_rst_n`` and ``cfg_rst_n`` are active low and asynchronous. Each is
+synchronized into its own domain on assertion as well as on release, and
+every register resets synchronously, because the scan flop ``SDFHx1`` has no
+asynchronous reset. Both clocks must therefore run while a reset is asserted.
+Either reset may be asserted and released at any time relative to the other
+and to either clock. The minimum lengths and the delays are given below.
 
-7. Scan
+==========================  ==========================  =========================================
+Reset                       Minimum low                 Logic in reset from
+==========================  ==========================  =========================================
+``core_rst_n``              32 ``core_clk`` cycles      4th or 5th ``core_clk`` edge after the fall
+``cfg_rst_n``               4 ``cfg_clk`` cycles        3rd or 4th ``cfg_clk`` edge after the fall
+Tile ``core_rst_n``         1 edge of the tile clock    The first edge at which it is low
+==========================  ==========================  =========================================
+
+At power-up both clocks are started, both resets are asserted and held for at
+least their minimum, and they are released in either order. ``cmd_ready`` is
+high in the first cycle after the core logic leaves reset, and a command taken
+then may wait in execution until the tiles have left their reset.
+``reg_ack`` is low during ``cfg_rst_n``, and a register request made while the
+core is still in reset waits for it. The outputs during a reset are described
+in the MONAL-FST Interface Specification, section 8.
+
+The synchronized core reset reaches every tile through a pipeline of three
+registers, and every root clock gate is held open while it is asserted and for
+two cycles after the tiles receive its release. The 32-cycle minimum covers
+these stages (MONAL-FST Specification, section 11.3). The tile itself needs
+its reset low at one rising edge of its clock. Every tile register with a
+reset takes it synchronously from the tile's pin and is clocked ahead of the
+bank clock gates, so one edge resets all of them. A register without a reset
+holds data that a reset register qualifies, or makes one more write of a
+context in the cycle after the reset, which every job overwrites before it
+reads that context. The tile testbench applies single-cycle resets during a
+permutation's output and just before a slot completes, and passes in the
+tile's sign-off (run tile-09).
+
+8. Scan
 =======
 
-The macro has ten scan chains, from ``scan_in[9:0]`` on the west edge to
-``scan_out[9:0]`` on the east edge. Chains 0 to 7 run through the tiles and
-chains 8 and 9 hold the top's own flip-flops. In shift, both clocks run at
-250 MHz with ``scan_en`` and ``test_mode`` high. ``test_mode`` makes every clock
-gate transparent and bypasses the reset synchronizers, so the test controller
-drives both resets directly during capture. In functional operation
-``scan_en`` and ``test_mode`` must be held low. Chains 0 to 7 hold 17,144
-flip-flops each, chain 8 holds 90 (``cfg_clk``) and chain 9 holds 1,636
-(``core_clk``), as traced in the netlist of run top-04. Every chain returns
-its pattern with the polarity shifted in.
+The design is full scan with ``SDFHx1``. The macro has ten chains, from
+``scan_in[9:0]`` on the west edge to ``scan_out[9:0]`` on the east edge. Each
+tile has four chains of 2,143 flip-flops, which invert because ``SDFHx1`` has
+only QN. The chains of the macro, as traced in the netlist of run top-12, are
+given below.
 
-8. Power states
-===============
+=====  ======================================  ============  ===========  ==================
+Chain  Contents                                Clock         Flip-flops   At ``scan_out``
+=====  ======================================  ============  ===========  ==================
+0-3    Chain j of tiles 0 to 7                 ``core_clk``  17,144       As shifted in
+4-7    Chain j-4 of tiles 8 to 15              ``core_clk``  17,144       As shifted in
+8      The top's own flip-flops                ``cfg_clk``   90           As shifted in
+9      The top's own flip-flops                ``core_clk``  1,654        As shifted in
+=====  ======================================  ============  ===========  ==================
 
-The prover is expected to leave the macro idle between grinding calls. When no
-grind runs, the root clock gates stop every tile clock. The top's own logic
-stays clocked, and row A runs only while a transcript permutation is computed.
-Idle power must then be at most 15% of the sustained grinding power. The two
-figures are below.
+Every flip-flop of the netlist is on a chain, 8,572 in each tile and 1,744 in
+the top. No chain changes clock, so none needs a lockup latch. The longest
+chain takes 17,144 shift cycles, which is 68.6 us at 250 MHz.
 
-=====================  ======================================
+In shift both clocks run at 250 MHz with ``scan_en`` and ``test_mode`` high.
+``test_mode`` makes every root and bank clock gate transparent and bypasses
+both reset synchronizers, so the test controller drives both resets directly
+during capture. The tile reset still passes its three-register pipeline in
+this mode. In functional operation ``scan_en`` and ``test_mode`` must be held
+low. The shift simulation last passed on run top-08 and has not been run on
+run top-12.
+
+9. Clock gating and idle power
+==============================
+
+Each tile has one root clock gate in the strip under its clock pin, enabled by
+the dispatch through a registered pipeline. A tile's clock runs while a grind
+or, in row A, a transcript permutation needs it, and between grinding calls
+every root gate is closed. The top's own logic stays clocked. Inside each
+tile, 11 bank clock gates serve the registers with a load enable. The prover
+is expected to leave the macro idle between grinding calls, and idle power
+must then be at most 15% of the sustained grinding power. The two figures are
+given below.
+
+=====================  ==============================================
 State                  Power
-=====================  ======================================
+=====================  ==============================================
 Grinding, sustained    341.4 mW at TT (run top-08)
 Idle                   9.17 mW at TT, 2.69% of grinding (run top-08)
-=====================  ======================================
+=====================  ==============================================
+
+Idle power has not been measured on run top-12.
+
+10. Known limits
+================
+
+The open items below affect integration. Each is a row of ``signoff/pending``
+under the key given.
+
+======================  ===================================================================
+Pending row             Limit
+======================  ===================================================================
+``monal_fst:slack``     Setup misses by up to 27.2 ps at SS on 4 paths from ``qry_ready``
+                        and ``chl_ready`` into the sampler's and packer's valid registers.
+                        Until it is closed, these inputs meet SS setup only when they
+                        arrive 27.2 ps inside their budget.
+``monal_fst:drc``       The DRC deck has not been run on the current clock trunk, and the
+                        GDS of run top-12 has had neither DRC nor LVS.
+``monal_fst:levels``    The top's whole sign-off has not been run on the tile-09 views.
+``flat_timing``         At SS the tile-09 views read the tile inputs up to 110.4 ps better
+                        than flat timing, so the top's slack at those pins is not trusted.
+                        FF hold agrees within 4.38 ps.
+``flat_insertion``      The flat insertion of 483.1 ps (skew 66.1 ps) stands until
+                        ``flat_timing`` passes.
+``top_trunk_layers``    Four pieces of the clock trunk, 0.13 to 1.41 um long, lie on M4
+                        and M5 away from their pins.
+``tile_view_inputs``    The top's last whole sign-off (run top-08) timed the tiles by
+                        scalar views.
+``eco_repair``          The ECO stage's repair is off in both blocks (section 11).
+======================  ===================================================================
+
+The gate-level runs, IR drop, idle power and scan shift simulation have not
+been run on run top-12.
+
+11. Changing the frozen design
+==============================
+
+The RTL is frozen (MONAL-FST Specification, section 1), and the released
+layout is changed only by an ECO on its routed database. A timing or
+electrical repair is made by the flow's ECO stage, and a logic fix by a
+metal-only change on the spare cells.
+
+The ECO stage (``flow/common/eco.tcl``, ``make tile-eco`` or ``make
+top-eco``) reads the routed database ``6_route.odb``, extracts it in a
+session of its own and reads the constraints after the parasitics. Where the
+block's ``eco_settings.tcl`` turns repair on, each round fixes hold first by
+slower threshold flavours of the cells on the failing paths, which share one
+layout and need no new route. It then repairs slew and capacitance, sizes
+cells for setup and adds hold buffers where the swaps were not enough. Every
+cell that kept its footprint is locked during legalization, and only the nets
+whose pins changed or moved lose their wires and are routed again. A round
+that does not route clean is dropped, and the database before it goes on. The
+result, ``7_eco.odb``, is extracted again and feeds the final netlist, GDS and
+views. Runs tile-09 and top-12 passed their routed databases on unchanged.
+
+The spare cells are placed by ``flow/common/spares.tcl`` before global
+placement, from ``flow/fst_tile/place.tcl`` and ``flow/monal_fst/place.tcl``.
+A group holds ten cells abutted in one row: ``TIELOx1``, ``TIEHIx1`` and two
+each of ``INVx2``, ``BUFx2``, ``NAND2x1`` and ``NOR2x1`` (LVT). The NAND2
+inputs are tied high and every other input low, and the outputs are open.
+The cells are fixed and dont_touch, as are their tie nets
+(``spare_N_low``, ``spare_N_high``), and their names begin with
+``spare_N_``. The grids are given below, from the databases of runs tile-09
+and top-12.
+
+=====  ========================  ======  =======================================  ==================================
+Level  Call                      Groups  West ends of the groups                  Rows
+=====  ========================  ======  =======================================  ==================================
+Tile   ``spare_place 30 30``     18      14.202, 42.984 and 71.766 um             15.66 to 161.46 um, 29.16 um apart
+Top    ``spare_place 50 4``      30      53.460 to 730.836 um, 48.384 um apart    181.44 and 185.49 um
+=====  ========================  ======  =======================================  ==================================
+
+A metal-only change clears the dont_touch mark of the spare cells it uses,
+moves their inputs from the tie nets to the logic, and routes only the
+changed nets. Cells, places and fill stay as they were. The flow has no stage
+for such a change, so it is made in a session of its own on a copy of the
+released database. There is no spare flip-flop, and the kit has no 2:1
+multiplexer cell. A functional change also needs its RTL change, with the
+reason the freeze requires, and the resynthesized netlist for the equivalence
+check.
+
+Either change gets a sign-off configuration of its own, which includes the
+same limits file as the block's configuration (``signoff/monal_fst.limits.toml``
+for the top) and adds a ``[frozen]`` table, so that sign-off proves that
+nothing else moved. Its keys are set as below.
+
+==================  ==========================================  ==========================================
+Key                 ECO stage repair                            Metal-only change
+==================  ==========================================  ==========================================
+``frozen.start``    The released database                       The released database
+``frozen.keep``     ``ports``, ``logic``, ``clock_tree``,       ``ports``, ``base_layers``,
+                    ``pins``, ``pin_order``, ``outline``        ``clock_tree``, ``pins``, ``pin_order``,
+                                                                ``outline``
+``frozen.layers``   Not set                                     The metal and via layers that the change
+                                                                leaves alone
+``frozen.except``   Not set                                     The spare cells used, named as the check
+                                                                prints them
+``frozen.reason``   Not set                                     Why the listed spare cells may differ
+==================  ==========================================  ==========================================
+
+The ``frozen`` check records the cells added, removed, resized and moved and
+the nets routed again, which go into the change's run record.
