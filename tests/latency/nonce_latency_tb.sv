@@ -33,52 +33,32 @@ module nonce_latency_tb;
   logic         cfg_clk = 1'b0;
   logic         core_rst_n = 1'b0;
   logic         cfg_rst_n = 1'b0;
+  wire          cmt_valid = 1'b0;
+  wire  [247:0] cmt_data = '0;
+  wire          cmt_ready;
   logic         cmd_valid = 1'b0;
   logic [15:0]  cmd_data = '0;
   wire          cmd_ready;
-  wire          cmt_ready;
   wire          chl_valid;
   wire  [123:0] chl_data;
+  wire          chl_ready = 1'b1;
   wire          qry_valid;
   wire  [31:0]  qry_index;
+  wire          qry_ready = 1'b1;
   logic         reg_req = 1'b0;
   logic         reg_write = 1'b0;
   logic [15:0]  reg_addr = '0;
   logic [31:0]  reg_wdata = '0;
   wire          reg_ack;
   wire  [31:0]  reg_rdata;
+  wire          scan_en = 1'b0;
+  wire          test_mode = 1'b0;
+  wire  [9:0]   scan_in = '0;
   wire  [9:0]   scan_out;
 
   monal_fst #(
     .TILES (TILES)
-  ) dut (
-    .core_clk   (core_clk),
-    .cfg_clk    (cfg_clk),
-    .core_rst_n (core_rst_n),
-    .cfg_rst_n  (cfg_rst_n),
-    .cmt_valid  (1'b0),
-    .cmt_data   (248'b0),
-    .cmt_ready  (cmt_ready),
-    .cmd_valid  (cmd_valid),
-    .cmd_data   (cmd_data),
-    .cmd_ready  (cmd_ready),
-    .chl_valid  (chl_valid),
-    .chl_data   (chl_data),
-    .chl_ready  (1'b1),
-    .qry_valid  (qry_valid),
-    .qry_index  (qry_index),
-    .qry_ready  (1'b1),
-    .reg_req    (reg_req),
-    .reg_write  (reg_write),
-    .reg_addr   (reg_addr),
-    .reg_wdata  (reg_wdata),
-    .reg_ack    (reg_ack),
-    .reg_rdata  (reg_rdata),
-    .scan_en    (1'b0),
-    .test_mode  (1'b0),
-    .scan_in    (10'b0),
-    .scan_out   (scan_out)
-  );
+  ) dut (.*);
 
   // ===========================================================================
   // Clocks and cycle count
