@@ -616,6 +616,15 @@ Total, at most 32                      17
 captures the asynchronous edge, two pass the synchronizer, and in the fourth
 the handshake registers and ``reg_ack`` are cleared.
 
+The tile's own reset must be low at one rising edge of its clock at least.
+Every tile register with a reset takes it synchronously from the tile's pin
+and is clocked ahead of the bank clock gates, so that one edge resets all of
+them. A register without a reset holds data that a reset register qualifies,
+or writes a context once more in the cycle after the reset, and every job
+overwrites that context before reading it. The tile testbench therefore
+applies resets of a single cycle, among them one during a permutation's
+output and one just before a slot completes.
+
 12. Scan
 ========
 
