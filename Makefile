@@ -44,7 +44,11 @@ views: tile-abstract top-final top-views
 	  done; \
 	  cp constraints/$$block.sdc constraints/$${block}_shift.sdc $(VIEWS_DIR)/$$block/; \
 	done
-	@ls -l $(VIEWS_DIR)/*
+	@cd $(VIEWS_DIR) && find fst_tile monal_fst -type f | sort | \
+	  while read -r file; do \
+	    printf '%-32s %12s  %s\n' "$$file" "$$(stat -c %s "$$file")" "$$(sha256sum "$$file" | cut -c1-64)"; \
+	  done > manifest.txt
+	@cat $(VIEWS_DIR)/manifest.txt
 
 # -----------------------------------------------------------------------------
 # Sign-off
