@@ -12,21 +12,21 @@ fst_tile,setup_slack_ns,0.018712
 fst_tile,synth_cells,65958
 fst_tile,timed_endpoints,34426
 fst_tile,wire_length_um,375661
-monal_fst,bench_grind_end_ns,25098.2
-monal_fst,bench_grind_start_ns,4890.39
-monal_fst,bench_idle_end_ns,28866.2
-monal_fst,bench_idle_start_ns,25098.2
+monal_fst,bench_grind_end_ns,25102.9
+monal_fst,bench_grind_start_ns,4895.1
+monal_fst,bench_idle_end_ns,28870.9
+monal_fst,bench_idle_start_ns,25102.9
 monal_fst,bench_nonce_cycles,11.875
-monal_fst,cell_area_um2,1416.62
+monal_fst,cell_area_um2,1546.52
 monal_fst,core_area_um2,276912
 monal_fst,die_area_um2,278125
 monal_fst,excepted_endpoints,1860
 monal_fst,exceptions,16
-monal_fst,hold_slack_ns,-0.002557
+monal_fst,hold_slack_ns,0.019263
 monal_fst,max_delays_ns,4.941
 monal_fst,period_ns,0.941
-monal_fst,power_mw,4.81543
-monal_fst,setup_slack_ns,0.007977
-monal_fst,synth_cells,8535
-monal_fst,timed_endpoints,9600
-monal_fst,wire_length_um,193750
+monal_fst,power_mw,4.81376
+monal_fst,setup_slack_ns,0.006707
+monal_fst,synth_cells,8371
+monal_fst,timed_endpoints,9676
+monal_fst,wire_length_um,190080
