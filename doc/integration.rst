@@ -13,9 +13,11 @@ its origin at the south-west corner. The function and the ports are specified
 in the MONAL-FST Specification and the MONAL-FST Interface Specification.
 
 The figures in these notes come from the runs of record, tile-09 for the tile
-and top-12 for the top, unless a figure names another run. The tile passes its
-whole sign-off. The top has been signed off only in part on the tile-09 views
-(slack, electrical and clocks), so the macro is not yet released. Its open
+and top-13 for the top, unless a figure names another run. Run top-13 is run
+top-12 after the ECO stage's repair, with the same placement, clock tree and
+trunk. The tile passes its whole sign-off with the release bars. The top's
+whole run passes every check but the record of its power figure, which had
+been written without the tiles, so the macro is not yet signed off. Its open
 items are listed in section 10.
 
 2. Views
@@ -81,15 +83,14 @@ the FF view is optimistic.
 
 The macro is timed in two modes at three corners. The table below gives the
 view that the chip's timing reads at each corner, the macro's own constraints
-that its figures come from, and the worst slack of run top-12's partial
-sign-off.
+that its figures come from, and the worst slack of run top-13's sign-off.
 
 ==========  ======  ====================  =======================  =========  ========
 Mode        Corner  Liberty view          Macro constraints        Setup      Hold
 ==========  ======  ====================  =======================  =========  ========
-Functional  SS      ``monal_fst_ss.lib``  ``monal_fst.sdc``        -27.2 ps   +28.3 ps
-Functional  TT      ``monal_fst_tt.lib``  ``monal_fst.sdc``        +153.9 ps  +26.9 ps
-Functional  FF      ``monal_fst_ff.lib``  ``monal_fst.sdc``        +241.5 ps  +19.3 ps
+Functional  SS      ``monal_fst_ss.lib``  ``monal_fst.sdc``        +6.7 ps    +28.3 ps
+Functional  TT      ``monal_fst_tt.lib``  ``monal_fst.sdc``        +164.0 ps  +26.9 ps
+Functional  FF      ``monal_fst_ff.lib``  ``monal_fst.sdc``        +246.5 ps  +19.3 ps
 Shift       SS      ``monal_fst_ss.lib``  ``monal_fst_shift.sdc``  +286.4 ps  +28.3 ps
 Shift       TT      ``monal_fst_tt.lib``  ``monal_fst_shift.sdc``  +488.4 ps  +26.9 ps
 Shift       FF      ``monal_fst_ff.lib``  ``monal_fst_shift.sdc``  +598.9 ps  +19.3 ps
@@ -98,8 +99,7 @@ Shift       FF      ``monal_fst_ff.lib``  ``monal_fst_shift.sdc``  +598.9 ps  +1
 Setup is judged at SS and hold at FF. The Liberty views are written in the
 functional mode only, with ``scan_en`` and ``test_mode`` low. The shift mode
 is signed off inside the macro with its own constraints, and the chip's shift
-timing reads the arcs of ``scan_in`` and ``scan_out`` in the same views. The
-setup miss at SS is a known limit (section 10).
+timing reads the arcs of ``scan_in`` and ``scan_out`` in the same views.
 
 4. Port timing
 ==============
@@ -137,7 +137,7 @@ Hold uncertainty       8 ps
 Derates                5% early and late, on cells and nets
 =====================  ==============================================
 
-The arrivals at the reference registers of run top-12 are given below, with
+The arrivals at the reference registers of run top-13 are given below, with
 the derates. Each corner was read in a session of its own from
 ``7_eco.odb`` and the corner's SPEF, and the SPEF was read before the
 constraints, as in sign-off. The reference register differs between corners,
@@ -158,7 +158,8 @@ Clock         Corner  Latest    Earliest  Mean      Reference register
 The figures count from the edge at the input of the constraints' driving
 cell on the clock port, so they contain its delay (21.9 ps late at SS on
 ``core_clk``). Every port register lies within 36.7 ps of the mean at every
-corner (run top-12). The table is produced by ``scripts/boundary_latency.sh``,
+corner (run top-12, whose clock tree run top-13 keeps). The table is
+produced by ``scripts/boundary_latency.sh``,
 which takes the top's build folder and the tile's view prefix, for example::
 
    scripts/boundary_latency.sh build/flow/monal_fst --tile-view build/flow/fst_tile/fst_tile
@@ -247,7 +248,8 @@ The specification holds the macro's static IR drop to 3% per rail, of which
 Specification, section 15). It gives no share to the chip's grid, whose drop
 adds to the macro's. The drops measured so far are 0.48% (3.36 mV) in the
 tile (run tile-09) and 1.28% (8.97 mV) in the top's grid with the tiles'
-power (run top-10). The drop of run top-12 has not been computed.
+power (run top-10). Sign-off's drop of run top-13 is 0.36%, with the tiles
+counted at 0 W (section 10).
 
 7. Clocks and resets
 ====================
@@ -298,8 +300,8 @@ tile's sign-off (run tile-09).
 The design is full scan with ``SDFHx1``. The macro has ten chains, from
 ``scan_in[9:0]`` on the west edge to ``scan_out[9:0]`` on the east edge. Each
 tile has four chains of 2,143 flip-flops, which invert because ``SDFHx1`` has
-only QN. The chains of the macro, as traced in the netlist of run top-12, are
-given below.
+only QN. The chains of the macro, as traced in the netlist of run top-12,
+are given below. The ECO stage of run top-13 left them unchanged.
 
 =====  ======================================  ============  ===========  ==================
 Chain  Contents                                Clock         Flip-flops   At ``scan_out``
@@ -319,8 +321,8 @@ In shift both clocks run at 250 MHz with ``scan_en`` and ``test_mode`` high.
 both reset synchronizers, so the test controller drives both resets directly
 during capture. The tile reset still passes its three-register pipeline in
 this mode. In functional operation ``scan_en`` and ``test_mode`` must be held
-low. The shift simulation last passed on run top-08 and has not been run on
-run top-12.
+low. The shift simulation passes on every chain of run top-13 (34,544 shift
+cycles, no mismatch).
 
 9. Clock gating and idle power
 ==============================
@@ -337,11 +339,10 @@ given below.
 =====================  ==============================================
 State                  Power
 =====================  ==============================================
-Grinding, sustained    341.4 mW at TT (run top-08)
-Idle                   9.17 mW at TT, 2.69% of grinding (run top-08)
+Grinding, sustained    338.4 mW at TT (run top-13)
+Idle                   9.18 mW at TT, 2.71% of grinding (run top-13)
 =====================  ==============================================
 
-Idle power has not been measured on run top-12.
 
 10. Known limits
 ================
@@ -352,27 +353,20 @@ under the key given.
 ======================  ===================================================================
 Pending row             Limit
 ======================  ===================================================================
-``monal_fst:slack``     Setup misses by up to 27.2 ps at SS on 4 paths from ``qry_ready``
-                        and ``chl_ready`` into the sampler's and packer's valid registers.
-                        Until it is closed, these inputs meet SS setup only when they
-                        arrive 27.2 ps inside their budget.
-``monal_fst:drc``       The DRC deck has not been run on the current clock trunk, and the
-                        GDS of run top-12 has had neither DRC nor LVS.
-``monal_fst:levels``    The top's whole sign-off has not been run on the tile-09 views.
-``flat_timing``         At SS the tile-09 views read the tile inputs up to 110.4 ps better
-                        than flat timing, so the top's slack at those pins is not trusted.
-                        FF hold agrees within 4.38 ps.
-``flat_insertion``      The flat insertion of 483.1 ps (skew 66.1 ps) stands until
-                        ``flat_timing`` passes.
-``top_trunk_layers``    Four pieces of the clock trunk, 0.13 to 1.41 um long, lie on M4
-                        and M5 away from their pins.
-``tile_view_inputs``    The top's last whole sign-off (run top-08) timed the tiles by
-                        scalar views.
-``eco_repair``          The ECO stage's repair is off in both blocks (section 11).
+``monal_fst:record``    The top's whole sign-off has not been repeated since its power
+                        record was corrected, so the top is not yet signed off.
+``top_trunk_layers``    Four pieces of the clock trunk, 3.4 um in all and 0.13 to 1.41 um
+                        each, lie on M4 and M5 away from their pins. Sign-off's timing
+                        contains them.
+``top_ir_tiles``        Sign-off's static drop of the top (0.36%) counts the tiles at 0 W.
+                        With the tiles' power, run top-10 read 1.28% on the same grid,
+                        inside the level's 1.5%.
+``eco_repair``          The ECO stage's repair runs on the top and is off on the tile
+                        (section 11).
 ======================  ===================================================================
 
-The gate-level runs, IR drop, idle power and scan shift simulation have not
-been run on run top-12.
+The macro has not yet been rebuilt and signed off by one ``make signoff``
+from a clean checkout, so it is not released.
 
 11. Changing the frozen design
 ==============================
@@ -393,7 +387,10 @@ cell that kept its footprint is locked during legalization, and only the nets
 whose pins changed or moved lose their wires and are routed again. A round
 that does not route clean is dropped, and the database before it goes on. The
 result, ``7_eco.odb``, is extracted again and feeds the final netlist, GDS and
-views. Runs tile-09 and top-12 passed their routed databases on unchanged.
+views. Run tile-09 passed its routed database on unchanged. In run top-13
+one round on the top swapped three cells to a faster threshold and resized
+one, routed their nets again in 14.4 minutes, and took the setup slack at
+SS from -24.4 to +6.7 ps.
 
 The spare cells are placed by ``flow/common/spares.tcl`` before global
 placement, from ``flow/fst_tile/place.tcl`` and ``flow/monal_fst/place.tcl``.

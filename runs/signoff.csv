@@ -25,7 +25,7 @@ monal_fst,exceptions,16
 monal_fst,hold_slack_ns,0.019263
 monal_fst,max_delays_ns,4.941
 monal_fst,period_ns,0.941
-monal_fst,power_mw,4.81376
+monal_fst,power_mw,337.436
 monal_fst,setup_slack_ns,0.006707
 monal_fst,synth_cells,8371
 monal_fst,timed_endpoints,9676

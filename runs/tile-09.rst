@@ -111,3 +111,21 @@ every run. The rtl check rests 90 of its 26,295 compare points on random
 cycles. The views were not yet read by a top: the top of run top-11 was
 built on the views of run tile-08, and a top on these views (run top-12)
 was started by make but is not part of this record.
+
+5. Release check
+================
+
+The final stage ran again in run top-13, because it now reads the
+constraints after the parasitics. Its netlist and views came out equal to
+the ones above, and its setup slack now reads +19.0 ps in the flow against
+sign-off's +18.7 ps. The tile was then signed off once more with the
+release bars, which count coverage and mutants by the tile's own bench
+alone (``signoff run signoff/fst_tile.toml --release -j 3``)::
+
+    PASS  coverage     3 of 3 items passed, 2297 s
+    PASS  drc          3 of 3 items passed, 2838 s
+    PASS  mutants      2 of 2 items passed, 3023 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS fst_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Its figures equal the record of the first sign-off.
