@@ -143,6 +143,7 @@ class Report:
     def __init__(self):
         self.failures = []
         self.passes = 0
+        self.strays = []
 
     def expect(self, condition, name, message):
         if condition:
@@ -527,9 +528,16 @@ def check_top(report, settings, floorplan, placed):
 # -----------------------------------------------------------------------------
 TRUNK_PREFIX = "clock_trunk"
 TRUNK_LAYERS = ("M6", "M7")
-# Lower-layer shapes within this distance of one of the net's pins belong
-# to that pin's via stack or pin access.
-PIN_ACCESS = 1.0
+# The pieces below M6 that join one another form groups. A group is a pin's
+# via stack when it touches one of the net's pins (within PIN_TOUCH) and
+# stays within PIN_ACCESS of it. Every other group is a stray piece of the
+# trunk: a group between two M6 or M7 wires, whatever its length, or one
+# that runs away from its pin. A via stack may step aside on M3 to M5 where
+# a pair of M6 power stripes lies over the pin: the pair is 0.67 um high,
+# and the trunk's rule doubles the spacing to it, which put the landing
+# 1.05 um from the pin of gen_tile[15]'s root gate (run top-13).
+PIN_TOUCH = 0.2
+PIN_ACCESS = 1.5
 
 
 def below_trunk(layer):
@@ -578,6 +586,46 @@ def guide_shapes(design, net):
     return [(guide.getLayer().getName(), design.box(guide.getBox())) for guide in net.getGuides()]
 
 
+def grow(box, margin):
+    return (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
+
+
+def lower_groups(shapes):
+    """The shapes below M6, in groups of shapes that join one another: a
+    segment's end or a via's landing on another's end. Guides, which are
+    boxes, join where they overlap."""
+    lower = [(layer, box) for layer, box in shapes if below_trunk(layer)]
+    parent = list(range(len(lower)))
+
+    def root(index):
+        while parent[index] != index:
+            parent[index] = parent[parent[index]]
+            index = parent[index]
+        return index
+
+    def touch(a, b):
+        return a[0] <= b[2] + TOLERANCE and b[0] <= a[2] + TOLERANCE \
+            and a[1] <= b[3] + TOLERANCE and b[1] <= a[3] + TOLERANCE
+
+    for i in range(len(lower)):
+        for j in range(i + 1, len(lower)):
+            if touch(lower[i][1], lower[j][1]):
+                parent[root(i)] = root(j)
+    groups = {}
+    for index, shape in enumerate(lower):
+        groups.setdefault(root(index), []).append(shape)
+    return list(groups.values())
+
+
+def via_stack(group, pin):
+    """A group of lower shapes that touches the pin and stays near it."""
+    near = grow(pin, PIN_TOUCH)
+    reach = grow(pin, PIN_ACCESS)
+    touches = any(box[0] <= near[2] and near[0] <= box[2] and box[1] <= near[3] and near[1] <= box[3]
+                  for _, box in group)
+    return touches and all(inside(box, reach) for _, box in group)
+
+
 def inside(box, outer):
     return box[0] >= outer[0] - TOLERANCE and box[1] >= outer[1] - TOLERANCE \
         and box[2] <= outer[2] + TOLERANCE and box[3] <= outer[3] + TOLERANCE
@@ -592,22 +640,22 @@ def check_trunk(report, routed):
         return nets, lengths, sources
     for net in nets:
         name = net.getName()
-        pins = []
-        for iterm in net.getITerms():
-            x0, y0, x1, y1 = routed.box(iterm.getBBox())
-            pins.append((x0 - PIN_ACCESS, y0 - PIN_ACCESS, x1 + PIN_ACCESS, y1 + PIN_ACCESS))
+        pins = [routed.box(iterm.getBBox()) for iterm in net.getITerms()]
         shapes, source = wire_shapes(routed, net), "wires"
         if not shapes:
             shapes, source = guide_shapes(routed, net), "guides"
         if not report.expect(shapes, "trunk", f"{name} has neither wires nor guides"):
             continue
         sources[source] += 1
-        stray = {}
         for layer, box in shapes:
-            extent = max(box[2] - box[0], box[3] - box[1])
-            lengths[layer] = lengths.get(layer, 0.0) + extent
-            if below_trunk(layer) and not any(inside(box, pin) for pin in pins):
-                stray.setdefault(layer, []).append((extent, box))
+            lengths[layer] = lengths.get(layer, 0.0) + max(box[2] - box[0], box[3] - box[1])
+        stray = {}
+        for group in lower_groups(shapes):
+            if not any(via_stack(group, pin) for pin in pins):
+                for layer, box in group:
+                    stray.setdefault(layer, []).append((max(box[2] - box[0], box[3] - box[1]), box))
+        for layer, pieces in stray.items():
+            report.strays.extend((name, layer, box) for _, box in pieces)
         report.expect(not stray, "trunk", f"{name} leaves M6 and M7 away from its pins: " + ", ".join(
             f"{layer} {sum(e for e, _ in pieces):.2f} um in {len(pieces)} {source[:-1]} pieces from "
             f"({pieces[0][1][0]:.2f}, {pieces[0][1][1]:.2f})" for layer, pieces in sorted(stray.items())))
@@ -665,6 +713,10 @@ def main_routed(args):
         print(f"CHECK ERROR {args.level} trunk: {error}")
         return 2
     print(summary)
+    if args.strays:
+        with open(args.strays, "w") as handle:
+            for net, layer, box in report.strays:
+                handle.write(f"{net} {layer} " + " ".join(f"{value:.3f}" for value in box) + "\n")
     for failure in report.failures:
         print(f"MISS {failure}")
     verdict = "FAIL" if report.failures else "PASS"
@@ -774,9 +826,11 @@ def selftest_routed_only(level, routed_path):
     return 1 if failed else 0
 
 
-def encode_route(design, net, stray_layer=None):
+def encode_route(design, net, stray_layer=None, stray_kind="piece"):
     """Give a net a clean route in place of its own: a via stack at every pin, M7 to the first
-    pin's row and M6 along it, with a 20 um piece on the stray layer beside the M6 run."""
+    pin's row and M6 along it. With a stray layer, add on it a 20 um piece beside the M6 run
+    (piece), a 0.3 um jog in the middle of the run (jog), or a 5 um run from the first pin's
+    via stack (pin_run)."""
     odb = design.odb
     tech = design.db.getTech()
     layers = {name: tech.findLayer(name) for name in ROUTING_LAYERS}
@@ -812,15 +866,20 @@ def encode_route(design, net, stray_layer=None):
             encoder.addPoint(x, row)
         encoder.addTechVia(vias["M6"])
     if stray_layer:
-        start = (min(xs) + max(xs)) // 2
+        start, length = (min(xs) + max(xs)) // 2, 20 * design.dbu
+        if stray_kind == "jog":
+            length = int(0.3 * design.dbu)
+        elif stray_kind == "pin_run":
+            start, row, length = pins[0][0], pins[0][1], 5 * design.dbu
         encoder.newPath(layers[stray_layer], "ROUTED")
         encoder.addPoint(start, row)
-        encoder.addPoint(start + 20 * design.dbu, row)
+        encoder.addPoint(start + length, row)
     encoder.end()
 
 
 def selftest_routed(level, routed_path):
-    """Clean routes on the routed database's trunk pass; a piece on M4 and an unrouted net fail.
+    """Clean routes on the routed database's trunk pass; a piece on M4, a short jog on M5, a run
+    on M4 from a pin and an unrouted net fail.
     Returns (faults, missed), or (None, None) when the clean routes miss."""
     design = Design(routed_path)
     nets = [net for net in design.block.getNets() if net.getName().startswith(TRUNK_PREFIX)]
@@ -837,10 +896,17 @@ def selftest_routed(level, routed_path):
     print(f"clean {level} trunk: {report.passes} passed on {len(nets)} rerouted nets")
     victim = nets[len(nets) // 2]
     missed = 0
-    for fault in ("trunk_on_m4", "trunk_unrouted"):
+    faults = ("trunk_on_m4", "trunk_jog_m5", "trunk_pin_run_m4", "trunk_unrouted")
+    for fault in faults:
         if fault == "trunk_on_m4":
             encode_route(design, victim, "M4")
             pattern = f"trunk: {victim.getName()} leaves M6 and M7 away from its pins: M4 20.00 um"
+        elif fault == "trunk_jog_m5":
+            encode_route(design, victim, "M5", "jog")
+            pattern = f"trunk: {victim.getName()} leaves M6 and M7 away from its pins: M5 0.30 um"
+        elif fault == "trunk_pin_run_m4":
+            encode_route(design, victim, "M4", "pin_run")
+            pattern = f"trunk: {victim.getName()} leaves M6 and M7 away from its pins: M4 5.00 um"
         else:
             design.odb.dbWire_destroy(victim.getWire())
             victim.clearGuides()
@@ -851,7 +917,7 @@ def selftest_routed(level, routed_path):
         missed += 0 if caught else 1
         print(f"fault {fault:18s} {'caught' if caught else 'MISSED'}: {caught[0] if caught else report.failures[:1]}")
         encode_route(design, victim)
-    return 2, missed
+    return len(faults), missed
 
 
 def main():
@@ -861,6 +927,8 @@ def main():
     parser.add_argument("--placed", help="placed database")
     parser.add_argument("--settings", help="flow settings, default flow/LEVEL/settings.tcl")
     parser.add_argument("--routed", help="routed database, whose clock trunk is held to M6 and M7")
+    parser.add_argument("--strays", help="with --routed, write each trunk piece below M6 away from a pin"
+                        " to this file, one 'net layer x0 y0 x1 y1' in um a line")
     parser.add_argument("--selftest", action="store_true", help="run the check on deliberately broken copies")
     args = parser.parse_args()
 
