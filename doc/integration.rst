@@ -246,10 +246,9 @@ join every strap.
 The specification holds the macro's static IR drop to 3% per rail, of which
 1.5% is the tile's and 1.5% the top's, and the two add (MONAL-FST
 Specification, section 15). It gives no share to the chip's grid, whose drop
-adds to the macro's. The drops measured so far are 0.48% (3.36 mV) in the
-tile (run tile-09) and 1.28% (8.97 mV) in the top's grid with the tiles'
-power (run top-10). Sign-off's drop of run top-13 is 0.36%, with the tiles
-counted at 0 W (section 10).
+adds to the macro's. Sign-off reads 0.48% (3.36 mV) in the tile (run
+tile-09) and 1.27% in the top's grid with each tile drawing the 20.79 mW of
+its own run (run top-13, 337 mW in all), 1.75% over both levels.
 
 7. Clocks and resets
 ====================
