@@ -15,10 +15,10 @@ in the MONAL-FST Specification and the MONAL-FST Interface Specification.
 The figures in these notes come from the runs of record, tile-09 for the tile
 and top-13 for the top, unless a figure names another run. Run top-13 is run
 top-12 after the ECO stage's repair, with the same placement, clock tree and
-trunk. The tile passes its whole sign-off with the release bars. The top's
-whole run passes every check but the record of its power figure, which had
-been written without the tiles, so the macro is not yet signed off. Its open
-items are listed in section 10.
+trunk. Both levels pass their whole sign-off with the release bars, the
+tile on run tile-09 and the top on run top-13. The macro has not yet been
+rebuilt and signed off by one ``make signoff`` from a clean checkout, so it
+is not released. Its open items are listed in section 10.
 
 2. Views
 ========
@@ -352,14 +352,9 @@ under the key given.
 ======================  ===================================================================
 Pending row             Limit
 ======================  ===================================================================
-``monal_fst:record``    The top's whole sign-off has not been repeated since its power
-                        record was corrected, so the top is not yet signed off.
-``top_trunk_layers``    Four pieces of the clock trunk, 3.4 um in all and 0.13 to 1.41 um
-                        each, lie on M4 and M5 away from their pins. Sign-off's timing
-                        contains them.
-``top_ir_tiles``        Sign-off's static drop of the top (0.36%) counts the tiles at 0 W.
-                        With the tiles' power, run top-10 read 1.28% on the same grid,
-                        inside the level's 1.5%.
+``top_trunk_layers``    Six jogs of the clock trunk, 3.0 um in all and 0.13 to 1.41 um
+                        each, lie on M4 and M5 between its M6 wires, away from any via
+                        stack. Sign-off's timing and extraction contain them.
 ``eco_repair``          The ECO stage's repair runs on the top and is off on the tile
                         (section 11).
 ======================  ===================================================================

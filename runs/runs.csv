@@ -21,4 +21,4 @@ top-10,2026-12-27,72482ee,monal_fst,floorplan to GDS and views on the tile-08 vi
 tile-09,2026-12-27,80fc0c3,fst_tile,synthesis to GDS and views by make (spares; calibrated parasitics; clock spine); sign-off SIGNOFF PASS,18.7,0.0,6.0,0,0,9586.0,70886
 top-11,2026-12-27,5177647,monal_fst,trial on the tile-08 views: synthesis to GDS (reset copies; one-hot job select; repeated-line trunk); partial sign-off (slack open),-42.4,,14.7,0,0 (router),5863.4,11743
 top-12,2026-12-27,5177647,monal_fst,synthesis to GDS and views by make on the tile-09 views; partial sign-off (slack open; electrical and clocks pass); flat check FAIL (SS setup at tile inputs),-27.2,-57.9,19.3,0,0 (router),5863.4,11686
-top-13,2026-12-27,ef4ddfc,monal_fst,ECO stage repair (one round) on run top-12 to GDS and views; sign-off with the release bars FAIL on record alone (power_mw recorded without the tiles; 29 passed),6.7,0.0,19.3,0,0 (router),5863.4,11686
+top-13,2026-12-27,ef4ddfc,monal_fst,ECO stage repair (one round) on run top-12 to GDS and views; whole sign-off with the release bars: FAIL on record alone (power_mw recorded without the tiles; 29 passed), then SIGNOFF PASS on the renewed record (30 passed),6.7,0.0,19.3,0,0 (router),5863.4,11686

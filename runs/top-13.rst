@@ -142,11 +142,65 @@ off. Every other check of the top passes, with the release bars.
 
 The drc check judged 563 of the die's 2,812 windows, as in every top run.
 
-5. What went unchecked
+5. Whole sign-off on the renewed record
+=======================================
+
+The top's whole run with the release bars was repeated on the renewed
+record, with the tile's release run in its default folder (``signoff run
+signoff/monal_fst.toml --release -j 14``, 2 h 5 min, commit ``4cdadf6``
+for its files; the record row had been taken out of ``signoff/pending``)::
+
+    PASS  electrical   13 of 13 items passed, 82 s
+    PASS  slack        30 of 30 items passed, 86 s
+    PASS  power        4 of 4 items passed, 331 s
+    PASS  ir           2 of 2 items passed, 411 s
+          drop/VDD pass 1.2619 % (at most 1.5), 8.83 mV at gen_tile[14].u_tile (607.704, 90.696)
+          drop/VSS pass 1.2696 % (at most 1.5), 8.89 mV at gen_tile[14].u_tile (607.512, 90.696)
+    PASS  lvs          7 of 7 items passed, 1859 s
+    PASS  drc          3 of 3 items passed, 7414 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS monal_fst: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top is signed off on run top-13, as the tile is on run tile-09. The
+report's items give setup +6.7 ps at SS (``sample_word[30]``), hold
++19.3 ps, and the worst slew 0.296 ns at SS against 0.32 ns.
+
+The ir step of this run counts each tile at the 20.79 mW of the tile's own
+run (337 mW in all) and reads 1.27% on the top's grid. The 0 W per tile of
+section 4's note came from the first whole run, whose tile run stood in
+another folder; the pending row built on it was wrong, and was removed.
+
+6. Project checks under the new trunk rule
+==========================================
+
+The routed-trunk check now takes as a via stack only a group of lower
+pieces that touches one of the net's pins and stays within 1.5 um of it
+(commit ``3d016b3``). On this run the via stack of gen_tile[15]'s root
+gate, which steps 1.05 um over an M6 power stripe pair above its pin,
+passes, and a 0.26 um jog beside ``clock_trunk_1`` that the old 1 um rule
+had taken for pin access fails::
+
+    MISS trunk: clock_trunk_1_net leaves M6 and M7 away from its pins: M5 1.66 um in 2 wire pieces from (164.75, 180.69)
+    MISS trunk: clock_trunk_2_net leaves M6 and M7 away from its pins: M4 0.43 um in 1 wire pieces from (258.35, 187.60), M5 0.82 um in 2 wire pieces from (258.35, 187.34)
+    MISS trunk: clock_trunk_port_net leaves M6 and M7 away from its pins: M5 0.13 um in 1 wire pieces from (49.21, 182.22)
+    TRUNK CHECK FAIL monal_fst: 10 passed, 3 missed
+
+A trial rerouted the three nets on a copy of this run's routed database,
+with obstructions around each jog and the trunk nets' wires destroyed,
+through the router's incremental passes at four threads. With M2 to M5
+blocked, the passes left 691 and then 621 violations; with M4 and M5
+alone, 349 after the first pass and 320 a third of the way through the
+second. The ECO round of section 1 left 77, then 1 and 0. The trials were
+stopped, since the router re-examined the whole strip and did not
+converge; one of the boxes lay over the top's M5 power stripes beside the
+port net's jog. The trunk keeps its jogs, and the row
+``top_trunk_layers`` stands after three attempts: layers by resistance
+(run top-10), the repeated line with the clock range from M6 (runs top-11
+to top-13) and this reroute.
+
+7. What went unchecked
 ======================
 
-The top was not rebuilt from a clean build folder in this run, and its
-whole sign-off has not been run on the renewed record. The ECO stage's
-repair is still off for the tile. Sign-off's ir step gave each tile 0 W,
-so the top's 0.36% leaves out the tiles' current through the top's grid
-(1.28% with it on run top-10).
+The top was not rebuilt from a clean build folder in this run. The ECO
+stage's repair is still off for the tile.

@@ -10,19 +10,16 @@ challenges and query indices.
 
 ![Routed top, run top-13: 756.9 x 367.5 um, 16 tiles in two rows, M1 to M7](runs/top-13.png)
 
-The tile passes its whole sign-off with the release bars (run tile-09,
-SIGNOFF PASS, 28 checks passed, none open). The top's whole run with the
-release bars (run top-13, the ECO stage's repair on run top-12's routed
-database) passed 29 of its 30 checks, slack, drc, lvs and levels among
-them, and failed the record check on one figure: the power of 337.44 mW,
-tiles included, against 4.81 mW that an earlier partial run had recorded
-without the tiles' power. The record has been renewed, but the whole run
-has not been repeated on it, so the top is not yet signed off. The
-project's own checks pass on both levels except the routed-trunk check,
-which finds 3.4 um of the top's clock trunk on M4 and M5. The macro is
-not released, because it has not been rebuilt and signed off by one
-`make signoff` from a clean build folder. Every open item stands with its
-figure in `signoff/pending`.
+Both levels pass their whole sign-off with the release bars: the tile on
+run tile-09 (SIGNOFF PASS, 28 checks passed, none open) and the top on run
+top-13, the ECO stage's repair on run top-12's routed database (SIGNOFF
+PASS, 30 checks passed, none open). The project's own checks pass on both
+levels except the routed-trunk check, which finds six jogs of the detailed
+router, 3.0 um in all, where the top's clock trunk leaves M6 and M7; that
+target stays pending after three attempts. The macro is not released,
+because it has not been rebuilt and signed off by one `make signoff` from
+a clean build folder. Every open item stands with its figure in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -36,7 +33,7 @@ hold, with 5% derates and the specification's uncertainty.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, tile (signoff, every mode and corner) | 941 ps, slack >= 0 | setup +18.7 ps, hold +6.0 ps | tile-09 |
-| Core clock, top (signoff, every mode and corner) | 941 ps, slack >= 0 | setup +6.7 ps, hold +19.3 ps (slack passes; the whole run failed record) | top-13 |
+| Core clock, top (signoff, every mode and corner) | 941 ps, slack >= 0 | setup +6.7 ps, hold +19.3 ps | top-13 |
 | Slew and capacitance (signoff) | <= 320 ps | every pin within its limits, both levels | tile-09, top-13 |
 | Tile throughput | <= 192 cycles per permutation | 190 | tile bench `workload` |
 | Array throughput | <= 12 cycles per nonce | 11.875 | top bench `workload` |
@@ -46,13 +43,14 @@ hold, with 5% derates and the specification's uncertainty.
 | SLVT share | <= 32% | tile 21.1%; top 14.4% (21.0% flat) | tile-09, top-13 |
 | Tile insertion and skew (SS) | <= 350 ps (215 budgeted), 80 ps | 214.6 ps late, 56.0 ps (own check) | tile-09 |
 | Top insertion and skew (SS) | <= 595 ps (570 budgeted), 100 ps | 505.0 ps late, 36.3 ps on the views, tile pins 314.9 to 331.2 ps late; flat 483.1 ps, skew 66.1 ps (own checks) | top-13 |
+| Clock trunk on M6 and M7 (own check) | no piece below M6 but the via stacks at its pins | six jogs of the router, 3.0 um in all (pending after three attempts) | top-13 |
 | Tile shape | 1:2, 60% start | 88.56 x 177.12 um, 59.8% | tile-09 |
 | Top shape | two rows, strip, channels <= 12 um | 756.9 x 367.5 um, 4.0 um channels, 10.1 um ends, 8.1 um strip (21% start, not a target) | top-11 |
 | Scan chains | every chain returns its pattern | tile 4 chains pass; top 10 chains pass | tile-09, top-13 |
 | Four-state reset, grind after reset | no unknown control output | tile and top pass, grind outcome as the model | tile-09, top-13 |
 | Coverage, lines and branches | >= 90% | tile 99.6%, 99.4%; top 98.4%, 96.1% | tile-09, top-13 |
 | Mutants | >= 85% of 30, 70% of 20 | tile 28/30, 19/20; top 28/30, 14/20 (29/30 with the tile-clock watch) | tile-09, top-13 |
-| Static IR drop | <= 3% in all (1.5% a level) | tile 0.48%; top 0.36% (sign-off's figure, with each tile at the 20.79 mW of its own run) | tile-09, top-13 |
+| Static IR drop | <= 3% in all (1.5% a level) | tile 0.48%; top 1.27% with each tile at the 20.79 mW of its own run; 1.75% in all | tile-09, top-13 |
 | Idle power | <= 15% of grinding | 2.71%: 9.18 mW idle against 338.4 mW grinding at TT | top-13 |
 | Flat against Liberty timing | within 10 ps | 0 of 4,928 tile-pin checks apart, worst 6.61 ps at SS setup and 4.38 ps at FF hold | top-13 |
 
@@ -91,26 +89,27 @@ the extraction of runs tile-08 and top-10 (wire capacitance per layer
 fitted, resistance the deck's raised by 20%).
 
 Sign-off of the top (run top-13, `signoff run signoff/monal_fst.toml
---release -j 14`): SIGNOFF FAIL on the record check alone (power_mw, see
-above), with 29 checks passed, setup +6.7 ps and hold +19.3 ps. The ECO stage repaired the top's last
-four setup misses of run top-12 (-27.2 ps on the east inputs) by swapping
-three cells to a faster threshold and resizing one, and routed only their
-nets again. The flat check, which had reported the tile views up to 110 ps
-optimistic on run top-12, had read the tile's Liberty while the view stage
-was rewriting it; on the finished views both tops pass it within 6.6 ps.
+--release -j 14`, on the files of commit `4cdadf6`): SIGNOFF PASS, 30
+checks passed, none open, with setup +6.7 ps, hold +19.3 ps and 1.27% of
+IR drop. The ECO stage repaired the top's last four setup misses of run
+top-12 (-27.2 ps on the east inputs) by swapping three cells to a faster
+threshold and resizing one, and routed only their nets again. An earlier
+whole run had failed the record check alone, since the power record had
+been written without the tiles' power; it was written again and the whole
+run repeated (runs/top-13.rst, section 5).
 
-Open, each in `signoff/pending` with its figure: the top's whole run on
-the renewed record, the routed trunk's four
-short pieces below M6, sign-off's top IR drop, which counts the tiles at
-0 W (1.28% with them on run top-10), and the ECO stage's repair on the
-tile, which stays off. The rtl check of the tile is not a full proof: 90 of
-its 26,295 compare points rest on 20,000 random cycles (one of 6,731 at
-the top). The route stage's margins for the top (30 ps setup, 25 ps hold)
-still carry the triple-width trunk's share of the estimate gap; they were
-left, since changing `route.tcl` would route the tile of run tile-09 again.
-The release (one `make signoff` from a clean build folder, about seven
-hours at eight threads) has not been run, and CI takes about 24 minutes
-against its 20-minute aim.
+Open, each in `signoff/pending` with its figure: the routed trunk's six
+jogs below M6 (pending after three attempts: layers by resistance, the
+repeated line with the clock range from M6, and an ECO reroute with lower
+layers blocked around each jog, which did not converge), and the ECO
+stage's repair on the tile, which stays off. The rtl check of the tile is
+not a full proof: 90 of its 26,295 compare points rest on 20,000 random
+cycles (one of 6,731 at the top). The route stage's margins for the top
+(30 ps setup, 25 ps hold) still carry the triple-width trunk's share of
+the estimate gap; they were left, since changing `route.tcl` would route
+the tile of run tile-09 again. The release (one `make -j3 signoff` from a
+clean build folder, about six hours with the tile's sign-off beside the
+top's flow) has not been run.
 
 ## RTL freeze
 
@@ -141,7 +140,7 @@ Yosys 0.69 with `read_slang`, Verilator 5, Icarus Verilog and Python 3.11.
 | `make tile-final`, `make top-final` | The ECO stage, extraction, final netlist and GDS |
 | `make top-check-routed` | The routed clock trunk held to M6 and M7 |
 | `make views` | GDS, LEF, netlist, Liberty and SPEF per corner, and SDC of both levels, under `build/views/` |
-| `make signoff` | `make views`, then `signoff` on the tile and the top and every check of the project's own (`scripts/signoff.sh`) |
+| `make -j3 signoff` | `make views`, then `signoff` with the release bars on the tile and the top and every check of the project's own (`scripts/signoff.sh`); with `-j3` the tile's sign-off runs beside the top's flow and the own checks beside the top's sign-off. It fails if any check fails or does not run |
 | `bash tb/run_tile.sh`, `bash tb/run_top.sh`, `bash tb/run_sampler.sh` | The benches alone |
 | `scripts/boundary_latency.sh build/flow/monal_fst` | Clock arrival at the port budgets' reference registers, one corner a session, for the integration notes |
 | `python3 scripts/pin_table.py build/flow/monal_fst/monal_fst.lef --into doc/integration.rst` | The pin tables of the integration notes, from the top's LEF |
