@@ -53,11 +53,29 @@ views: tile-abstract top-final top-views
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
-# Both levels through signoff, then the project's own checks. Every check
-# runs, and the target fails if any one of them fails.
-.PHONY: signoff
-signoff: views
-	bash scripts/signoff.sh
+# Both levels through signoff with the release bars, then the project's own
+# checks. Every check runs, and the target fails if any one of them fails.
+# Run as make -j3 signoff: the tile's sign-off then runs beside the top's
+# flow, and the own checks beside the top's sign-off. The thread counts of
+# the flows (NUM_CORES) fix their results; those of the sign-off runs only
+# their speed.
+SIGNOFF_TILE_CORES ?= 6
+SIGNOFF_TOP_CORES  ?= 10
+export SIGNOFF_TILE_CORES SIGNOFF_TOP_CORES
+
+.PHONY: signoff signoff-tile signoff-top signoff-checks
+signoff-tile: tile-abstract
+	bash scripts/signoff.sh tile
+
+# The top's levels check reads the tile's run in its default folder.
+signoff-top: views signoff-tile
+	bash scripts/signoff.sh top
+
+signoff-checks: views
+	bash scripts/signoff.sh checks
+
+signoff: signoff-tile signoff-top signoff-checks
+	bash scripts/signoff.sh summary
 
 # CI runs the tile through global placement and holds it to the floorplan
 # and scan targets.
