@@ -7,8 +7,6 @@
 set -u
 cd "$(dirname "$0")/.."
 
-KIT_MODELS=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
-CPUS=${CPUS:-}
 
 usage() {
   echo "usage: $0 [--selftest] fst_tile|monal_fst [NETLIST [TILE_NETLIST]]" >&2
@@ -44,30 +42,16 @@ esac
 BUILD=build/netsim/x_$LEVEL
 [ $selftest -eq 1 ] && BUILD=build/netsim/x_${LEVEL}_selftest
 
-PIN=()
-[ -n "$CPUS" ] && PIN=(taskset -c "$CPUS")
+MEASURE_WIDTH=24
+source scripts/netsim_common.sh
 
-# Wall time and peak memory of one step, reported on the script's own output
-exec 3>&1
-measured() {
-  local label=$1
-  shift
-  local start=$SECONDS
-  /usr/bin/time -f "%M" -o "$BUILD/$label.rss" "${PIN[@]}" "$@"
-  local status=$?
-  printf "%-24s %6d s %7d MB\n" "$label" $((SECONDS - start)) \
-    $(( $(tail -n 1 "$BUILD/$label.rss" 2>/dev/null || echo 0) / 1024 )) >&3
-  return $status
-}
-
-# Every cell is renamed to its RVT twin, the only threshold the kit has
-# models for.
+# The netlist with its cells renamed to their RVT twins
 prepare() {
   if [ ! -f "$1" ]; then
     echo "netlist $1 does not exist"
     return 1
   fi
-  sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' "$1" > "$2"
+  rvt_copy "$1" "$2"
 }
 
 # -----------------------------------------------------------------------------

@@ -7,9 +7,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-KIT_MODELS=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 THREADS=${THREADS:-2}
-CPUS=${CPUS:-}
 
 usage() {
   echo "usage: $0 [--selftest] fst_tile|monal_fst [NETLIST [TILE_NETLIST]]" >&2
@@ -34,28 +32,14 @@ esac
 BUILD=build/netsim/scan_$LEVEL
 [ $selftest -eq 1 ] && BUILD=build/netsim/scan_${LEVEL}_selftest
 
-PIN=()
-[ -n "$CPUS" ] && PIN=(taskset -c "$CPUS")
-
-# Wall time and peak memory of one step, reported on the script's own output
-exec 3>&1
-measured() {
-  local label=$1
-  shift
-  local start=$SECONDS
-  /usr/bin/time -f "%M" -o "$BUILD/$label.rss" "${PIN[@]}" "$@"
-  local status=$?
-  printf "%-14s %6d s %7d MB\n" "$label" $((SECONDS - start)) \
-    $(( $(tail -n 1 "$BUILD/$label.rss" 2>/dev/null || echo 0) / 1024 )) >&3
-  return $status
-}
+source scripts/netsim_common.sh
 
 # -----------------------------------------------------------------------------
 # Netlists
 # -----------------------------------------------------------------------------
 
-# A database is written out as Verilog first. Every cell is then renamed to
-# its RVT twin, the only threshold the kit has models for.
+# A database is written out as Verilog first, and its cells are renamed to
+# their RVT twins.
 prepare() {
   local source=$1
   local name=$2
@@ -72,7 +56,7 @@ prepare() {
       return 1
     fi
   fi
-  sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' "$verilog" > "$BUILD/$name.v"
+  rvt_copy "$verilog" "$BUILD/$name.v"
 }
 
 # -----------------------------------------------------------------------------
