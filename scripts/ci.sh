@@ -8,6 +8,7 @@ cd "$(dirname "$0")/.."
 
 CI_DIR=build/ci
 mkdir -p "$CI_DIR"
+rm -f "$CI_DIR"/*.result
 FLOW_CORES=${FLOW_CORES:-8}
 SIGNOFF_CORES=${SIGNOFF_CORES:-4}
 passed=0
@@ -53,7 +54,6 @@ step constants_current bash -c 'python3 model/gen_constants.py --stdout | cmp - 
   passed=0
   failed=0
   failures=""
-  signoff_step tile_function signoff/fst_tile.toml --only lock,design,bench,coverage,mutants
   signoff_step top_function signoff/monal_fst.toml --only lock,design,bench,coverage,mutants
   step sampler_bench env BENCH_JOBS=2 BUILD=$CI_DIR/tb_sampler bash tb/run_sampler.sh
   step nonce_latency_selftest scripts/check_nonce_latency.sh --selftest
@@ -62,27 +62,54 @@ step constants_current bash -c 'python3 model/gen_constants.py --stdout | cmp - 
 ) &
 function_job=$!
 
+# The tile's function and the top's synthesis need no layout, so they run
+# beside the tile's flow too, in a group of their own.
+(
+  passed=0
+  failed=0
+  failures=""
+  signoff_step tile_function signoff/fst_tile.toml --only lock,design,bench,coverage,mutants
+  step top_synth make top-synth NUM_CORES="$FLOW_CORES"
+  echo "$passed $failed$failures" > "$CI_DIR/top_synth.result"
+) &
+top_synth_job=$!
+
 step tile_place make ci-flow NUM_CORES="$FLOW_CORES"
-step tile_views_placed make tile-abstract-placed NUM_CORES="$FLOW_CORES"
-step top_synth make top-synth NUM_CORES="$FLOW_CORES"
-wait "$function_job"
-function_passed=0
-function_failed=1
-function_failures=" function_checks"
-if [ -f "$CI_DIR/function.result" ]; then
-  read -r function_passed function_failed function_failures < "$CI_DIR/function.result"
-fi
-passed=$((passed + function_passed))
-failed=$((failed + function_failed))
-failures="$failures ${function_failures:-}"
 
 # -----------------------------------------------------------------------------
 # Early sign-off of both levels
 # -----------------------------------------------------------------------------
+# The tile's early sign-off reads its placed database alone, so it runs
+# beside the placed tile's views, which the top's early sign-off reads.
 
-signoff_step tile_early signoff/fst_tile.toml --early build/flow/fst_tile/4_place.odb
+(
+  passed=0
+  failed=0
+  failures=""
+  signoff_step tile_early signoff/fst_tile.toml --early build/flow/fst_tile/4_place.odb
+  echo "$passed $failed$failures" > "$CI_DIR/tile_early.result"
+) &
+tile_early_job=$!
+
+step tile_views_placed make tile-abstract-placed NUM_CORES="$FLOW_CORES"
+wait "$top_synth_job"
 signoff_step top_early signoff/monal_fst.toml -D views=build/flow/fst_tile/placed \
   --early build/flow/monal_fst/1_synth.v
+
+# A group without its result file counts as one failure.
+collect() {
+  local job=$1 name=$2 group_passed=0 group_failed=1 group_failures=" $2"
+  wait "$job" 2> /dev/null
+  if [ -f "$CI_DIR/$name.result" ]; then
+    read -r group_passed group_failed group_failures < "$CI_DIR/$name.result"
+  fi
+  passed=$((passed + group_passed))
+  failed=$((failed + group_failed))
+  failures="$failures ${group_failures:-}"
+}
+collect "$function_job" function
+collect "$top_synth_job" top_synth
+collect "$tile_early_job" tile_early
 
 # -----------------------------------------------------------------------------
 # Summary
