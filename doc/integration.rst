@@ -168,6 +168,32 @@ It runs one corner per session, because with several corners loaded the fast
 corner is timed with slow delays. It exits with status 2 when an input is
 missing and 1 when a figure cannot be read.
 
+The top's Liberty views also carry ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on each clock pin, as OpenSTA's timing-model
+writer gives them, without the driving cell and without derates (run
+top-13's views):
+
+============  ======  ======================  ======================
+Clock         Corner  Minimum (rise / fall)   Maximum (rise / fall)
+============  ======  ======================  ======================
+``core_clk``  SS      267.9 / 292.4 ps        292.7 / 325.7 ps
+``core_clk``  TT      195.1 / 211.0 ps        240.4 / 266.6 ps
+``core_clk``  FF      153.4 / 160.1 ps        219.1 / 244.0 ps
+``cfg_clk``   SS      78.3 / 82.0 ps          89.0 / 92.6 ps
+``cfg_clk``   TT      63.7 / 67.2 ps          72.3 / 76.0 ps
+``cfg_clk``   FF      55.4 / 58.6 ps          62.9 / 66.4 ps
+============  ======  ======================  ======================
+
+For ``core_clk`` these lie more than 100 ps below the arrivals at the
+reference register in the table above, even with the driving cell's 21.9 ps
+and the 5% derate taken out of those (493.0 ps latest at SS), and near the
+arrivals at the tiles' clock pins (314.9 to 331.2 ps late at SS with the
+derate, the project's clock-tree check of run top-13). The
+port budgets count from the reference register, so a chip that balances its
+clock tree to the macro's clock pin should use the arrivals of the table
+above, not these arcs. Which sinks the writer takes for these arcs was not
+examined.
+
 5. Pins
 =======
 

@@ -129,3 +129,27 @@ alone (``signoff run signoff/fst_tile.toml --release -j 3``)::
     SIGNOFF PASS fst_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
 Its figures equal the record of the first sign-off.
+
+6. Views with the parasitics read first
+=======================================
+
+``views.tcl`` reads the view's constraints before the extraction, while
+the ECO and final stages read them after it. A scratch copy of the script
+with the order reversed wrote this run's SS and FF views again (2 threads,
+outside the build): 53 lines of the SS view and 41 of the FF view differ,
+each by 0.001 ps in its last digit, of 4,060 lines. The order does not
+matter to the views, and the script was left as it is.
+
+7. Rebuild from a clean build folder
+====================================
+
+A clean clone of commit ``85561ab`` rebuilt the tile with ``make -j3
+signoff NUM_CORES=8``. Synthesis, floorplan, power grid and placement came
+out byte-identical to this run's (SHA-256 of ``1_synth.v`` and of the
+``2_floorplan``, ``3_pdn`` and ``4_place`` databases). The clock-tree
+stage did not: its log equals this run's but for the last step,
+``optimize_mirroring``, which mirrored 21,957 instances against 21,956,
+for 327,581.8 um of wire length against 327,581.5 um, on the same inputs
+and thread count. That step is not repeatable from run to run, so a
+rebuild routes a slightly different tile, and its figures can only be
+held to the record's tolerance (2% of each figure, 18.8 ps of slack).

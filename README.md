@@ -109,7 +109,13 @@ cycles (one of 6,731 at the top). The route stage's margins for the top
 the estimate gap; they were left, since changing `route.tcl` would route
 the tile of run tile-09 again. The release (one `make -j3 signoff` from a
 clean build folder, about six hours with the tile's sign-off beside the
-top's flow) has not been run.
+top's flow) has not been completed: a clean clone of `85561ab` started it,
+and its tile came out byte-identical through placement, but the clock-tree
+stage's `optimize_mirroring` mirrored one instance more than in run tile-09
+on the same inputs and thread count, so a rebuild is a new layout held to
+the record's 2% (runs/tile-09.rst, section 7). CI ran in 25 min 42 s on a
+clean clone beside a tile route, against its 20-minute aim; the tile's
+placement (1,285 s) and its views bound it.
 
 ## RTL freeze
 
