@@ -76,7 +76,7 @@ $$($(1)_DIR)/3_pdn.odb: $$($(1)_DIR)/3_pdn.stamp
 # Placement
 $$($(1)_DIR)/4_place.stamp: $$($(1)_DIR)/3_pdn.odb FORCE
 	@$(STAMP) $$@ $$($(1)_DIR)/3_pdn.odb $$($(1)_VIEW_FILES) $$($(1)_SDC) $(COMMON_TCL) \
-	  flow/$(1)/settings.tcl flow/common/spares.tcl flow/$(1)/place.tcl
+	  flow/$(1)/settings.tcl flow/common/spares.tcl flow/common/place_finish.tcl flow/$(1)/place.tcl
 
 $$($(1)_DIR)/4_place.odb: $$($(1)_DIR)/4_place.stamp
 	@$(RUN) $$($(1)_DIR) 4_place env $$($(1)_ENV) $(OPENROAD) flow/$(1)/place.tcl

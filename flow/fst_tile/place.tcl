@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/common/platform.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
 source $::env(FLOW_DIR)/common/spares.tcl
 source $::env(FLOW_DIR)/common/report.tcl
+source $::env(FLOW_DIR)/common/place_finish.tcl
 source $::env(FLOW_DIR)/fst_tile/settings.tcl
 set block_dir $::env(BLOCK_DIR)
 
@@ -42,26 +43,7 @@ estimate_parasitics -placement
 repair_design -verbose
 
 # -----------------------------------------------------------------------------
-# Setup repair and legalization
+# Setup repair, legalization and reports
 # -----------------------------------------------------------------------------
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-# -----------------------------------------------------------------------------
-# Reports
-# -----------------------------------------------------------------------------
-global_connect
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      error "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
-    }
-  }
-}
-estimate_parasitics -placement
-flow_report 4_place
-write_db $block_dir/4_place.odb
+flow_place_finish $block_dir
 
