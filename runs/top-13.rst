@@ -186,6 +186,26 @@ had taken for pin access fails::
     MISS trunk: clock_trunk_port_net leaves M6 and M7 away from its pins: M5 0.13 um in 1 wire pieces from (49.21, 182.22)
     TRUNK CHECK FAIL monal_fst: 10 passed, 3 missed
 
+The other project checks ran again on this run's databases with
+``scripts/signoff.sh checks`` (``build/signoff/checks``)::
+
+    PASS scan_shift_tile 103
+    PASS scan_shift_top 639
+    PASS four_state_tile 22
+    PASS four_state_top 1669
+    PASS clock_tree_tile 209
+    PASS clock_tree_top 75
+    FAIL trunk_layers 3
+    PASS slvt_tile 6
+    PASS slvt_top 5
+    PASS flat_timing 1755
+    PASS idle_power 2572
+    PASS nonce_latency 4
+
+Their figures equal section 3's: flat insertion 483.1 ps and skew 66.1 ps,
+idle power 9.182 mW against 338.425 mW grinding (2.71%), and 10 cycles to
+the winning-nonce report.
+
 A trial rerouted the three nets on a copy of this run's routed database,
 with obstructions around each jog and the trunk nets' wires destroyed,
 through the router's incremental passes at four threads. With M2 to M5
