@@ -820,7 +820,9 @@ triple width of runs top-09 and top-10 only added capacitance. The router
 has no layer range for one net, so its clock range starts at M6, which holds
 the trunk, the delay chains and the upper levels of the register trees on
 M6 and M7. The routed trunk is read by the floorplan check, which fails on a
-piece below M6 away from its pins.
+piece below M6 that is not a via stack at one of the net's pins: a group of
+lower pieces that touches the pin and stays within 1.5 um of it. The router
+still leaves short jogs between M6 wires (pending row top_trunk_layers).
 
 14.3 Budget
 -----------
