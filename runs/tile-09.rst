@@ -151,5 +151,24 @@ stage did not: its log equals this run's but for the last step,
 ``optimize_mirroring``, which mirrored 21,957 instances against 21,956,
 for 327,581.8 um of wire length against 327,581.5 um, on the same inputs
 and thread count. That step is not repeatable from run to run, so a
-rebuild routes a slightly different tile, and its figures can only be
-held to the record's tolerance (2% of each figure, 18.8 ps of slack).
+rebuild is not byte-identical from the clock-tree stage on, and its
+figures are held to the record's tolerance (2% of each figure, 18.8 ps of
+slack). The rebuilt tile's later stages gave this run's figures to 0.1 ps
+(global route after repair +11.9 ps setup and +9.8 ps hold; final +19.0
+and +6.0 ps, 146,308 cells), and make then ran the tile's sign-off with
+the release bars beside the top's flow (``scripts/signoff.sh tile``,
+``-j 6``, 1,477 s)::
+
+    PASS  slack        30 of 30 items passed, 456 s
+    PASS  drc          3 of 3 items passed, 1371 s
+    PASS  ir           2 of 2 items passed, 1381 s
+    PASS  mutants      2 of 2 items passed, 1467 s
+    PASS  record       15 of 15 items passed, 0 s
+    figures: ... wire_length_um=3.7566e+05 power_mw=20.789 period_ns=0.941 setup_slack_ns=0.018712 hold_slack_ns=0.006042 ...
+    SIGNOFF PASS fst_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+Every recorded figure equals this run's: setup +18.7 ps, hold +6.0 ps,
+20.789 mW, 375,660.921 um of wire and 0.479% of IR drop. The lock check
+was not applicable there, since the clone's folder has no locked limits
+beside it; the limits are those of this repository, which equal the lock.
+The top's part of the rebuild was still routing when the session ended.

@@ -109,11 +109,14 @@ cycles (one of 6,731 at the top). The route stage's margins for the top
 the estimate gap; they were left, since changing `route.tcl` would route
 the tile of run tile-09 again. The release (one `make -j3 signoff` from a
 clean build folder, about six hours with the tile's sign-off beside the
-top's flow) has not been completed: a clean clone of `85561ab` started it,
-and its tile came out byte-identical through placement, but the clock-tree
-stage's `optimize_mirroring` mirrored one instance more than in run tile-09
-on the same inputs and thread count, so a rebuild is a new layout held to
-the record's 2% (runs/tile-09.rst, section 7). CI ran in 25 min 42 s on a
+top's flow) has not been completed: a clean clone of `85561ab` started it.
+Its tile came out byte-identical through placement; the clock-tree stage's
+`optimize_mirroring` mirrored one instance more than in run tile-09 on the
+same inputs and thread count, so the layout is not byte-identical, but
+every later figure matched, and the rebuilt tile's sign-off with the
+release bars gave SIGNOFF PASS with each recorded figure equal to run
+tile-09's (runs/tile-09.rst, section 7). The top's part was still routing
+when this session ended. CI ran in 25 min 42 s on a
 clean clone beside a tile route, against its 20-minute aim; the tile's
 placement (1,285 s) and its views bound it.
 
