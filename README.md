@@ -116,9 +116,10 @@ same inputs and thread count, so the layout is not byte-identical, but
 every later figure matched, and the rebuilt tile's sign-off with the
 release bars gave SIGNOFF PASS with each recorded figure equal to run
 tile-09's (runs/tile-09.rst, section 7). The top's part was still routing
-when this session ended. CI ran in 25 min 42 s on a
-clean clone beside a tile route, against its 20-minute aim; the tile's
-placement (1,285 s) and its views bound it.
+when this session ended. CI ran in 21 min 59 s on a
+clean clone of `a9e83e3` with an empty HOME, beside the top's route on 8
+threads (13 passed), against its 20-minute aim; the tile's placement
+(1,086 s) and its views bound it.
 
 ## RTL freeze
 
