@@ -21,4 +21,8 @@ top-10,2026-12-27,72482ee,monal_fst,floorplan to GDS and views on the tile-08 vi
 tile-09,2026-12-27,80fc0c3,fst_tile,synthesis to GDS and views by make (spares; calibrated parasitics; clock spine); sign-off SIGNOFF PASS,18.7,0.0,6.0,0,0,9586.0,70886
 top-11,2026-12-27,5177647,monal_fst,trial on the tile-08 views: synthesis to GDS (reset copies; one-hot job select; repeated-line trunk); partial sign-off (slack open),-42.4,,14.7,0,0 (router),5863.4,11743
 top-12,2026-12-27,5177647,monal_fst,synthesis to GDS and views by make on the tile-09 views; partial sign-off (slack open; electrical and clocks pass); flat check FAIL (SS setup at tile inputs),-27.2,-57.9,19.3,0,0 (router),5863.4,11686
-top-13,2026-12-27,ef4ddfc,monal_fst,ECO stage repair (one round) on run top-12 to GDS and views; whole sign-off with the release bars: FAIL on record alone (power_mw recorded without the tiles; 29 passed), then SIGNOFF PASS on the renewed record (30 passed),6.7,0.0,19.3,0,0 (router),5863.4,11686
+top-13,2026-12-27,ef4ddfc,monal_fst,ECO stage repair (one round) on run top-12 to GDS and views; whole sign-off with the release bars: FAIL on record alone (power_mw recorded without the tiles; 29 passed); then SIGNOFF PASS on the renewed record (30 passed),6.7,0.0,19.3,0,0 (router),5863.4,11686
+tile-10,2026-12-27,a57ddd2,fst_tile,release 1.0: make -j3 signoff from a clean build folder (started at 85561ab); placement byte-identical to tile-09; one instance more mirrored in the clock-tree stage; sign-off SIGNOFF PASS (28 passed),18.7,0.0,6.0,0,0,9586.0,70886
+top-14,2026-12-28,a57ddd2,monal_fst,release 1.0: make -j3 signoff from a clean build folder on the tile-10 views; routed and ECO databases byte-identical to top-12 and top-13; sign-off SIGNOFF PASS (30 passed); own checks 11 of 12 (trunk_layers FAIL),6.7,0.0,19.3,0,0 (router),5863.4,11686
+tile-eco-1,2026-12-27,c834002,fst_tile,ECO stage trial on a copy of the tile-09 route (uncertainty +20/+10 ps; hold margin 10 ps): 4423 hold buffers; stopped at 2408 violations in the second pass,,,,,,,
+tile-eco-2,2026-12-28,a57ddd2,fst_tile,ECO stage trial on a copy of the tile-09 route (uncertainty +20/+8 ps; hold margin 0 ps): 5 hold buffers and 5 swaps; DRT-1231 then 45 spacing markers at the clock gates; round dropped,,,,,,,
