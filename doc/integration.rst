@@ -12,13 +12,15 @@ the ASAP7 kit with no SRAM macro. The macro is 756.864 x 367.470 um, with
 its origin at the south-west corner. The function and the ports are specified
 in the MONAL-FST Specification and the MONAL-FST Interface Specification.
 
-The figures in these notes come from the runs of record, tile-09 for the tile
-and top-13 for the top, unless a figure names another run. Run top-13 is run
-top-12 after the ECO stage's repair, with the same placement, clock tree and
-trunk. Both levels pass their whole sign-off with the release bars, the
-tile on run tile-09 and the top on run top-13. The macro has not yet been
-rebuilt and signed off by one ``make signoff`` from a clean checkout, so it
-is not released. Its open items are listed in section 10.
+The figures in these notes come from runs tile-09 for the tile and top-13
+for the top, unless a figure names another run. Run top-13 is run top-12
+after the ECO stage's repair, with the same placement, clock tree and
+trunk. Release 1.0 rebuilt both levels from a clean build folder as runs
+tile-10 and top-14. Their views are those of runs tile-09 and top-13 but
+for the GDS and the date line of the SPEF files, and every figure is
+equal (MONAL-FST Release 1.0, section 6). Both levels pass their whole
+sign-off with the release bars. The macro's open items are listed in
+section 10.
 
 2. Views
 ========
@@ -385,8 +387,9 @@ Pending row             Limit
                         (section 11).
 ======================  ===================================================================
 
-The macro has not yet been rebuilt and signed off by one ``make signoff``
-from a clean checkout, so it is not released.
+Release 1.0 was rebuilt and signed off by one ``make signoff`` from a
+clean build folder. Sign-off passes at both levels, and the routed-trunk
+target above is not met.
 
 11. Changing the frozen design
 ==============================

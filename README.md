@@ -8,51 +8,52 @@ width 16, four interleaved contexts) test nonces in parallel, and the top
 dispatches grinding jobs, reports the lowest passing nonce and emits
 challenges and query indices.
 
-![Routed top, run top-13: 756.9 x 367.5 um, 16 tiles in two rows, M1 to M7](runs/top-13.png)
+![Routed top, run top-14: 756.9 x 367.5 um, 16 tiles in two rows, M1 to M7](runs/top-14.png)
 
-Both levels pass their whole sign-off with the release bars: the tile on
-run tile-09 (SIGNOFF PASS, 28 checks passed, none open) and the top on run
-top-13, the ECO stage's repair on run top-12's routed database (SIGNOFF
-PASS, 30 checks passed, none open). The project's own checks pass on both
-levels except the routed-trunk check, which finds six jogs of the detailed
-router, 3.0 um in all, where the top's clock trunk leaves M6 and M7; that
-target stays pending after three attempts. The macro is not released,
-because it has not been rebuilt and signed off by one `make signoff` from
-a clean build folder. Every open item stands with its figure in
-`signoff/pending`.
+Release 1.0 is built from commit `a57ddd2`. One `make -j3 signoff
+NUM_CORES=8` in a clean clone with an empty build folder, completed at
+that commit, built both levels from synthesis to GDS and views (runs
+tile-10 and top-14) and signed them off. The tile and the top each give
+SIGNOFF PASS with the release bars (28 and 30 checks passed, none open).
+Every check of the project's own passes except the routed-trunk check,
+which finds six jogs of the detailed router, 3.0 um in all, where the
+top's clock trunk leaves M6 and M7. That target is not met. It stays
+pending after three attempts, and `make signoff` ends with that one
+failure. The release note (MONAL-FST Release 1.0) gives the verdicts, the
+views with their checksums and the open items, each of which stands with
+its figure in `signoff/pending`.
 
 ## Targets and results
 
-The tile's figures come from run tile-09 (flow of `80fc0c3`, tile RTL
-unchanged since `a4d2d82`), signed off again with the release bars on the
-files of commit `34da2ee`. The top's figures come from run top-13, which is
-run top-12 (flow and RTL of `5177647`, on the tile-09 views) with the ECO
-stage's repair of commit `ef4ddfc`. Timing is at SS for setup and FF for
-hold, with 5% derates and the specification's uncertainty.
+The figures come from the release run, runs tile-10 and top-14 of commit
+`a57ddd2`, unless a row names another run. Each equals the figure of runs
+tile-09 and top-13, to which the sign-off's record check held the release.
+Timing is at SS for setup and FF for hold, with 5% derates and the
+specification's uncertainty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, tile (signoff, every mode and corner) | 941 ps, slack >= 0 | setup +18.7 ps, hold +6.0 ps | tile-09 |
-| Core clock, top (signoff, every mode and corner) | 941 ps, slack >= 0 | setup +6.7 ps, hold +19.3 ps | top-13 |
-| Slew and capacitance (signoff) | <= 320 ps | every pin within its limits, both levels | tile-09, top-13 |
-| Tile throughput | <= 192 cycles per permutation | 190 | tile bench `workload` |
-| Array throughput | <= 12 cycles per nonce | 11.875 | top bench `workload` |
-| Winning-nonce report | <= 24 cycles | 10 | `scripts/check_nonce_latency.sh` |
-| Tile cells (planned 26,000) | synthesis <= 78,000 | 65,958 synthesized, 70,886 routed (180 of them spares) | tile-09 |
-| Top's own cells (planned 12,000) | synthesis <= 36,000 | 8,371 synthesized (sign-off's count), 11,686 routed (300 spares) | top-13 |
-| SLVT share | <= 32% | tile 21.1%; top 14.4% (21.0% flat) | tile-09, top-13 |
-| Tile insertion and skew (SS) | <= 350 ps (215 budgeted), 80 ps | 214.6 ps late, 56.0 ps (own check) | tile-09 |
-| Top insertion and skew (SS) | <= 595 ps (570 budgeted), 100 ps | 505.0 ps late, 36.3 ps on the views, tile pins 314.9 to 331.2 ps late; flat 483.1 ps, skew 66.1 ps (own checks) | top-13 |
-| Clock trunk on M6 and M7 (own check) | no piece below M6 but the via stacks at its pins | six jogs of the router, 3.0 um in all (pending after three attempts) | top-13 |
-| Tile shape | 1:2, 60% start | 88.56 x 177.12 um, 59.8% | tile-09 |
+| Core clock, tile (signoff, every mode and corner) | 941 ps, slack >= 0 | setup +18.7 ps, hold +6.0 ps | tile-10 |
+| Core clock, top (signoff, every mode and corner) | 941 ps, slack >= 0 | setup +6.7 ps, hold +19.3 ps | top-14 |
+| Slew and capacitance (signoff) | <= 320 ps | every pin within its limits, both levels | tile-10, top-14 |
+| Tile throughput | <= 192 cycles per permutation | 190 | tile-10 (tile bench `workload`) |
+| Array throughput | <= 12 cycles per nonce | 11.875 | top-14 (top bench `workload`) |
+| Winning-nonce report | <= 24 cycles | 10 | top-14 (`scripts/check_nonce_latency.sh`) |
+| Tile cells (planned 26,000) | synthesis <= 78,000 | 65,958 synthesized, 70,886 routed (180 of them spares) | tile-10 |
+| Top's own cells (planned 12,000) | synthesis <= 36,000 | 8,371 synthesized (sign-off's count), 11,686 routed (300 spares) | top-14 |
+| SLVT share | <= 32% | tile 21.1%; top 14.4% (21.0% flat) | tile-10, top-14 |
+| Tile insertion and skew (SS) | <= 350 ps (215 budgeted), 80 ps | 214.6 ps late, 56.0 ps (own check) | tile-10 |
+| Top insertion and skew (SS) | <= 595 ps (570 budgeted), 100 ps | 505.0 ps late, 36.3 ps on the views, tile pins 314.9 to 331.2 ps late; flat 483.1 ps, skew 66.1 ps (own checks) | top-14 |
+| Clock trunk on M6 and M7 (own check) | no piece below M6 but the via stacks at its pins | six jogs of the router, 3.0 um in all (pending after three attempts) | top-14 |
+| Tile shape | 1:2, 60% start | 88.56 x 177.12 um, 59.8% | tile-10 |
 | Top shape | two rows, strip, channels <= 12 um | 756.9 x 367.5 um, 4.0 um channels, 10.1 um ends, 8.1 um strip (21% start, not a target) | top-11 |
-| Scan chains | every chain returns its pattern | tile 4 chains pass; top 10 chains pass | tile-09, top-13 |
-| Four-state reset, grind after reset | no unknown control output | tile and top pass, grind outcome as the model | tile-09, top-13 |
-| Coverage, lines and branches | >= 90% | tile 99.6%, 99.4%; top 98.4%, 96.1% | tile-09, top-13 |
-| Mutants | >= 85% of 30, 70% of 20 | tile 28/30, 19/20; top 28/30, 14/20 (29/30 with the tile-clock watch) | tile-09, top-13 |
-| Static IR drop | <= 3% in all (1.5% a level) | tile 0.48%; top 1.27% with each tile at the 20.79 mW of its own run; 1.75% in all | tile-09, top-13 |
-| Idle power | <= 15% of grinding | 2.71%: 9.18 mW idle against 338.4 mW grinding at TT | top-13 |
-| Flat against Liberty timing | within 10 ps | 0 of 4,928 tile-pin checks apart, worst 6.61 ps at SS setup and 4.38 ps at FF hold | top-13 |
+| Scan chains | every chain returns its pattern | tile 4 chains pass; top 10 chains pass | tile-10, top-14 |
+| Four-state reset, grind after reset | no unknown control output | tile and top pass, grind outcome as the model | tile-10, top-14 |
+| Coverage, lines and branches | >= 90% | tile 99.6%, 99.4%; top 98.4%, 96.1% | tile-10, top-14 |
+| Mutants | >= 85% of 30, 70% of 20 | tile 28/30, 19/20; top 28/30, 14/20 (29/30 with the tile-clock watch, run top-13) | tile-10, top-14 |
+| Static IR drop | <= 3% in all (1.5% a level) | tile 0.48%; top 1.27% with each tile at the 20.79 mW of its own run; 1.75% in all | tile-10, top-14 |
+| Idle power | <= 15% of grinding | 2.71%: 9.18 mW idle against 338.4 mW grinding at TT | top-14 |
+| Flat against Liberty timing | within 10 ps | 0 of 4,928 tile-pin checks apart, worst 6.61 ps at SS setup and 4.38 ps at FF hold | top-14 |
 
 The whole macro is about 2.6 times the planned cell count, because the tile
 maps to about 66,000 cells against the 26,000 of the plan (its 8,572 flip-flops
@@ -82,44 +83,37 @@ integration notes, the scan shift simulation of both routed netlists, the
 four-state simulation with a grind in the first cycle after reset, the
 idle-power check, the SLVT check and the flat check of both levels.
 
-Sign-off of the tile (run tile-09, `signoff run signoff/fst_tile.toml
---release -j 3`): SIGNOFF PASS, 28 checks passed, none open. Its slack is
-+18.7 ps setup and +6.0 ps hold after the estimate was calibrated against
-the extraction of runs tile-08 and top-10 (wire capacitance per layer
-fitted, resistance the deck's raised by 20%).
-
-Sign-off of the top (run top-13, `signoff run signoff/monal_fst.toml
---release -j 14`, on the files of commit `4cdadf6`): SIGNOFF PASS, 30
-checks passed, none open, with setup +6.7 ps, hold +19.3 ps and 1.27% of
-IR drop. The ECO stage repaired the top's last four setup misses of run
-top-12 (-27.2 ps on the east inputs) by swapping three cells to a faster
-threshold and resizing one, and routed only their nets again. An earlier
-whole run had failed the record check alone, since the power record had
-been written without the tiles' power; it was written again and the whole
-run repeated (runs/top-13.rst, section 5).
+Release 1.0 (runs tile-10 and top-14): a clean clone ran `make -j3
+signoff NUM_CORES=8`, started at commit `85561ab` and completed at
+`a57ddd2` after it was stopped in the top's routing. Make resumed from the
+stages it had finished, since its stamps hold the content hash of every
+input, and the placements that ran again came out byte-identical. The tile
+gives SIGNOFF PASS with the release bars, 28 checks passed, none open
+(`--release -j 6`, 1,336 s). The top gives SIGNOFF PASS with the release
+bars, 30 checks passed, none open, with setup +6.7 ps, hold +19.3 ps and
+1.27% of IR drop (`--release -j 10`, 7,357 s, most of it in drc). The
+project's own checks pass but the routed trunk, and the summary reads
+`failed: trunk_layers` and `13 passed, 1 failed`. The second part took
+195 min on 8 flow threads. The top's routed and repaired databases are
+byte-identical to runs top-12 and top-13, and the tile's differ from run
+tile-09's in one instance that the clock-tree stage's `optimize_mirroring`
+mirrors from run to run, with every view but the GDS and every figure
+equal.
 
 Open, each in `signoff/pending` with its figure: the routed trunk's six
 jogs below M6 (pending after three attempts: layers by resistance, the
 repeated line with the clock range from M6, and an ECO reroute with lower
 layers blocked around each jog, which did not converge), and the ECO
-stage's repair on the tile, which stays off. The rtl check of the tile is
+stage's repair on the tile, which stays off (pending after three attempts:
+run tile-08's repair and two trials on run tile-09's route, the last of
+which left 45 spacing markers between the rails and the clock gates'
+nets, run tile-eco-2). The rtl check of the tile is
 not a full proof: 90 of its 26,295 compare points rest on 20,000 random
 cycles (one of 6,731 at the top). The route stage's margins for the top
 (30 ps setup, 25 ps hold) still carry the triple-width trunk's share of
 the estimate gap; they were left, since changing `route.tcl` would route
-the tile of run tile-09 again. The release (one `make -j3 signoff` from a
-clean build folder, about six hours with the tile's sign-off beside the
-top's flow) has not been completed: a clean clone of `85561ab` started it.
-Its tile came out byte-identical through placement; the clock-tree stage's
-`optimize_mirroring` mirrored one instance more than in run tile-09 on the
-same inputs and thread count, so the layout is not byte-identical, but
-every later figure matched, and the rebuilt tile's sign-off with the
-release bars gave SIGNOFF PASS with each recorded figure equal to run
-tile-09's (runs/tile-09.rst, section 7). The top's part was still routing
-when this session ended. CI ran in 21 min 59 s on a
-clean clone of `a9e83e3` with an empty HOME, beside the top's route on 8
-threads (13 passed), against its 20-minute aim; the tile's placement
-(1,086 s) and its views bound it.
+the tile again. CI passed in 1,210 s at its last landing, against its
+20-minute aim; the tile's placement and its views bound it.
 
 ## RTL freeze
 
@@ -163,7 +157,7 @@ committed files.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | Specification, interface, design review, integration notes |
+| `doc/` | Specification, interface, design review, integration notes, release note |
 | `model/` | Python reference model and the round-constant generator |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `tests/` | Testbenches, generated vectors in `tests/cases/`, own checks |
