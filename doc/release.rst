@@ -12,7 +12,7 @@ which built both levels from synthesis to GDS and views, ran sign-off with
 the release bars on each level and ran every check of the project's own.
 The run was started at commit ``85561ab`` and completed at ``a57ddd2``
 (section 6). The layouts are those of runs tile-10 and top-14. Later
-commits change only documents and run records.
+commits change only documents, run records and the text of one pending row.
 
 2. Verdict
 ==========
