@@ -99,6 +99,13 @@ The time is that of the second part, from the tile's placement
 to the end. The first part had run synthesis to views of the tile, the
 tile's sign-off and the top's stages up to its clock tree.
 
+The ECO stage's electrical report, written with the test ports free,
+lists no violator at either level (``7_eco_electrical.txt`` is empty; worst
+slew slack 24.0 ps at the top and 57.7 ps at the tile), in agreement with
+sign-off's electrical check. The 17.9 ns that run top-10's report gave on
+the ``test_mode`` tree is thus gone, but which change removed it was not
+traced.
+
 4. Figures against the record
 =============================
 
