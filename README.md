@@ -96,9 +96,9 @@ project's own checks pass but the routed trunk, and the summary reads
 `failed: trunk_layers` and `13 passed, 1 failed`. The second part took
 195 min on 8 flow threads. The top's routed and repaired databases are
 byte-identical to runs top-12 and top-13, and the tile's differ from run
-tile-09's in one instance that the clock-tree stage's `optimize_mirroring`
-mirrors from run to run, with every view but the GDS and every figure
-equal.
+tile-09's in one instance, which the clock-tree stage's
+`optimize_mirroring` mirrors in one run and not in the other, with every
+view but the GDS and every figure equal.
 
 Open, each in `signoff/pending` with its figure: the routed trunk's six
 jogs below M6 (pending after three attempts: layers by resistance, the
