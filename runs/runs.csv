@@ -26,3 +26,4 @@ tile-10,2026-12-27,a57ddd2,fst_tile,release 1.0: make -j3 signoff from a clean b
 top-14,2026-12-28,a57ddd2,monal_fst,release 1.0: make -j3 signoff from a clean build folder on the tile-10 views; routed and ECO databases byte-identical to top-12 and top-13; sign-off SIGNOFF PASS (30 passed); own checks 11 of 12 (trunk_layers FAIL),6.7,0.0,19.3,0,0 (router),5863.4,11686
 tile-eco-1,2026-12-27,c834002,fst_tile,ECO stage trial on a copy of the tile-09 route (uncertainty +20/+10 ps; hold margin 10 ps): 4423 hold buffers; stopped at 2408 violations in the second pass,,,,,,,
 tile-eco-2,2026-12-28,a57ddd2,fst_tile,ECO stage trial on a copy of the tile-09 route (uncertainty +20/+8 ps; hold margin 0 ps): 5 hold buffers and 5 swaps; DRT-1231 then 45 spacing markers at the clock gates; round dropped,,,,,,,
+tile-eco-3,2026-12-28,a57ddd2,fst_tile,incremental global and detailed route of the unchanged tile-09 route in a new session (no repair): 45 violations after each of two passes then DRT-1231 on the same pin as tile-eco-2,,,,,,,

@@ -1,10 +1,10 @@
 =====================================================================
-tile-eco-1 and tile-eco-2: ECO stage trials on run tile-09's route
+tile-eco-1 to tile-eco-3: ECO stage trials on run tile-09's route
 =====================================================================
 
 Run tile-09 needs no repair after routing, so the ECO stage passes its
-routed database on unchanged and its repair stays off on the tile. These
-two trials turned the repair on in scratch copies of the flow, on a copy
+routed database on unchanged and its repair stays off on the tile. The
+first two trials turned the repair on in scratch copies of the flow, on a copy
 of run tile-09's ``6_route.odb``, with the clock uncertainty raised so that
 the extracted database misses by a few picoseconds. The flow's files and
 the runs of record were not changed. Both ran ``flow/common/eco.tcl`` by
@@ -64,14 +64,52 @@ metal spacing on M1 and M2 between the rails (VDD, VSS) and the clock
 nets at the 11 clock gates and their first buffers, for example
 ``clknet_0_u_internal.lane_clock`` at (49.52, 59.68) and
 ``u_control.job_clock`` at (22.02, 19.72). None of those nets was changed
-by the repair, and run tile-09's route stage had left them clean. Their
-cause was not found.
+by the repair, and run tile-09's route stage had left them clean.
+Section 4 shows where they come from.
 
-4. Result
+4. The unchanged database
+=========================
+
+To see whether the markers come from the repair or from routing the
+read-back database again, run tile-eco-3 loaded run tile-09's ``6_route.odb``,
+removed the fillers and ran the ECO stage's incremental global route and
+``detailed_route`` (end at 3 passes, 8 threads) with no change at all.
+Its script, run with the flow's environment for the tile, was::
+
+    source $::env(FLOW_DIR)/common/platform.tcl
+    source $::env(FLOW_DIR)/$::env(BLOCK)/settings.tcl
+    if {![info exists min_clock_layer]} { set min_clock_layer M4 }
+    flow_load_db $::env(BLOCK_DIR)/6_route.odb
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+    set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+    remove_fillers
+    global_route -start_incremental
+    global_route -end_incremental
+    detailed_route -output_drc $::env(BLOCK_DIR)/reports/nochange_drc.rpt -droute_end_iter 3 -verbose 1
+
+It gave::
+
+    [INFO DRT-0199]   Number of violations = 45.
+    [INFO DRT-0199]   Number of violations = 45.
+    [ERROR DRT-1231] Pin u_internal.lane_sum_q\[5\]\[14\]$_DFF_P_/SI does not have access point
+    real	32m35.241s
+
+The unchanged database gives the same count of violations and stops on
+the same pin as trial tile-eco-2, so both failures come from routing run
+tile-09's database again in a new session, not from the five buffers.
+The run stopped before it wrote its marker report, so its markers were not
+compared one by one with the trial's. Sign-off's drc and routing checks
+pass on run tile-09 and tile-10, and sign-off holds nets with a
+non-default rule to the LEF's spacing. Whether the router's markers stand
+for the clock nets' own double spacing, which the route stage met when
+it routed them, was not checked.
+
+5. Result
 =========
 
 The tile's repair stays off, and the pending row ``eco_repair`` records
 these trials with the two routes of run tile-08 that stopped on DRT-1231.
-A next attempt would first route run tile-09's database again in the ECO
-stage with no change at all, to see whether the clock-gate markers come
-from the incremental route itself.
+A next attempt would read the markers of the unchanged database and, if
+they are the clock rule's spacing at the clock-gate pins, route those
+nets again before the repair or give the ECO route the route stage's
+pin access.

@@ -107,7 +107,8 @@ layers blocked around each jog, which did not converge), and the ECO
 stage's repair on the tile, which stays off (pending after three attempts:
 run tile-08's repair and two trials on run tile-09's route, the last of
 which left 45 spacing markers between the rails and the clock gates'
-nets, run tile-eco-2). The rtl check of the tile is
+nets, run tile-eco-2, as does routing the unchanged database again, run
+tile-eco-3). The rtl check of the tile is
 not a full proof: 90 of its 26,295 compare points rest on 20,000 random
 cycles (one of 6,731 at the top). The route stage's margins for the top
 (30 ps setup, 25 ps hold) still carry the triple-width trunk's share of
