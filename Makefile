@@ -17,6 +17,7 @@ FORCE:
 include flow/common/stages.mk
 include flow/fst_tile/block.mk
 include flow/monal_fst/block.mk
+include eco/eco.mk
 
 # -----------------------------------------------------------------------------
 # Top-level targets
@@ -55,6 +56,7 @@ views: tile-abstract top-final top-views
 # -----------------------------------------------------------------------------
 # Both levels through signoff with the release bars, then the project's own
 # checks. Every check runs, and the target fails if any one of them fails.
+# make signoff builds and signs off release 1.1, make signoff-1.0 release 1.0.
 # Run as make -j3 signoff: the tile's sign-off then runs beside the top's
 # flow, and the own checks beside the top's sign-off. The thread counts of
 # the flows (NUM_CORES) fix their results; those of the sign-off runs only
@@ -63,19 +65,39 @@ SIGNOFF_TILE_CORES ?= 6
 SIGNOFF_TOP_CORES  ?= 10
 export SIGNOFF_TILE_CORES SIGNOFF_TOP_CORES
 
+# Release 1.1: release 1.0's tile as released and the top with the
+# CONFIG layout revision, from the change's folder and the patched sources.
+RELEASE_11_ENV := TILE_DIR=$(ECO_TILE) TOP_DIR=$(ECO_TOP) SOURCE_DIR=$(ECO_SRC) \
+                  TOP_CONFIG=eco/$(ECO)/monal_fst.toml CHECKS_DIR=build/signoff/checks-1.1 WORK_DIR=$(ECO_DIR)
+RELEASE_10_ENV := CHECKS_DIR=build/signoff/checks-1.0
+
 .PHONY: signoff signoff-tile signoff-top signoff-checks
-signoff-tile: tile-abstract
-	bash scripts/signoff.sh tile
+signoff-tile: eco-views
+	env $(RELEASE_11_ENV) bash scripts/signoff.sh tile
 
 # The top's levels check reads the tile's run in its default folder.
-signoff-top: views signoff-tile
-	bash scripts/signoff.sh top
+signoff-top: eco-views signoff-tile
+	env $(RELEASE_11_ENV) bash scripts/signoff.sh top
 
-signoff-checks: views
-	bash scripts/signoff.sh checks
+signoff-checks: eco-views
+	env $(RELEASE_11_ENV) bash scripts/signoff.sh checks
 
 signoff: signoff-tile signoff-top signoff-checks
-	bash scripts/signoff.sh summary
+	env $(RELEASE_11_ENV) bash scripts/signoff.sh summary
+
+# Release 1.0, rebuilt by its own stages from the frozen RTL and scripts
+.PHONY: signoff-1.0 signoff-1.0-tile signoff-1.0-top signoff-1.0-checks
+signoff-1.0-tile: tile-abstract
+	env $(RELEASE_10_ENV) bash scripts/signoff.sh tile
+
+signoff-1.0-top: views signoff-1.0-tile
+	env $(RELEASE_10_ENV) bash scripts/signoff.sh top
+
+signoff-1.0-checks: views
+	env $(RELEASE_10_ENV) bash scripts/signoff.sh checks
+
+signoff-1.0: signoff-1.0-tile signoff-1.0-top signoff-1.0-checks
+	env $(RELEASE_10_ENV) bash scripts/signoff.sh summary
 
 # CI runs the tile through global placement and holds it to the floorplan
 # and scan targets.

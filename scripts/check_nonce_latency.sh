@@ -9,12 +9,14 @@ cd "$(dirname "$0")/.."
 
 LIMIT=24
 BUILD=build/latency
-BENCH=tests/latency/nonce_latency_tb.sv
-CASES=tests/cases/latency_cases.mem
-GENERATOR=tests/latency/gen_latency_cases.py
+SOURCES=.
+RTL=""
 
 usage() {
-  echo "usage: $0 [--limit CYCLES] [--selftest]" >&2
+  echo "usage: $0 [--limit CYCLES] [--sources DIR] [--rtl DIR] [--out DIR] [--selftest]" >&2
+  echo "  --sources DIR   root of tests/ and model/ (.)" >&2
+  echo "  --rtl DIR       RTL to compile (rtl, or DIR/rtl with --sources)" >&2
+  echo "  --out DIR       work folder ($BUILD)" >&2
   exit 2
 }
 
@@ -24,6 +26,15 @@ while [ $# -gt 0 ]; do
     --limit)
       [ $# -ge 2 ] || usage
       LIMIT=$2
+      shift 2
+      ;;
+    --sources|--rtl|--out)
+      [ $# -ge 2 ] || usage
+      case "$1" in
+        --sources) SOURCES=$2 ;;
+        --rtl)     RTL=$2 ;;
+        --out)     BUILD=$2 ;;
+      esac
       shift 2
       ;;
     --selftest)
@@ -39,6 +50,14 @@ case "$LIMIT" in
   ''|*[!0-9]*) usage ;;
 esac
 
+root=""
+[ "$SOURCES" = . ] || root=${SOURCES%/}/
+RTL=${RTL:-${root}rtl}
+BENCH=${root}tests/latency/nonce_latency_tb.sv
+CASES=${root}tests/cases/latency_cases.mem
+GENERATOR=${root}tests/latency/gen_latency_cases.py
+inputs=(--sources "$SOURCES" --rtl "$RTL" --out "$BUILD")
+
 # -----------------------------------------------------------------------------
 # Self test
 # -----------------------------------------------------------------------------
@@ -48,7 +67,7 @@ esac
 if [ $selftest -eq 1 ]; then
   mkdir -p "$BUILD"
   bad_limit=2
-  "$0" --limit $bad_limit > "$BUILD/selftest.log" 2>&1
+  "$0" --limit $bad_limit "${inputs[@]}" > "$BUILD/selftest.log" 2>&1
   bad_status=$?
   cat "$BUILD/selftest.log"
   if [ $bad_status -eq 0 ] || ! grep -q -E '^0 passed, [1-9][0-9]* failed$' "$BUILD/selftest.log"; then
@@ -56,7 +75,7 @@ if [ $selftest -eq 1 ]; then
     exit 1
   fi
   echo "selftest: a limit of $bad_limit cycles fails as expected"
-  "$0" --limit $LIMIT
+  "$0" --limit $LIMIT "${inputs[@]}"
   exit $?
 fi
 
@@ -95,8 +114,8 @@ cp "$KIT_SEQ" "$ICG_MODEL"
 sed -n '/^module ICGx1_ASAP7_75t_R /,/^endmodule/p' "$KIT_SEQ" \
   | sed 's/ICGx1_ASAP7_75t_R/ICGx1_ASAP7_75t_L/' >> "$ICG_MODEL"
 
-PACKAGES=$(ls rtl/*_constants.sv)
-MODULES=$(ls rtl/*.sv | grep -v '_constants\.sv$')
+PACKAGES=$(ls "$RTL"/*_constants.sv)
+MODULES=$(ls "$RTL"/*.sv | grep -v '_constants\.sv$')
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
   --top-module nonce_latency_tb -Mdir "$BUILD/obj" -o nonce_latency_tb \
@@ -118,11 +137,14 @@ if [ "$case_count" -eq 0 ]; then
   exit 1
 fi
 
+# The bench reads its cases from tests/cases under its working folder, so
+# it runs in the source root.
+bench_binary=$(cd "$BUILD/obj" && pwd)/nonce_latency_tb
 passed=0
 failed=0
 for index in $(seq 0 $((case_count - 1))); do
   log=$BUILD/case.$index.log
-  "$BUILD/obj/nonce_latency_tb" "+case=$index" > "$log" 2>&1
+  (cd "$SOURCES" && "$bench_binary" "+case=$index") > "$log" 2>&1
   line=$(grep -E '^LATENCY ' "$log" | tail -1)
   verdict=$(grep -E '^BENCH (PASS|FAIL)$' "$log" | tail -1)
   if [ -z "$line" ] || [ "$verdict" != "BENCH PASS" ]; then

@@ -9,15 +9,23 @@ cd "$(dirname "$0")/.."
 
 
 usage() {
-  echo "usage: $0 [--selftest] fst_tile|monal_fst [NETLIST [TILE_NETLIST]]" >&2
+  echo "usage: $0 [--selftest] [--sources DIR] [--out DIR] fst_tile|monal_fst [NETLIST [TILE_NETLIST]]" >&2
+  echo "  --sources DIR   root of tb/ and model/ (.)" >&2
+  echo "  --out DIR       work folder, emptied first (build/netsim/x_LEVEL or x_LEVEL_selftest)" >&2
   exit 2
 }
 
 selftest=0
-if [ "${1:-}" = "--selftest" ]; then
-  selftest=1
-  shift
-fi
+SOURCES=.
+BUILD=""
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --selftest) selftest=1; shift ;;
+    --sources)  [ $# -ge 2 ] || usage; SOURCES=$2; shift 2 ;;
+    --out)      [ $# -ge 2 ] || usage; BUILD=$2; shift 2 ;;
+    *)          break ;;
+  esac
+done
 [ $# -ge 1 ] && [ $# -le 3 ] || usage
 LEVEL=$1
 case "$LEVEL" in
@@ -39,8 +47,12 @@ case "$LEVEL" in
 esac
 [ "$LEVEL" = fst_tile ] && [ $# -eq 3 ] && usage
 
-BUILD=build/netsim/x_$LEVEL
-[ $selftest -eq 1 ] && BUILD=build/netsim/x_${LEVEL}_selftest
+if [ -z "$BUILD" ]; then
+  BUILD=build/netsim/x_$LEVEL
+  [ $selftest -eq 1 ] && BUILD=build/netsim/x_${LEVEL}_selftest
+fi
+BENCH=tb/fourstate
+[ "$SOURCES" = . ] || BENCH=${SOURCES%/}/$BENCH
 
 MEASURE_WIDTH=24
 source scripts/netsim_common.sh
@@ -67,7 +79,7 @@ build_bench() {
 
   # The kit's combinational models, with its sequential cells replaced
   if ! measured "${label}_build" iverilog -g2012 -D$define -s four_state_tb -o "$BUILD/$label.vvp" \
-      tb/fourstate/four_state_tb.sv "$@" tb/fourstate/x_cells.v \
+      "$BENCH/four_state_tb.sv" "$@" "$BENCH/x_cells.v" \
       "$KIT_MODELS"/asap7sc7p5t_{AO,OA,SIMPLE,INVBUF}_RVT_TT_201020.v "$KIT_MODELS"/empty.v \
       > "$BUILD/$label.build.log" 2>&1; then
     head -n 20 "$BUILD/$label.build.log"
@@ -101,7 +113,7 @@ fi
 GRIND_DIFFICULTY=4
 grind=()
 if [ "$LEVEL" = monal_fst ]; then
-  if ! case_args=$(python3 tb/fourstate/grind_case.py --difficulty $GRIND_DIFFICULTY); then
+  if ! case_args=$(python3 "$BENCH/grind_case.py" --difficulty $GRIND_DIFFICULTY); then
     echo "FOUR STATE FAIL: the model gave no grind case"
     exit 1
   fi
@@ -126,7 +138,7 @@ fi
 
 # The register behind one control output is fed from its own output, so
 # reset never reaches it. The reset run must fail and name that output.
-python3 tb/fourstate/plant_unknown.py --level "$LEVEL" --netlist "$BUILD/$LEVEL.v" \
+python3 "$BENCH/plant_unknown.py" --level "$LEVEL" --netlist "$BUILD/$LEVEL.v" \
   --port $PLANT_PORT --out "$BUILD/planted.v" || exit 2
 planted_sources=("$BUILD/planted.v" "${sources[@]:1}")
 build_bench planted "${planted_sources[@]}" || exit 2
@@ -144,7 +156,7 @@ fi
 # A tile schedule register left unknown. The idle tiles hide it from the
 # reset run, which must pass, and the grind must fail on it.
 if [ -n "$PLANT_FLOP" ]; then
-  python3 tb/fourstate/plant_unknown.py --level fst_tile --netlist "$BUILD/fst_tile.v" \
+  python3 "$BENCH/plant_unknown.py" --level fst_tile --netlist "$BUILD/fst_tile.v" \
     --flop "$PLANT_FLOP" --out "$BUILD/planted_tile.v" || exit 2
   build_bench planted_tile "$BUILD/$LEVEL.v" "$BUILD/planted_tile.v" || exit 2
   run_bench planted_tile planted_tile_reset +reset_only

@@ -11,6 +11,9 @@ TILE_NETLIST=build/flow/fst_tile/6_final.v
 TOP_NETLIST=build/flow/monal_fst/6_final.v
 TILE_SPEF=default
 TOP_SPEF=default
+SOURCES=.
+RTL=""
+SDC=constraints/monal_fst.sdc
 CORNER=TT
 CLOCK_TRANSITION=""
 LIMIT_PCT=15
@@ -26,6 +29,9 @@ usage: scripts/idle_power.sh [options]
   --tile-spef FILE      tile parasitics         (build/flow/fst_tile/6_final_CORNER.spef)
   --top-spef FILE       top parasitics          (build/flow/monal_fst/6_final_CORNER.spef)
   --no-spef             pin loads only, no wire parasitics
+  --sources DIR         root of tb/power and designs/fst_tile.json ($SOURCES)
+  --rtl DIR             tile RTL and clock gate (rtl, or DIR/rtl with --sources)
+  --sdc FILE            top constraints         ($SDC)
   --ideal-clocks PS     ideal clocks with this transition, for a netlist without clock trees
   --corner NAME         Liberty corner, TT, SS or FF ($CORNER)
   --limit PCT           idle limit, percent of grinding ($LIMIT_PCT)
@@ -43,6 +49,9 @@ while [ $# -gt 0 ]; do
     --tile-spef)    TILE_SPEF=$2; shift 2 ;;
     --top-spef)     TOP_SPEF=$2; shift 2 ;;
     --no-spef)      TILE_SPEF=""; TOP_SPEF=""; shift ;;
+    --sources)      SOURCES=$2; shift 2 ;;
+    --rtl)          RTL=$2; shift 2 ;;
+    --sdc)          SDC=$2; shift 2 ;;
     --ideal-clocks) CLOCK_TRANSITION=$2; shift 2 ;;
     --corner)       CORNER=$2; shift 2 ;;
     --limit)        LIMIT_PCT=$2; shift 2 ;;
@@ -53,6 +62,12 @@ while [ $# -gt 0 ]; do
     *)              usage; echo "IDLE POWER FAIL: unknown option $1"; exit 2 ;;
   esac
 done
+
+root=""
+[ "$SOURCES" = . ] || root=${SOURCES%/}/
+RTL=${RTL:-${root}rtl}
+BENCH=${root}tb/power
+TILE_DESIGN=${root}designs/fst_tile.json
 
 corner_name=$(echo "$CORNER" | tr 'A-Z' 'a-z')
 if [ "$TILE_SPEF" = default ]; then
@@ -82,8 +97,8 @@ fail() {
 # Inputs
 # -----------------------------------------------------------------------------
 
-for file in "$TILE_NETLIST" "$TOP_NETLIST" $TILE_SPEF $TOP_SPEF constraints/monal_fst.sdc \
-            tb/power/monal_fst_power_tb.sv tb/power/fst_tile_replay_tb.sv tb/power/fst_tile_recorder.sv; do
+for file in "$TILE_NETLIST" "$TOP_NETLIST" $TILE_SPEF $TOP_SPEF "$SDC" "$TILE_DESIGN" "$RTL/fst_clock_gate.sv" \
+            "$BENCH/monal_fst_power_tb.sv" "$BENCH/fst_tile_replay_tb.sv" "$BENCH/fst_tile_recorder.sv"; do
   [ -f "$file" ] || fail "$file is missing"
 done
 if { [ -z "$TILE_SPEF" ] && [ -n "$TOP_SPEF" ]; } || { [ -n "$TILE_SPEF" ] && [ -z "$TOP_SPEF" ]; }; then
@@ -130,6 +145,8 @@ else
   echo "  clocks     propagated through the clock trees"
 fi
 echo "  limit      idle at most $LIMIT_PCT% of grinding"
+echo "  netlists   $TOP_NETLIST, and $TILE_NETLIST in every tile"
+echo "  sources    tile RTL from $RTL, benches from $BENCH, constraints $SDC"
 
 # -----------------------------------------------------------------------------
 # Simulation models
@@ -137,28 +154,38 @@ echo "  limit      idle at most $LIMIT_PCT% of grinding"
 
 # The top's run drives its tiles from the tile RTL, whose clock gate wrapper
 # instantiates the kit's ICGx1, which the routed netlists no longer hold.
-python3 scripts/idle_power/cell_models.py --netlist "$TILE_NETLIST" "$TOP_NETLIST" rtl/fst_clock_gate.sv \
+python3 scripts/idle_power/cell_models.py --netlist "$TILE_NETLIST" "$TOP_NETLIST" "$RTL/fst_clock_gate.sv" \
   --liberty $LIBERTY --out "$OUT/cells.v" || fail "no cell models"
 
 # The C++ is compiled with light optimization: the runs are short and the
 # traced tile is large
 VERILATOR=($PIN verilator --binary --timing -j "$JOBS" --trace-saif --trace-underscore
            -Wno-fatal -Wno-lint -Wno-style -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1")
-TILE_RTL=$(python3 -c "import json; print(' '.join(json.load(open('designs/fst_tile.json'))['files']))")
+
+# Tile sources as the design file lists them, read from $RTL
+TILE_RTL=$(python3 - "$TILE_DESIGN" "$RTL" <<'EOF'
+import json, os, sys
+files = json.load(open(sys.argv[1]))["files"]
+paths = [os.path.join(sys.argv[2], name[len("rtl/"):]) for name in files if name.startswith("rtl/")]
+if len(paths) != len(files) or not all(os.path.isfile(path) for path in paths):
+    sys.exit(f"{sys.argv[1]} names files outside rtl/ or missing from {sys.argv[2]}")
+print(" ".join(paths))
+EOF
+) || fail "no tile sources"
 
 # Register-transfer tiles are not traced: the tile netlists give their activity
 mkdir -p "$OUT/top"
-printf '`verilator_config\ntracing_off -file "rtl/*"\n' > "$OUT/top/rtl_tracing.vlt"
+printf '`verilator_config\ntracing_off -file "%s/*"\n' "$RTL" > "$OUT/top/rtl_tracing.vlt"
 step "building the top simulation"
 "${VERILATOR[@]}" --top-module monal_fst_power_tb -Mdir "$OUT/top/obj" -o top_tb \
   "$OUT/top/rtl_tracing.vlt" "$OUT/cells.v" "$TOP_NETLIST" $TILE_RTL \
-  tb/power/fst_tile_recorder.sv tb/power/monal_fst_power_tb.sv > "$OUT/top/build.log" 2>&1
+  "$BENCH/fst_tile_recorder.sv" "$BENCH/monal_fst_power_tb.sv" > "$OUT/top/build.log" 2>&1
 [ -x "$OUT/top/obj/top_tb" ] || fail "the top simulation did not build ($OUT/top/build.log)"
 
 step "building the tile replay"
 mkdir -p "$OUT/tile"
 "${VERILATOR[@]}" --top-module fst_tile_replay_tb -Mdir "$OUT/tile/obj" -o tile_tb \
-  "$OUT/cells.v" "$TILE_NETLIST" tb/power/fst_tile_replay_tb.sv > "$OUT/tile/build.log" 2>&1
+  "$OUT/cells.v" "$TILE_NETLIST" "$BENCH/fst_tile_replay_tb.sv" > "$OUT/tile/build.log" 2>&1
 [ -x "$OUT/tile/obj/tile_tb" ] || fail "the tile replay did not build ($OUT/tile/build.log)"
 
 # -----------------------------------------------------------------------------
@@ -265,7 +292,7 @@ fi
 mkdir -p "$OUT/power"
 step "power analysis"
 env TILE_NETLIST="$TILE_NETLIST" TOP_NETLIST="$TOP_NETLIST" TILE_SPEF="$TILE_SPEF" TOP_SPEF="$TOP_SPEF" \
-    SDC_FILE=constraints/monal_fst.sdc POWER_CORNER="$CORNER" POWER_OUT="$OUT/power" \
+    SDC_FILE="$SDC" POWER_CORNER="$CORNER" POWER_OUT="$OUT/power" \
     CLOCK_TRANSITION="$CLOCK_TRANSITION" \
     POWER_WINDOWS="$WINDOWS" SAIF_SCOPE=monal_fst_power_tb/dut \
   $PIN sta -no_init -no_splash -exit -threads "$JOBS" scripts/idle_power/power.tcl \

@@ -10,16 +10,24 @@ cd "$(dirname "$0")/.."
 THREADS=${THREADS:-2}
 
 usage() {
-  echo "usage: $0 [--selftest] fst_tile|monal_fst [NETLIST [TILE_NETLIST]]" >&2
+  echo "usage: $0 [--selftest] [--sources DIR] [--out DIR] fst_tile|monal_fst [NETLIST [TILE_NETLIST]]" >&2
   echo "       a netlist may be a .v file or an OpenROAD .odb database" >&2
+  echo "  --sources DIR   root of tb/ (.)" >&2
+  echo "  --out DIR       work folder, emptied first (build/netsim/scan_LEVEL or scan_LEVEL_selftest)" >&2
   exit 2
 }
 
 selftest=0
-if [ "${1:-}" = "--selftest" ]; then
-  selftest=1
-  shift
-fi
+SOURCES=.
+BUILD=""
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --selftest) selftest=1; shift ;;
+    --sources)  [ $# -ge 2 ] || usage; SOURCES=$2; shift 2 ;;
+    --out)      [ $# -ge 2 ] || usage; BUILD=$2; shift 2 ;;
+    *)          break ;;
+  esac
+done
 [ $# -ge 1 ] && [ $# -le 3 ] || usage
 LEVEL=$1
 case "$LEVEL" in
@@ -29,8 +37,12 @@ case "$LEVEL" in
 esac
 [ "$LEVEL" = fst_tile ] && [ $# -eq 3 ] && usage
 
-BUILD=build/netsim/scan_$LEVEL
-[ $selftest -eq 1 ] && BUILD=build/netsim/scan_${LEVEL}_selftest
+if [ -z "$BUILD" ]; then
+  BUILD=build/netsim/scan_$LEVEL
+  [ $selftest -eq 1 ] && BUILD=build/netsim/scan_${LEVEL}_selftest
+fi
+BENCH=tb/scan
+[ "$SOURCES" = . ] || BENCH=${SOURCES%/}/$BENCH
 
 source scripts/netsim_common.sh
 
@@ -74,7 +86,7 @@ run_shift() {
   fi
 
   # Trace
-  python3 tb/scan/scan_chains.py trace --level "$LEVEL" "${netlists[@]}" \
+  python3 "$BENCH/scan_chains.py" trace --level "$LEVEL" "${netlists[@]}" \
     --report "$BUILD/chains.csv" --vectors "$BUILD/shift.mem" | tee "$BUILD/trace.log"
   local status=${PIPESTATUS[0]}
   if [ "$status" -ne 0 ]; then
@@ -87,12 +99,12 @@ run_shift() {
 
   # Build
   local options=(-DLEVEL_FST_TILE)
-  [ "$LEVEL" = monal_fst ] && options=(-DLEVEL_MONAL_FST --hierarchical tb/scan/scan_shift.vlt)
+  [ "$LEVEL" = monal_fst ] && options=(-DLEVEL_MONAL_FST --hierarchical "$BENCH/scan_shift.vlt")
   rm -rf "$BUILD/obj"
   if ! measured build verilator --binary --timing -j "$THREADS" --build-jobs "$THREADS" \
       -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN "${options[@]}" \
       --top-module scan_shift_tb -Mdir "$BUILD/obj" -o scan_shift \
-      tb/scan/scan_shift_tb.sv "${sources[@]}" tb/scan/scan_cells.v \
+      "$BENCH/scan_shift_tb.sv" "${sources[@]}" "$BENCH/scan_cells.v" \
       "$KIT_MODELS"/asap7sc7p5t_{AO,OA,SIMPLE,INVBUF}_RVT_TT_201020.v "$KIT_MODELS"/empty.v \
       > "$BUILD/build.log" 2>&1; then
     grep -E '^%Error' "$BUILD/build.log" | head -n 20
@@ -156,9 +168,9 @@ failures=0
 tile_args=()
 [ -n "$TILE_COPY" ] && tile_args=(--netlist "$TILE_COPY")
 
-python3 tb/scan/scan_chains.py plant --level "$LEVEL" --netlist "$BUILD/$LEVEL.v" "${tile_args[@]}" \
+python3 "$BENCH/scan_chains.py" plant --level "$LEVEL" --netlist "$BUILD/$LEVEL.v" "${tile_args[@]}" \
   --fault cut --chain $cut_chain --out "$BUILD/cut.v" || exit 2
-python3 tb/scan/scan_chains.py trace --level "$LEVEL" --netlist "$BUILD/cut.v" "${tile_args[@]}" \
+python3 "$BENCH/scan_chains.py" trace --level "$LEVEL" --netlist "$BUILD/cut.v" "${tile_args[@]}" \
   > "$BUILD/cut.log" 2>&1
 cut_status=$?
 if [ $cut_status -eq 1 ] && grep -q "^FAULT chain $cut_chain stops" "$BUILD/cut.log"; then
@@ -169,11 +181,11 @@ else
   failures=$((failures + 1))
 fi
 
-python3 tb/scan/scan_chains.py plant --level "$LEVEL" --netlist "$BUILD/$LEVEL.v" "${tile_args[@]}" \
+python3 "$BENCH/scan_chains.py" plant --level "$LEVEL" --netlist "$BUILD/$LEVEL.v" "${tile_args[@]}" \
   --fault enable --chain $enable_chain --out "$BUILD/enable.v" || exit 2
 enable_tile=
 if [ -n "$TILE_COPY" ]; then
-  python3 tb/scan/scan_chains.py plant --level fst_tile --netlist "$TILE_COPY" \
+  python3 "$BENCH/scan_chains.py" plant --level fst_tile --netlist "$TILE_COPY" \
     --fault enable --chain $tile_chain --out "$BUILD/enable_tile.v" || exit 2
   enable_tile=$BUILD/enable_tile.v
 fi
@@ -192,7 +204,7 @@ fi
 # that chain on every bit.
 enable_args=(--netlist "$BUILD/enable.v")
 [ -n "$enable_tile" ] && enable_args+=(--netlist "$enable_tile")
-python3 tb/scan/scan_chains.py trace --level "$LEVEL" "${enable_args[@]}" \
+python3 "$BENCH/scan_chains.py" trace --level "$LEVEL" "${enable_args[@]}" \
   --vectors "$BUILD/inverted.mem" --invert-chain 0 > "$BUILD/inverted_trace.log" 2>&1 || exit 2
 cycles=$(awk '/^VECTOR_CYCLES/ {print $2}' "$BUILD/inverted_trace.log")
 "${PIN[@]}" "$BUILD/obj/scan_shift" +vectors="$BUILD/inverted.mem" +cycles="$cycles" > "$BUILD/inverted.log" 2>&1

@@ -6,10 +6,14 @@
 include = "signoff/fst_tile.limits.toml"
 design  = "designs/fst_tile.json"
 
+# The tile's results may come from another build folder (-D tile=...)
+[vars]
+tile = "build/flow/fst_tile"
+
 [files]
-synth = "build/flow/fst_tile/1_synth.v"
-odb   = "build/flow/fst_tile/7_eco.odb"
-gds   = "build/flow/fst_tile/6_final.gds"
+synth = "$tile/1_synth.v"
+odb   = "$tile/7_eco.odb"
+gds   = "$tile/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,182 @@
+# ==============================================================================
+# monal_fst.toml
+# Sign-off configuration of the top with the CONFIG layout revision
+# ==============================================================================
+
+include = "signoff/monal_fst.limits.toml"
+design  = "build/eco/config_revision/src/design.json"
+
+# Release 1.0's tile as released, and the changed top, both built by
+# make in the change's own folder.
+[vars]
+views = "build/eco/config_revision/fst_tile"
+top   = "build/eco/config_revision/monal_fst"
+
+[files]
+synth = "$top/1_synth.v"
+odb   = "$top/7_eco.odb"
+gds   = "$top/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Metal-only change on release 1.0's top
+# ------------------------------------------------------------------------------
+
+[frozen]
+start  = "build/eco/config_revision/start/monal_fst.odb"
+keep   = ["ports", "netlist", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M6", "M7", "V5", "V6"]
+except = ["spare_1_*", "spare_2_*", "spare_16_*", "spare_17_*",
+          "u_register_port.cross_rdata_q[8]$_SDFFCE_PP0P_",
+          "u_register_port.cross_rdata_q[9]$_SDFFCE_PP0P_",
+          "u_register_port.cross_rdata_q[10]$_SDFFCE_PP0P_"]
+reason = "the change connects 13 spare gates of groups 1, 2, 16 and 17 and moves the D inputs of cross_rdata_q[8], [9] and [10] to them"
+
+# The change's own targets: no cell is added, removed or moved, and only the
+# patch's 28 nets are routed again.
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 28
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/monal_fst.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/monal_fst_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# The hardened tile
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "fst_tile"
+lef  = "$views/fst_tile.lef"
+gds  = "$views/fst_tile.gds"
+lib  = { slow = "$views/fst_tile_ss.lib", typical = "$views/fst_tile_tt.lib", fast = "$views/fst_tile_ff.lib" }
+
+# ------------------------------------------------------------------------------
+# Port budgets beyond the specification's: test ports in mission mode and the
+# functional interfaces during shift, which keep their mission budgets
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["scan_in[8]", "scan_out[8]"]
+modes     = ["func", "shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["scan_*", "test_mode"]
+modes     = ["func"]
+input_ns  = [0.0, 0.424]
+output_ns = [0.0, 0.376]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["scan_*", "test_mode"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["cmt_*", "cmd_*", "chl_*", "qry_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.424]
+output_ns = [0.0, 0.376]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["reg_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+# ------------------------------------------------------------------------------
+# Scan, swapped in and stitched by the flow after synthesis
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps every flip-flop for its scan twin and stitches the chains after synthesis"
+
+# ------------------------------------------------------------------------------
+# Constant outputs and unread inputs of the interface
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["qry_index[30]", "qry_index[31]"]
+reason = "a query index is below 2^k with k at most 30, so its two top bits are always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32-bit words at addresses that are multiples of 4, so the two low address bits are ignored"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings of the register port and the resets
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_port.core_ack_q", "u_register_port.cross_request_q"]
+reason = "request and acknowledge of the four-phase handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_reset_control.u_core_sync.meta"]
+reason = "asserted asynchronously, released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["cfg_rst_n"]
+to     = ["u_reset_control.u_cfg_sync.meta"]
+reason = "asserted asynchronously, released through its own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_port.cross_write_q", "u_register_port.cross_word_q", "u_register_port.cross_wdata_q"]
+reason = "held on cfg_clk from the request until the acknowledge, and read on core_clk only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_port.cross_rdata_q"]
+reason = "loaded on core_clk once per access before the acknowledge, and taken on cfg_clk only after the synchronized acknowledge"
+
+# ------------------------------------------------------------------------------
+# Tile clocks watched inside the design
+# ------------------------------------------------------------------------------
+
+# The main bench stays portable to the netlists. This build also binds a probe
+# to every clock gate cell and fails on an edge while the sequencer is idle,
+# which no port shows.
+[[extra_bench]]
+top       = "monal_fst_tb"
+files     = ["build/eco/config_revision/src/tb/monal_fst_tb.sv"]
+defines   = ["TILE_CLOCK_WATCH"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=regs +cases=build/eco/config_revision/src/tests/cases", "+test=grind_drain +cases=build/eco/config_revision/src/tests/cases"]
