@@ -750,9 +750,10 @@ ten cells abutted in one row. A group holds two each of ``INVx2``, ``BUFx2``,
 ``NAND2x1`` and ``NOR2x1`` (LVT), a ``TIEHIx1`` that holds the NAND2 inputs high
 and a ``TIELOx1`` that holds every other input low. The outputs are left open.
 The kit has no 2:1 multiplexer cell, and no spare flip-flop is placed, because
-an unclocked register fails the constraint checks. The groups are placed on a
-regular grid over the rows before global placement and are fixed, so the
-placer works around them. Every spare and tie net is dont_touch, so repair
+an unclocked register fails the constraint checks (section 13.5 plans them
+for the next base-layer build). The groups are placed on a regular grid over
+the rows before global placement and are fixed, so the placer works around
+them. Every spare and tie net is dont_touch, so repair
 never sizes or removes one, and a change must clear that mark on the cells it
 uses. The names begin with ``spare_``. The grids are given below, with the
 counts and areas of a trial placement of both levels.
@@ -771,6 +772,76 @@ each edge, so the middle row stays free for the clock trunk, and the spares
 take 1.6% of the top's 1,311 um^2 of cells. The spares are counted apart from
 the function's cells. In the trial placement the tile had 65,501 cells, of
 which 180 were spares, and the top had 9,665 cells, of which 300 were spares.
+
+13.5 Spare flip-flops
+---------------------
+
+Releases 1.0 and 1.1 have no spare flip-flop, so no metal-only change on
+their layouts can add state. The next base-layer build adds flip-flops to the
+spare groups of section 13.4, as the kit's scan flop ``SDFHx1`` (LVT) that
+every register uses. Each tile group holds one and each top group two, which
+gives the counts below at 0.3645 um^2 a flip-flop.
+
+=====  ======  ==========  =========  ====================  ============
+Level  Groups  Flip-flops  Area       Share of cells        Group width
+=====  ======  ==========  =========  ====================  ============
+Tile   18      18          6.6 um^2   0.07% of 9,065 um^2   3.94 um
+Top    30      60          21.9 um^2  1.7% of 1,311 um^2    5.29 um
+=====  ======  ==========  =========  ====================  ============
+
+One flip-flop a group keeps every point of the tile's core within about 15 um
+of one, as for the gates. The top's groups stand 48.4 um apart along the
+strip, and a register that a change adds there (a synchronizer of two stages,
+or a two-bit count) can need two flip-flops side by side, so each top group
+holds two. A group without flip-flops is 2.59 um wide. The clock pin of each
+flip-flop adds 0.46 fF (LVT, SS) to the tree, which is 8.3 fF in a tile, 0.2%
+of the load of its 8,572 registers, and 27.7 fF at the top, about 3.5% of the
+load of its roughly 1,700 registers, before the wire of the leaves that reach
+them.
+
+D, SI and SE are on the group's low tie net, and QN is left open. SE held low
+keeps the flip-flops out of the scan chains, so the chain lengths of section
+12 stay as traced and a change that uses a flip-flop restitches no chain. The
+tie nets are dont_touch as in section 13.4, but the clock pin is left free.
+The flow joins it to the level's clock net before the tree is built (a band
+root of the tile's free registers, or the register root of the nearest top
+column), and the tree builder clocks each flip-flop from its nearest leaf.
+None sits behind a bank clock gate. Every spare flip-flop is on
+``core_clk``, and a change that needs a ``cfg_clk`` register must move a
+clock pin to a ``cfg_clk`` leaf, which is found only near the register port.
+Whether the tree builder connects a dont_touch flip-flop must be shown in the
+trial placement, and if it does not, the flip-flops are marked only after the
+tree is built.
+
+The checks see a spare flip-flop as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Check
+     - Spare flip-flop
+   * - Constraints
+     - A clocked register whose inputs are all constant and whose output is
+       open, so it has no data path to time.
+   * - Equivalence and RTL
+     - A register that the RTL lacks. It is covered by the ``[[inserted]]``
+       entry at stage ``layout``, as the scan flops are, with the reason
+       extended to the spares. This is proposed in place of treating it as a
+       constant register, which relies on the checks dropping a register
+       that drives nothing.
+   * - Scan
+     - A register outside every chain.
+   * - Power
+     - Its clock pin load and internal clock power, whenever its clock
+       runs.
+   * - Frozen, in a later change
+     - Already a sink of the tree, so a change that uses it leaves
+       ``clock_tree`` unchanged.
+
+Before the build a trial placement of both levels must pass the constraint,
+equivalence and RTL checks with the flip-flops in place, and the equivalence
+check must fail once when one flip-flop's QN is joined to a live net.
 
 14. Clock tree
 ==============
@@ -1060,3 +1131,47 @@ survivor.
        tiles, so both stops leave the rows in the same cycle and the stored
        flag is never needed.
 
+20. Layout revisions
+====================
+
+20.1 Numbering
+--------------
+
+``CONFIG`` holds a base-layer revision and a metal revision (MONAL-FST
+Interface Specification, section 7). Release 1.0 has both at 0. Release 1.1
+is the first metal-only change, made with spare gates on release 1.0's frozen
+layout, and adds the two revisions to ``CONFIG`` with metal revision 1 and
+base-layer revision 0. Each later metal-only change adds 1 to the metal
+revision. A base-layer change, which is a new synthesis and layout, adds 1 to
+the base-layer revision and sets the metal revision to 0. The RTL holds both
+as ``BASE_REVISION`` and ``METAL_REVISION`` of the register port. Because the
+released RTL stays frozen, a metal-only change sets them in a copy of the RTL,
+which is synthesized for the equivalence check.
+
+20.2 Revision gates
+-------------------
+
+In release 1.1's layout, bits 8 to 10 of ``CONFIG`` are each built from one
+spare ``NOR2x1`` of the top. Its B input sits on a tie net of its spare
+group and selects the bit: on the group's low tie net the bit reads 1, and on
+the high tie net it reads 0. A later metal-only change sets or clears each of
+the three bits by moving that one input to the group's other tie net, so
+metal revisions up to 7 need no new gates. Bits 11 to 15 have no such gates,
+and a metal revision of 8 or more needs new spare logic.
+
+The gates of release 1.1 are listed below. The cell names are placeholders of
+the form ``spare_G_nor_K`` (group G, copy K) and must be replaced by the
+cells of release 1.1's database before a later change relies on them.
+
+===  ========================================  ==================  ============
+Bit  Spare cell                                Tie net in 1.1      Value in 1.1
+===  ========================================  ==================  ============
+8    ``spare_G_nor_K`` (cell to be filled in)  ``spare_G_low``     1
+9    ``spare_G_nor_K`` (cell to be filled in)  ``spare_G_high``    0
+10   ``spare_G_nor_K`` (cell to be filled in)  ``spare_G_high``    0
+===  ========================================  ==================  ============
+
+Synthesis folds ``BASE_REVISION`` and ``METAL_REVISION`` into the read
+multiplexer as constants. A base-layer build must therefore build bits 8 to 10
+again from gates with one input on a tie net, so that its own metal-only
+changes can count without new gates.
