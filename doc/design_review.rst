@@ -188,3 +188,53 @@ test or run that covers the case. The findings are listed below.
        no word and expects no verdict or index. The bench fails with its own
        threshold one above or one below T, and on a copy of the sampler
        whose compare includes T.
+   * - ER-1
+     - A clean ``make signoff`` rebuilds the tile, whose clock-tree stage
+       mirrors one instance differently from build to build, so 1.1's tile
+       copies would differ from 1.0's base layers while the top's frozen
+       check, which sees the tile as a macro, still passes.
+     - high
+     - The metal-only stage starts from release 1.0's archived databases
+       and prints the SHA-256 of each database, GDS and view it starts from.
+       The mirroring tie is found and listed (integration notes, section
+       10).
+     - Run top-eco-1, whose start checksums equal release 1.0's.
+   * - ER-2
+     - ``CONFIG`` reads 0x10, which equals other registers' bits and the
+       unmapped default, so the netlist may hold no ``CONFIG`` decode, and
+       an OR at the D input of ``cross_rdata_q[8]`` without the access and
+       write terms breaks its load rule.
+     - high
+     - The gates were counted from the 1.0 netlist: the read decode is
+       reused, the select with access and write takes 4 gates and each bit
+       3. ``files.synth`` is the netlist of the patched copy.
+     - Top bench on the patched copy (reads ``ID`` and ``CONFIG``, writes
+       ``CONFIG`` four times and expects 0 back), passed in run top-eco-1.
+       The ``rtl`` and ``equiv`` checks of the changed top were not run.
+   * - ER-3
+     - The project checks default to release 1.0's folder and RTL, so on
+       the changed top they fail or report 1.0's figures as 1.1's.
+     - high
+     - ``scripts/signoff.sh`` passes each check its folder, netlist, SPEF,
+       RTL and sources, and each log begins with the files it read.
+     - The checks on release 1.0's files gave the recorded results with the
+       explicit options. Their run on the changed top was not made.
+   * - ER-4
+     - The control patch holds every other net, so the tile's 45 markers
+       cannot appear in it, and turning the tile's repair on would change a
+       frozen script and the tile's base layers.
+     - medium
+     - The unchanged tile was routed again by the ECO stage's commands with
+       its markers written. Their cause is the clock rule's double spacing
+       applied to read-back tapered pin shapes. The tile's repair stays off.
+     - Run tile-eco-4 and the ``eco_repair`` row.
+   * - ER-5
+     - A control's sign-off under the level's name empties
+       ``build/signoff/NAME``, which the release's ``levels`` and ``record``
+       checks read.
+     - medium
+     - Controls and trials run with ``--only`` and an ``--out`` of their
+       own, and names and folders were settled with ``signoff validate`` and
+       an ``--only lock,record`` trial.
+     - ``make eco-control`` (frozen only, own folders). The release 1.1
+       ``make signoff`` run was not completed.

@@ -196,6 +196,45 @@ clock tree to the macro's clock pin should use the arrivals of the table
 above, not these arcs. Which sinks the writer takes for these arcs was not
 examined.
 
+Flat timing against the tile's views
+------------------------------------
+
+The figures below come from release 1.0 (runs tile-10 and top-14) at SS. On
+the views, every tile input that a top register drives reads 5.8 to 6.6 ps
+more setup slack than in the flat netlist, because the tile's clock edge is
+modelled late. The root clock gate drives the tile's clock pin as a lumped
+15.59 fF, so its delay already contains the charging of the tile's own port
+wire. The tile's check arcs count that wire a second time (4.64 ps). They
+also drive it from an ideal 42 ps ramp, which reaches the first clock buffer
+with a 57.5 ps edge, whereas the edge in the flat netlist is 40.0 ps. The
+pieces of the capture clock for ``gen_tile[0].u_tile/chain_in_job_data[22]``
+are given below (ps, derated).
+
+==========================================  ======  =============  ===========
+Piece                                       Flat    Views          Difference
+==========================================  ======  =============  ===========
+Root gate, CLK to GCLK                      18.07   24.06          +5.99
+Wire to ``clock_spine_south``               6.52    0.51 + 4.64    -1.36
+``clock_spine_south``                       24.61   26.39          +1.78
+Rest of the tile's tree                     100.11  100.28         +0.17
+Data path and setup                                                +0.02
+Slack                                       68.86   75.45          +6.60
+==========================================  ======  =============  ===========
+
+Clock reconvergence pessimism removal is off in both sessions, and the clock
+path up to the root gate is the same in both. The error is equal on every
+tile (``core_rst_n`` shows 5.8 to 6.3 ps on all 16). It stands out on tiles
+0 and 8 only because their inputs come from the top. Between tiles it
+cancels, since the sending tile's clock-to-output arc is late by about the
+same amount, and the chain inputs differ by -0.4 to +0.6 ps.
+
+The check leaves 214 tile pins untimed at each corner. They are the supply
+pins ``VDD`` and ``VSS`` of the views (32), the clock pins (16), ``scan_en``
+and ``test_mode``, which case analysis holds low (32), the result inputs of
+tiles 0 and 8, which are tied low (68), the job data outputs of tiles 7
+and 15, which have no load (64), and their ``chain_out_result_data[31]``,
+which the row end does not use (2).
+
 5. Pins
 =======
 
@@ -391,6 +430,23 @@ Release 1.0 was rebuilt and signed off by one ``make signoff`` from a
 clean build folder. Sign-off passes at both levels, and the routed-trunk
 target above is not met.
 
+Three further limits have no pending row, since no target covers them.
+
+* A rebuild of the tile from the committed files is not release 1.0's tile
+  database. The clock-tree stage's ``optimize_mirroring`` mirrored 21,957
+  instances in run tile-10 and 21,956 in run tile-09 and in another clean
+  build, from the same placement (SHA-256 ``7e3e37b1``). The one instance
+  between them (``hold6604``) is a tie, and what settles it in the stage's
+  session was not found. The routing stage's first legalization restores
+  every row orientation, so the routed layouts agree, yet the routed
+  databases differ (``2283d78b`` in run tile-10, ``b193a07f`` in run
+  tile-09). Metal-only changes therefore start from the archived release
+  databases, and a fix that moves the mirroring is a base-layer change.
+* No spare flip-flop is placed (MONAL-FST Specification, section 13.5, gives
+  the plan for the next base-layer build).
+* The tile's views model the clock edge late by 5.8 to 6.6 ps at the inputs
+  that top registers drive (section 4).
+
 11. Changing the frozen design
 ==============================
 
@@ -432,14 +488,39 @@ Tile   ``spare_place 30 30``     18      14.202, 42.984 and 71.766 um           
 Top    ``spare_place 50 4``      30      53.460 to 730.836 um, 48.384 um apart    181.44 and 185.49 um
 =====  ========================  ======  =======================================  ==================================
 
-A metal-only change clears the dont_touch mark of the spare cells it uses,
-moves their inputs from the tie nets to the logic, and routes only the
-changed nets. Cells, places and fill stay as they were. The flow has no stage
-for such a change, so it is made in a session of its own on a copy of the
-released database. There is no spare flip-flop, and the kit has no 2:1
-multiplexer cell. A functional change also needs its RTL change, with the
-reason the freeze requires, and the resynthesized netlist for the equivalence
-check.
+A metal-only change is a patch file in ``eco/NAME`` with one line a pin
+move (``spare CELL PIN FROM TO`` for a spare, ``input CELL PIN FROM TO`` for
+an input of another cell moved to a net that a spare of the patch drives) and
+the new nets it creates. The RTL, model and bench changes are patches in the
+same folder, which make applies to a copy of the sources in
+``build/eco/NAME/src``. The stage ``flow/common/metal_eco.tcl`` runs as
+below (``make eco-top``, with the controls as ``make eco-control``).
+
+1. It prints the SHA-256 of the start database, of the tile GDS that it
+   merges and of the tile's views, so that a record can say whether they are
+   the released ones.
+2. It reads the patch and refuses it on the first fault, before anything is
+   changed: a cell that is not a spare, a missing cell, pin or net, a pin
+   whose net is not the one stated, an input moved to a net that no spare of
+   the patch drives.
+3. It times the start database at SS and FF on its own extraction, applies
+   the moves and times it again with the patch's nets at 0.18 fF/um of their
+   half-perimeter.
+4. In a scratch session from the patched DEF (``flow/common/metal_route.tcl``)
+   every other net becomes special wiring, which the router avoids but does
+   not move, and only the patch's nets are routed, on M2 to M4. The stage
+   fails unless they route clean. A net that gains or loses a pin is routed
+   again whole.
+5. The new wiring is encoded into the patched database, whose other wires,
+   cells and fill stay as released, and written as ``7_eco.odb``. The final
+   and views stages then run on it in the change's folder.
+
+Release 1.1's change (``eco/config_revision``) used 13 spare gates of groups
+1, 16, 2 and 17 and routed 28 nets in about 2 minutes at the top (run
+top-eco-1). A control patch at each level, which moves one NAND2 input from
+one tie net to the other, routed 2 nets clean, and the frozen check listed
+only that cell. There is no spare flip-flop, so no metal-only change can add
+state (section 10), and the kit has no 2:1 multiplexer cell.
 
 Either change gets a sign-off configuration of its own, which includes the
 same limits file as the block's configuration (``signoff/monal_fst.limits.toml``
@@ -450,13 +531,13 @@ nothing else moved. Its keys are set as below.
 Key                 ECO stage repair                            Metal-only change
 ==================  ==========================================  ==========================================
 ``frozen.start``    The released database                       The released database
-``frozen.keep``     ``ports``, ``logic``, ``clock_tree``,       ``ports``, ``base_layers``,
+``frozen.keep``     ``ports``, ``logic``, ``clock_tree``,       ``ports``, ``netlist``, ``base_layers``,
                     ``pins``, ``pin_order``, ``outline``        ``clock_tree``, ``pins``, ``pin_order``,
                                                                 ``outline``
 ``frozen.layers``   Not set                                     The metal and via layers that the change
                                                                 leaves alone
-``frozen.except``   Not set                                     The spare cells used, named as the check
-                                                                prints them
+``frozen.except``   Not set                                     The spare cells used and the cells whose
+                                                                inputs moved, as the check prints them
 ``frozen.reason``   Not set                                     Why the listed spare cells may differ
 ==================  ==========================================  ==========================================
 

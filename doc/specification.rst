@@ -1159,17 +1159,16 @@ the three bits by moving that one input to the group's other tie net, so
 metal revisions up to 7 need no new gates. Bits 11 to 15 have no such gates,
 and a metal revision of 8 or more needs new spare logic.
 
-The gates of release 1.1 are listed below. The cell names are placeholders of
-the form ``spare_G_nor_K`` (group G, copy K) and must be replaced by the
-cells of release 1.1's database before a later change relies on them.
+The gates of release 1.1 are listed below, as the patch file of the change
+(``eco/config_revision/monal_fst.eco``) connects them.
 
-===  ========================================  ==================  ============
-Bit  Spare cell                                Tie net in 1.1      Value in 1.1
-===  ========================================  ==================  ============
-8    ``spare_G_nor_K`` (cell to be filled in)  ``spare_G_low``     1
-9    ``spare_G_nor_K`` (cell to be filled in)  ``spare_G_high``    0
-10   ``spare_G_nor_K`` (cell to be filled in)  ``spare_G_high``    0
-===  ========================================  ==================  ============
+===  ==================  ==================  ============
+Bit  Spare cell          Tie net in 1.1      Value in 1.1
+===  ==================  ==================  ============
+8    ``spare_1_nor_0``   ``spare_1_low``     1
+9    ``spare_16_nor_1``  ``spare_16_high``   0
+10   ``spare_17_nor_0``  ``spare_17_high``   0
+===  ==================  ==================  ============
 
 Synthesis folds ``BASE_REVISION`` and ``METAL_REVISION`` into the read
 multiplexer as constants. A base-layer build must therefore build bits 8 to 10

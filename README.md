@@ -23,6 +23,20 @@ failure. The release note (MONAL-FST Release 1.0) gives the verdicts, the
 views with their checksums and the open items, each of which stands with
 its figure in `signoff/pending`.
 
+Release 1.1, the first metal-only change, is made but not signed off. It
+adds the layout revision to `CONFIG` (metal revision 1, reading
+0x0000_0110) with 13 spare gates on release 1.0's top, whose other wires,
+cells and fill stay as released (run top-eco-1, commit `277d847`). The
+metal-only stage started from release 1.0's archived databases (the start
+checksums equal the release's, so 1.1 stands on the released base layers),
+routed the change's 28 nets clean in 2 minutes, and the frozen check passed.
+Control patches at both levels routed clean. The top bench passed on the
+patched sources. The sign-off of the changed top with the release bars and
+the project's checks on it have not been run, so `make signoff`, which now
+builds and signs off release 1.1, has not yet passed. Release 1.0 stays
+buildable as `make signoff-1.0`. The release note (MONAL-FST Release 1.1)
+lists what is done and open.
+
 ## Targets and results
 
 The figures come from the release run, runs tile-10 and top-14 of commit
@@ -147,7 +161,9 @@ Yosys 0.69 with `read_slang`, Verilator 5, Icarus Verilog and Python 3.11.
 | `make tile-final`, `make top-final` | The ECO stage, extraction, final netlist and GDS |
 | `make top-check-routed` | The routed clock trunk held to M6 and M7 |
 | `make views` | GDS, LEF, netlist, Liberty and SPEF per corner, and SDC of both levels, under `build/views/` |
-| `make -j3 signoff` | `make views`, then `signoff` with the release bars on the tile and the top and every check of the project's own (`scripts/signoff.sh`); with `-j3` the tile's sign-off runs beside the top's flow and the own checks beside the top's sign-off. It fails if any check fails or does not run |
+| `make eco-top`, `make eco-control` | The metal-only change of release 1.1 on release 1.0's top (under `build/eco/`), and the control patches of both levels with their frozen checks |
+| `make -j3 signoff-1.0` | Release 1.0's sign-off as below, on its own build |
+| `make -j3 signoff` | Release 1.1: the change's views, then `signoff` with the release bars on the tile and the top and every check of the project's own (`scripts/signoff.sh`); with `-j3` the tile's sign-off runs beside the top's flow and the own checks beside the top's sign-off. It fails if any check fails or does not run |
 | `bash tb/run_tile.sh`, `bash tb/run_top.sh`, `bash tb/run_sampler.sh` | The benches alone |
 | `scripts/boundary_latency.sh build/flow/monal_fst` | Clock arrival at the port budgets' reference registers, one corner a session, for the integration notes |
 | `python3 scripts/pin_table.py build/flow/monal_fst/monal_fst.lef --into doc/integration.rst` | The pin tables of the integration notes, from the top's LEF |
