@@ -85,7 +85,7 @@ define metal_level
 $(1)/7_eco.stamp: $(3) $(4) $(wildcard $(5).lef) FORCE
 	@$(STAMP) $$@ $(3) $(4) $(6) $(foreach view,$(5),$(view).lef $(view)_ss.lib $(view)_ff.lib) \
 	  $$($(2)_SDC) $(COMMON_TCL) flow/$(2)/settings.tcl flow/common/metal_eco.tcl \
-	  flow/common/metal_patch.tcl flow/common/metal_route.tcl
+	  flow/common/metal_patch.tcl flow/common/metal_route.tcl flow/common/metal_check.tcl
 
 $(1)/7_eco.odb: $(1)/7_eco.stamp
 	@$(RUN) $(1) 7_metal env BLOCK=$(2) BLOCK_DIR=$(1) $(METAL_ENV) SDC_FILE=$$($(2)_SDC) \
@@ -125,6 +125,14 @@ $(ECO_TOP)/monal_fst_ff.lib &: $(ECO_TOP)/views.stamp
 $(ECO_TOP)/reports/7_eco.png: $(ECO_TOP)/7_eco.odb
 	@env QT_QPA_PLATFORM=offscreen BLOCK_DIR=$(ECO_TOP) STAGE=7_eco \
 	  $(OPENROAD) flow/common/image.tcl > $(ECO_TOP)/logs/7_eco_image.log 2>&1
+
+# The change's region with its nets, spares and other cells highlighted
+$(ECO_TOP)/reports/7_eco_patch.png: $(ECO_TOP)/7_eco.odb flow/common/patch_image.tcl
+	@env QT_QPA_PLATFORM=offscreen BLOCK_DIR=$(ECO_TOP) NETS_FILE=$(ECO_TOP)/7_metal_nets.txt IMAGE=$@ \
+	  $(OPENROAD) flow/common/patch_image.tcl > $(ECO_TOP)/logs/7_eco_patch_image.log 2>&1
+
+.PHONY: eco-images
+eco-images: $(ECO_TOP)/reports/7_eco.png $(ECO_TOP)/reports/7_eco_patch.png
 
 .PHONY: eco-sources eco-synth eco-top eco-views
 eco-sources: $(ECO_SRC)/.stamp

@@ -20,13 +20,13 @@ monal_fst,bench_nonce_cycles,11.875
 monal_fst,cell_area_um2,1546.52
 monal_fst,core_area_um2,276912
 monal_fst,die_area_um2,278125
-monal_fst,excepted_endpoints,1860
+monal_fst,excepted_endpoints,1864
 monal_fst,exceptions,16
 monal_fst,hold_slack_ns,0.019263
 monal_fst,max_delays_ns,4.941
 monal_fst,period_ns,0.941
 monal_fst,power_mw,337.436
-monal_fst,setup_slack_ns,0.006707
-monal_fst,synth_cells,8371
-monal_fst,timed_endpoints,9676
-monal_fst,wire_length_um,190080
+monal_fst,setup_slack_ns,0.006706
+monal_fst,synth_cells,8367
+monal_fst,timed_endpoints,9678
+monal_fst,wire_length_um,190453

@@ -120,6 +120,30 @@ if {$unrouted ne ""} {
 puts "metal route: $held nets held as special wiring ($boxes shapes), [dict size $changed] nets to route"
 
 # -----------------------------------------------------------------------------
+# Obstructions from the stage's check of an earlier round
+# -----------------------------------------------------------------------------
+# One a line: layer and box in database units (METAL_BLOCKAGES, may be empty)
+set obstructions 0
+if {[info exists ::env(METAL_BLOCKAGES)]} {
+  set channel [open $::env(METAL_BLOCKAGES)]
+  foreach line [split [read $channel] \n] {
+    if {[string trim $line] eq ""} continue
+    if {[llength $line] != 5} {
+      error "metal route: unread obstruction line: $line"
+    }
+    lassign $line layer x1 y1 x2 y2
+    set tech_layer [$tech findLayer $layer]
+    if {$tech_layer eq "NULL"} {
+      error "metal route: obstruction on unknown layer $layer"
+    }
+    odb::dbObstruction_create $block $tech_layer $x1 $y1 $x2 $y2
+    incr obstructions
+  }
+  close $channel
+}
+puts "metal route: $obstructions obstructions"
+
+# -----------------------------------------------------------------------------
 # Route
 # -----------------------------------------------------------------------------
 # The patch is routed below M5, so that the straps, the clock trunk and
