@@ -512,14 +512,30 @@ below (``make eco-top``, with the controls as ``make eco-control``).
    fails unless they route clean. A net that gains or loses a pin is routed
    again whole.
 5. The new wiring is encoded into the patched database, whose other wires,
-   cells and fill stay as released, and written as ``7_eco.odb``. The final
-   and views stages then run on it in the change's folder.
+   cells and fill stay as released.
+6. The spliced database is checked around the patch (its cells' region
+   widened by 5 um) by the router's own check in a session of its own
+   (``flow/common/metal_check.tcl``), as the sign-off's routing check reads
+   it. The router in step 4 does not judge corner spacing between its new
+   wires and the held special wiring, so a route that it calls clean can
+   still break that rule against a neighbour. Each marker on a patch net
+   becomes a routing obstruction on its layer, 0.02 um wider than the marker
+   on every side, and the patch's nets are routed again from the patched
+   DEF with every obstruction so far. The stage fails after five rounds with
+   a marker left. Markers between other nets are release 1.0's and are left.
+7. The database is written as ``7_eco.odb``. The final and views stages
+   then run on it in the change's folder, and ``make eco-images`` draws the
+   whole level and the change's region with its nets, spares and other cells
+   highlighted (``flow/common/patch_image.tcl``).
 
 Release 1.1's change (``eco/config_revision``) used 13 spare gates of groups
-1, 16, 2 and 17 and routed 28 nets in about 2 minutes at the top (run
-top-eco-1). A control patch at each level, which moves one NAND2 input from
-one tie net to the other, routed 2 nets clean, and the frozen check listed
-only that cell. There is no spare flip-flop, so no metal-only change can add
+1, 16, 2 and 17 and routed 28 nets at the top. In run top-eco-1 the first
+route was spliced as it came, and the sign-off's routing check then found
+four corner-spacing markers on M3 between patch nets and neighbours. With
+step 6 (run top-eco-2) the first round found those four, the second one
+more, and the third was clean: 4.5 minutes in all. A control patch at each
+level, which moves one NAND2 input from one tie net to the other, routed 2
+nets clean in one round, and the frozen check listed only that cell. There is no spare flip-flop, so no metal-only change can add
 state (section 10), and the kit has no 2:1 multiplexer cell.
 
 Either change gets a sign-off configuration of its own, which includes the

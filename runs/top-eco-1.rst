@@ -87,5 +87,10 @@ strip around the register port, but the changed nets are not highlighted,
 since the picture is drawn without the GUI, whose selection commands are
 then unavailable.
 
+The sign-off's routing check, run later on this database, failed it on
+four corner-spacing markers on M3 between patch nets and neighbours, which
+the scratch session's router had not counted. Run top-eco-2 gives the cause
+and the stage's check that clears them.
+
 .. image:: top-eco-1.png
 .. image:: top-eco-1-patch.png
