@@ -502,7 +502,10 @@ below (``make eco-top``, with the controls as ``make eco-control``).
 2. It reads the patch and refuses it on the first fault, before anything is
    changed: a cell that is not a spare, a missing cell, pin or net, a pin
    whose net is not the one stated, an input moved to a net that no spare of
-   the patch drives.
+   the patch drives. CI runs the reader on the placed tile
+   (``tests/eco/patch_reader.tcl``): it must accept the tile's control patch
+   and refuse a patch for another level, a cell that is not a spare, a
+   missing net, a missing pin and a pin on another net than stated.
 3. It times the start database at SS and FF on its own extraction, applies
    the moves and times it again with the patch's nets at 0.18 fF/um of their
    half-perimeter.

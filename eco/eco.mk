@@ -157,3 +157,31 @@ eco-control-tile: $(CONTROL_DIR)/fst_tile/7_eco.odb
 eco-control-top: $(CONTROL_DIR)/monal_fst/7_eco.odb $(ECO_TILE)/.stamp
 	signoff run eco/control/monal_fst.toml --only frozen --out $(CONTROL_DIR)/signoff_monal_fst
 eco-control: eco-control-tile eco-control-top
+
+# -----------------------------------------------------------------------------
+# Hand-off views of the change
+# -----------------------------------------------------------------------------
+# As make views for release 1.0: GDS, LEF, netlist, Liberty and SPEF per
+# corner and the SDC of each mode, the tile's from the start files and the
+# changed top's from its folder, gathered under ECO_DIR/views and listed
+# with their size and SHA-256 in its manifest.txt.
+ECO_VIEWS_DIR := $(ECO_DIR)/views
+
+.PHONY: eco-handoff
+eco-handoff: eco-views
+	@for block in fst_tile monal_fst; do \
+	  source=$(ECO_DIR)/$$block; \
+	  mkdir -p $(ECO_VIEWS_DIR)/$$block; \
+	  cp $$source/6_final.gds $(ECO_VIEWS_DIR)/$$block/$$block.gds; \
+	  cp $$source/$$block.lef $$source/$$block.v $(ECO_VIEWS_DIR)/$$block/; \
+	  for corner in ss tt ff; do \
+	    cp $$source/$${block}_$$corner.lib $(ECO_VIEWS_DIR)/$$block/; \
+	    cp $$source/6_final_$$corner.spef $(ECO_VIEWS_DIR)/$$block/$${block}_$$corner.spef; \
+	  done; \
+	  cp constraints/$$block.sdc constraints/$${block}_shift.sdc $(ECO_VIEWS_DIR)/$$block/; \
+	done
+	@cd $(ECO_VIEWS_DIR) && find fst_tile monal_fst -type f | sort | \
+	  while read -r file; do \
+	    printf '%-32s %12s  %s\n' "$$file" "$$(stat -c %s "$$file")" "$$(sha256sum "$$file" | cut -c1-64)"; \
+	  done > manifest.txt
+	@cat $(ECO_VIEWS_DIR)/manifest.txt

@@ -109,6 +109,24 @@ NUM_CORES=4``): the tile's routed 2 nets in one round of 1.8 minutes with 5
 markers around the patch and none on its nets, the top's in one round of
 0.7 minutes with none. Their frozen checks passed (10 of 10 and 12 of 12).
 
+The patch reader is now tried in CI on the placed tile
+(``tests/eco/patch_reader.tcl``). On ``build/flow/fst_tile/4_place.odb``
+it read::
+
+    PASS control   accepted
+    PASS bad_cell  /tmp/patchtest/bad_cell.eco:3: _060937_ is not a spare cell
+    PASS bad_net   /tmp/patchtest/bad_net.eco:3: no net spare_3_none
+    PASS bad_pin   /tmp/patchtest/bad_pin.eco:3: spare_3_nand_0 (NAND2x1_ASAP7_75t_L) has no pin C
+    PASS bad_from  /tmp/patchtest/bad_from.eco:3: spare_3_nand_0/A is on spare_3_high, not on spare_3_low
+    PASS bad_level /tmp/patchtest/bad_level.eco: patch for level 'monal_fst', database holds fst_tile
+    PATCH READER PASS: 6 cases
+
+With a copy of the reader whose spare test was taken out
+(``PATCH_READER``), the test failed as it should::
+
+    FAIL bad_cell  /tmp/patchtest/bad_cell.eco:3: _060937_/A is on _001113_, not on -
+    PATCH READER FAIL: 1 of 6 cases
+
 4. Pictures
 ===========
 

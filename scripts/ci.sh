@@ -76,6 +76,11 @@ top_synth_job=$!
 
 step tile_place make ci-flow NUM_CORES="$FLOW_CORES"
 
+# The metal-only stage's patch reader on the placed tile: it accepts the
+# tile's control patch and refuses a patch with each kind of fault.
+step eco_patch_reader env PATCH_DB=build/flow/fst_tile/4_place.odb PATCH_DIR="$CI_DIR/patch_reader" \
+  openroad -no_init -no_splash -exit tests/eco/patch_reader.tcl
+
 # -----------------------------------------------------------------------------
 # Early sign-off of both levels
 # -----------------------------------------------------------------------------

@@ -155,13 +155,14 @@ Yosys 0.69 with `read_slang`, Verilator 5, Icarus Verilog and Python 3.11.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, both benches with coverage and mutants, the latency check, the tile through global placement with the floorplan check, and early sign-off of both levels. `.ci/run` calls it. |
+| `make ci` | The test command: model tests, both benches with coverage and mutants, the latency check, the tile through global placement with the floorplan check, the metal-only stage's patch reader on good and bad patches, and early sign-off of both levels. `.ci/run` calls it. |
 | `make tile-place`, `make top-place` | Synthesis, floorplan, power grid and placement of one level under `build/flow/` |
 | `make tile-route`, `make top-route` | The same through clock tree and routing |
 | `make tile-final`, `make top-final` | The ECO stage, extraction, final netlist and GDS |
 | `make top-check-routed` | The routed clock trunk held to M6 and M7 |
 | `make views` | GDS, LEF, netlist, Liberty and SPEF per corner, and SDC of both levels, under `build/views/` |
 | `make eco-top`, `make eco-control` | The metal-only change of release 1.1 on release 1.0's top (under `build/eco/`), and the control patches of both levels with their frozen checks |
+| `make eco-handoff`, `make eco-images` | Release 1.1's views of both levels with their manifest under `build/eco/config_revision/views/`, and the pictures of the changed top and of the change's region with its nets highlighted |
 | `make -j3 signoff-1.0` | Release 1.0's sign-off as below, on its own build |
 | `make -j3 signoff` | Release 1.1: the change's views, then `signoff` with the release bars on the tile and the top and every check of the project's own (`scripts/signoff.sh`); with `-j3` the tile's sign-off runs beside the top's flow and the own checks beside the top's sign-off. It fails if any check fails or does not run |
 | `bash tb/run_tile.sh`, `bash tb/run_top.sh`, `bash tb/run_sampler.sh` | The benches alone |
