@@ -162,11 +162,16 @@ python3 scripts/idle_power/cell_models.py --netlist "$TILE_NETLIST" "$TOP_NETLIS
 VERILATOR=($PIN verilator --binary --timing -j "$JOBS" --trace-saif --trace-underscore
            -Wno-fatal -Wno-lint -Wno-style -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1")
 
-# Tile sources as the design file lists them, read from $RTL
+# Tile sources as the design file lists them, read from $RTL. The project's
+# design file names them under rtl/, and a patched copy's (see eco/) under
+# the copy's own rtl folder, which is then $RTL.
 TILE_RTL=$(python3 - "$TILE_DESIGN" "$RTL" <<'EOF'
 import json, os, sys
 files = json.load(open(sys.argv[1]))["files"]
-paths = [os.path.join(sys.argv[2], name[len("rtl/"):]) for name in files if name.startswith("rtl/")]
+rtl = os.path.normpath(sys.argv[2])
+paths = [os.path.join(sys.argv[2], name[len("rtl/"):]) if name.startswith("rtl/") else name
+         for name in files
+         if name.startswith("rtl/") or os.path.normpath(os.path.dirname(name)) == rtl]
 if len(paths) != len(files) or not all(os.path.isfile(path) for path in paths):
     sys.exit(f"{sys.argv[1]} names files outside rtl/ or missing from {sys.argv[2]}")
 print(" ".join(paths))
