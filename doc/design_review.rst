@@ -198,7 +198,9 @@ test or run that covers the case. The findings are listed below.
        and prints the SHA-256 of each database, GDS and view it starts from.
        The mirroring tie is found and listed (integration notes, section
        10).
-     - Run top-eco-1, whose start checksums equal release 1.0's.
+     - Runs top-eco-1 and top-eco-2, whose start checksums equal release
+       1.0's; the release 1.1 run on those databases (run top-eco-2,
+       section 5).
    * - ER-2
      - ``CONFIG`` reads 0x10, which equals other registers' bits and the
        unmapped default, so the netlist may hold no ``CONFIG`` decode, and
@@ -209,8 +211,10 @@ test or run that covers the case. The findings are listed below.
        reused, the select with access and write takes 4 gates and each bit
        3. ``files.synth`` is the netlist of the patched copy.
      - Top bench on the patched copy (reads ``ID`` and ``CONFIG``, writes
-       ``CONFIG`` four times and expects 0 back), passed in run top-eco-1.
-       The ``rtl`` and ``equiv`` checks of the changed top were not run.
+       ``CONFIG`` four times and expects 0 back), passed in runs top-eco-1
+       and top-eco-2. The ``rtl`` (7 of 7) and ``equiv`` (6 of 6) checks of
+       the changed top passed in the release 1.1 run against the netlist
+       synthesized from the patched copy (run top-eco-2, section 5).
    * - ER-3
      - The project checks default to release 1.0's folder and RTL, so on
        the changed top they fail or report 1.0's figures as 1.1's.
@@ -218,7 +222,10 @@ test or run that covers the case. The findings are listed below.
      - ``scripts/signoff.sh`` passes each check its folder, netlist, SPEF,
        RTL and sources, and each log begins with the files it read.
      - The checks on release 1.0's files gave the recorded results with the
-       explicit options. Their run on the changed top was not made.
+       explicit options. On the changed top, run top-eco-2 (section 5)
+       tables what each check read; all pass but the routed trunk. The
+       idle-power check first stopped on the patched copy's design file,
+       and was fixed and run again.
    * - ER-4
      - The control patch holds every other net, so the tile's 45 markers
        cannot appear in it, and turning the tile's repair on would change a
@@ -236,5 +243,10 @@ test or run that covers the case. The findings are listed below.
      - Controls and trials run with ``--only`` and an ``--out`` of their
        own, and names and folders were settled with ``signoff validate`` and
        an ``--only lock,record`` trial.
-     - ``make eco-control`` (frozen only, own folders). The release 1.1
-       ``make signoff`` run was not completed.
+     - ``make eco-control`` (frozen only, own folders), and the release 1.1
+       ``make signoff`` run, whose ``levels`` and ``record`` checks passed
+       (run top-eco-2, section 5). A ``--record`` trial made while an
+       earlier release make's tile run was emptying
+       ``build/signoff/fst_tile`` lost the tiles' power (4.8 mW); its
+       figures were dropped and the record was made again after the tile's
+       run (run top-eco-2, section 3).

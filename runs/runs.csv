@@ -30,3 +30,4 @@ tile-eco-3,2026-12-28,a57ddd2,fst_tile,incremental global and detailed route of 
 tile-eco-4,2026-12-28,8cefc27,fst_tile,incremental global and detailed route of the unchanged release 1.0 tile in a new session (no repair; 4 threads): the same 45 spacing markers after each of two passes where the clock rule's double spacing is applied to the pin shapes that the route stage had tapered; 0 after one pass with the rule taken off the 28 clock nets,,,,,,,
 top-eco-1,2026-12-28,277d847,monal_fst,metal-only change on release 1.0's top (CONFIG metal revision): 13 spare gates and 28 nets routed in 2.0 min with 0 violations; frozen check 12 of 12,6.7,0.0,19.3,,0,,
 top-eco-2,2026-12-28,d629459,monal_fst,metal-only change of top-eco-1 with the stage's check of the spliced database: 4 M3 corner-spacing markers on patch nets in round 1 and 1 in round 2 and none in round 3 (4.5 min); routing and frozen checks pass; figures recorded,6.7,0.0,19.3,,0,,
+release-1.1,2026-12-28,31e4a72,both,make -j3 signoff at d629459 (tile and top sign-off with the release bars: SIGNOFF PASS 28 and 31 checks) and make signoff-checks at 31e4a72 after the idle-power fix (13 of 14 own checks; routed trunk fails as pending),6.7,0.0,19.3,,0,,

@@ -137,3 +137,65 @@ and the wiring of every other net hidden.
 
 .. image:: top-eco-2.png
 .. image:: top-eco-2-patch.png
+
+5. Release run
+==============
+
+``make -j3 signoff NUM_CORES=8`` ran at commit ``d629459`` in the working
+clone, whose build cache held release 1.0's archive and the change's stages
+of this run, so make rebuilt nothing but the sign-off and the checks (it was
+not a clean checkout with an empty build folder). The tile's and the top's
+sign-off runs gave::
+
+    SIGNOFF PASS fst_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS monal_fst: 31 passed; not applicable: antenna, rebuilt, faults
+
+with the release bars (1,190 s on 6 cores and 6,957 s on 10, of which drc
+took 6,941 s on 563 of the top's 2,812 windows). The top's run included
+``frozen`` (12 of 12, ``nets_rerouted`` 28), ``rtl`` and ``equiv`` against
+the netlist synthesized from the patched copy (7 of 7 and 6 of 6), the bench
+with its extra bench on the patched copy (16 of 16), ``levels`` on the
+tile's run of the same make, and ``record`` (20 of 20) against the figures
+recorded in section 3. The top's mutants gave 28 of 30 and 14 of 20
+(93.3% and 70.0%), as in release 1.0, with survivors 20 and 24 of the
+whole draw and 93, 94, 96, 99, 100 and 106 of the control draw, all in RTL
+that the change does not touch.
+
+The project's checks in that make stopped in the idle-power check, which
+did not read the patched copy's design file (its names lie under the copy's
+``rtl`` folder): ``idle_power: no tile sources``. Commit ``31e4a72`` fixes
+the reader, and ``make signoff-checks NUM_CORES=8`` ran every project check
+again at that commit while the top's sign-off went on. That make copied the
+patched sources again, since ``tests/`` had gained the patch reader's test,
+and found every stage's inputs unchanged. ``scripts/signoff.sh summary``
+then read::
+
+    failed: trunk_layers
+    13 passed, 1 failed
+
+Each project check's log begins with what it read:
+
+=================  ===================================================================================
+Check              Read
+=================  ===================================================================================
+scan_shift_tile    ``fst_tile/6_final.v``, benches of the copy
+scan_shift_top     ``monal_fst/6_final.v`` and ``fst_tile/6_final.v``, benches of the copy
+four_state_tile    ``fst_tile/1_synth.v``, benches and model of the copy
+four_state_top     ``monal_fst/1_synth.v`` (synthesized from the patched copy) and ``fst_tile/1_synth.v``
+clock_tree_tile    ``fst_tile/7_eco.odb`` with its SPEF per corner
+clock_tree_top     ``monal_fst/7_eco.odb`` with its SPEF per corner and the tile's views
+trunk_layers       ``monal_fst/7_eco.odb``
+slvt_tile          ``fst_tile/7_eco.odb``
+slvt_top           ``monal_fst/7_eco.odb`` and ``fst_tile/7_eco.odb``
+flat_timing        ``monal_fst/6_final.v`` and ``fst_tile/6_final.v`` with SS and FF SPEF, tile views
+idle_power         ``monal_fst/6_final.v`` and ``fst_tile/6_final.v`` with TT SPEF, RTL of the copy
+nonce_latency      RTL, bench, cases and model of the copy
+=================  ===================================================================================
+
+Every folder named is under ``build/eco/config_revision``. The figures equal
+release 1.0's: flat against Liberty 0 of 4,928 tile-pin checks apart (worst
+6.61 ps at SS setup, 4.38 ps at FF hold), flat clock 483.1 ps with 66.1 ps
+of skew, top clock 505.0 ps late with 36.3 ps, SLVT 21.09% in the tile and
+21.02% flat, idle power 9.18 mW against 338.43 mW grinding (2.71%), and the
+winning nonce reported within 10 cycles. The routed trunk still fails on
+release 1.0's six jogs (``top_trunk_layers``).

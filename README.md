@@ -23,51 +23,59 @@ failure. The release note (MONAL-FST Release 1.0) gives the verdicts, the
 views with their checksums and the open items, each of which stands with
 its figure in `signoff/pending`.
 
-Release 1.1, the first metal-only change, is made but not signed off. It
-adds the layout revision to `CONFIG` (metal revision 1, reading
-0x0000_0110) with 13 spare gates on release 1.0's top, whose other wires,
-cells and fill stay as released (run top-eco-1, commit `277d847`). The
-metal-only stage started from release 1.0's archived databases (the start
-checksums equal the release's, so 1.1 stands on the released base layers),
-routed the change's 28 nets clean in 2 minutes, and the frozen check passed.
-Control patches at both levels routed clean. The top bench passed on the
-patched sources. The sign-off of the changed top with the release bars and
-the project's checks on it have not been run, so `make signoff`, which now
-builds and signs off release 1.1, has not yet passed. Release 1.0 stays
-buildable as `make signoff-1.0`. The release note (MONAL-FST Release 1.1)
-lists what is done and open.
+Release 1.1, the first metal-only change, is built from commit `31e4a72`
+and signed off at both levels. It adds the layout revision to `CONFIG`
+(metal revision 1, reading 0x0000_0110) with 13 spare gates on release
+1.0's top, whose other wires, cells and fill stay as released. The
+metal-only stage started from release 1.0's archived databases, whose
+printed checksums equal the release's, so 1.1 stands on the released base
+layers. It routed the change's 28 nets in three rounds of route and check,
+4.5 minutes in all (run top-eco-2). `make -j3 signoff NUM_CORES=8` gave
+SIGNOFF PASS with the release bars for the tile (28 checks) and for the
+changed top with its `[frozen]` configuration (31 checks; frozen 12 of 12,
+no cell added or moved, 28 nets routed again). Every project check passes
+on the changed top but the routed trunk, as in 1.0. The run was made in the
+working clone with its build cache, not from a clean checkout, and in two
+parts: the sign-off at `d629459`, and the project checks again at
+`31e4a72` after a fix to the idle-power check's reader of the patched
+sources. Release 1.0 stays buildable as `make signoff-1.0`. The release
+note (MONAL-FST Release 1.1) gives the verdicts, the start checksums, the
+views with their checksums and the open items.
 
 ## Targets and results
 
-The figures come from the release run, runs tile-10 and top-14 of commit
-`a57ddd2`, unless a row names another run. Each equals the figure of runs
-tile-09 and top-13, to which the sign-off's record check held the release.
+The figures come from release 1.1's run (run top-eco-2, section 5, commit
+`31e4a72`), whose tile is release 1.0's (run tile-10), unless a row names
+another run. Each top figure equals release 1.0's (run top-14) except the
+top's synthesized cell count (8,367 against 8,371) and the earliest tile
+clock pin (0.1 ps later), and the record check
+held the run to the figures recorded from the changed top before it.
 Timing is at SS for setup and FF for hold, with 5% derates and the
 specification's uncertainty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, tile (signoff, every mode and corner) | 941 ps, slack >= 0 | setup +18.7 ps, hold +6.0 ps | tile-10 |
-| Core clock, top (signoff, every mode and corner) | 941 ps, slack >= 0 | setup +6.7 ps, hold +19.3 ps | top-14 |
-| Slew and capacitance (signoff) | <= 320 ps | every pin within its limits, both levels | tile-10, top-14 |
+| Core clock, top (signoff, every mode and corner) | 941 ps, slack >= 0 | setup +6.7 ps, hold +19.3 ps | top-eco-2 |
+| Slew and capacitance (signoff) | <= 320 ps | every pin within its limits, both levels | tile-10, top-eco-2 |
 | Tile throughput | <= 192 cycles per permutation | 190 | tile-10 (tile bench `workload`) |
-| Array throughput | <= 12 cycles per nonce | 11.875 | top-14 (top bench `workload`) |
-| Winning-nonce report | <= 24 cycles | 10 | top-14 (`scripts/check_nonce_latency.sh`) |
+| Array throughput | <= 12 cycles per nonce | 11.875 | top-eco-2 (top bench `workload`) |
+| Winning-nonce report | <= 24 cycles | 10 | top-eco-2 (`scripts/check_nonce_latency.sh`) |
 | Tile cells (planned 26,000) | synthesis <= 78,000 | 65,958 synthesized, 70,886 routed (180 of them spares) | tile-10 |
-| Top's own cells (planned 12,000) | synthesis <= 36,000 | 8,371 synthesized (sign-off's count), 11,686 routed (300 spares) | top-14 |
-| SLVT share | <= 32% | tile 21.1%; top 14.4% (21.0% flat) | tile-10, top-14 |
+| Top's own cells (planned 12,000) | synthesis <= 36,000 | 8,367 synthesized from the patched sources (sign-off's count), 11,686 routed (300 spares, 13 of them used by release 1.1) | top-eco-2 |
+| SLVT share | <= 32% | tile 21.1%; top 14.4% (21.0% flat) | tile-10, top-eco-2 |
 | Tile insertion and skew (SS) | <= 350 ps (215 budgeted), 80 ps | 214.6 ps late, 56.0 ps (own check) | tile-10 |
-| Top insertion and skew (SS) | <= 595 ps (570 budgeted), 100 ps | 505.0 ps late, 36.3 ps on the views, tile pins 314.9 to 331.2 ps late; flat 483.1 ps, skew 66.1 ps (own checks) | top-14 |
-| Clock trunk on M6 and M7 (own check) | no piece below M6 but the via stacks at its pins | six jogs of the router, 3.0 um in all (pending after three attempts) | top-14 |
+| Top insertion and skew (SS) | <= 595 ps (570 budgeted), 100 ps | 505.0 ps late, 36.3 ps on the views, tile pins 315.0 (314.9 in 1.0) to 331.2 ps late; flat 483.1 ps, skew 66.1 ps (own checks) | top-eco-2 |
+| Clock trunk on M6 and M7 (own check) | no piece below M6 but the via stacks at its pins | six jogs of the router, 3.0 um in all (pending after three attempts) | top-eco-2 |
 | Tile shape | 1:2, 60% start | 88.56 x 177.12 um, 59.8% | tile-10 |
 | Top shape | two rows, strip, channels <= 12 um | 756.9 x 367.5 um, 4.0 um channels, 10.1 um ends, 8.1 um strip (21% start, not a target) | top-11 |
-| Scan chains | every chain returns its pattern | tile 4 chains pass; top 10 chains pass | tile-10, top-14 |
-| Four-state reset, grind after reset | no unknown control output | tile and top pass, grind outcome as the model | tile-10, top-14 |
-| Coverage, lines and branches | >= 90% | tile 99.6%, 99.4%; top 98.4%, 96.1% | tile-10, top-14 |
-| Mutants | >= 85% of 30, 70% of 20 | tile 28/30, 19/20; top 28/30, 14/20 (29/30 with the tile-clock watch, run top-13) | tile-10, top-14 |
-| Static IR drop | <= 3% in all (1.5% a level) | tile 0.48%; top 1.27% with each tile at the 20.79 mW of its own run; 1.75% in all | tile-10, top-14 |
-| Idle power | <= 15% of grinding | 2.71%: 9.18 mW idle against 338.4 mW grinding at TT | top-14 |
-| Flat against Liberty timing | within 10 ps | 0 of 4,928 tile-pin checks apart, worst 6.61 ps at SS setup and 4.38 ps at FF hold | top-14 |
+| Scan chains | every chain returns its pattern | tile 4 chains pass; top 10 chains pass | tile-10, top-eco-2 |
+| Four-state reset, grind after reset | no unknown control output | tile and top pass, grind outcome as the model | tile-10, top-eco-2 |
+| Coverage, lines and branches | >= 90% | tile 99.6%, 99.4%; top 98.4%, 96.1% | tile-10, top-eco-2 |
+| Mutants | >= 85% of 30, 70% of 20 | tile 28/30, 19/20; top 28/30, 14/20 (29/30 with the tile-clock watch, run top-13) | tile-10, top-eco-2 |
+| Static IR drop | <= 3% in all (1.5% a level) | tile 0.48%; top 1.27% with each tile at the 20.79 mW of its own run; 1.75% in all | tile-10, top-eco-2 |
+| Idle power | <= 15% of grinding | 2.71%: 9.18 mW idle against 338.4 mW grinding at TT | top-eco-2 |
+| Flat against Liberty timing | within 10 ps | 0 of 4,928 tile-pin checks apart, worst 6.61 ps at SS setup and 4.38 ps at FF hold | top-eco-2 |
 
 The whole macro is about 2.6 times the planned cell count, because the tile
 maps to about 66,000 cells against the 26,000 of the plan (its 8,572 flip-flops
@@ -114,6 +122,21 @@ tile-09's in one instance, which the clock-tree stage's
 `optimize_mirroring` mirrors in one run and not in the other, with every
 view but the GDS and every figure equal.
 
+Release 1.1 (run top-eco-2, commit `31e4a72`): the metal-only stage
+(`flow/common/metal_eco.tcl`, `make eco-top`) applies a readable patch of
+spare-cell pin moves to a released database, routes only the patch's nets
+in a scratch session with every other net held, checks the spliced result
+with the router's own check and routes again around any marker on a patch
+net, then writes the final netlist, SPEF, GDS and views in a folder of its
+own. CI tries its patch reader on the placed tile with the control patch
+and five bad patches. The control patches route clean at both levels with
+only their one cell listed by the frozen check. The tile ECO route's 45
+markers have their cause recorded (run tile-eco-4). The tile is signed off
+in the same make on release 1.0's archived databases (28 checks, none
+open) and the changed top with `[frozen]` (31 checks, none open, 6,957 s).
+The project's own checks pass but the routed trunk (`13 passed, 1
+failed`).
+
 Open, each in `signoff/pending` with its figure: the routed trunk's six
 jogs below M6 (pending after three attempts: layers by resistance, the
 repeated line with the clock range from M6, and an ECO reroute with lower
@@ -122,7 +145,13 @@ stage's repair on the tile, which stays off (pending after three attempts:
 run tile-08's repair and two trials on run tile-09's route, the last of
 which left 45 spacing markers between the rails and the clock gates'
 nets, run tile-eco-2, as does routing the unchanged database again, run
-tile-eco-3). The rtl check of the tile is
+tile-eco-3; run tile-eco-4 found the cause in the clock rule's double
+spacing applied to tapered pin shapes, and DRT-1231 is still unexplained).
+A clean build without the archive of release 1.0's databases rebuilds the
+tile, whose clock-tree stage mirrors one instance differently from run to
+run, so a 1.1 built so does not stand exactly on the released masks
+(integration notes, section 10). No spare flip-flop is placed, so no
+metal-only change can add state. The rtl check of the tile is
 not a full proof: 90 of its 26,295 compare points rest on 20,000 random
 cycles (one of 6,731 at the top). The route stage's margins for the top
 (30 ps setup, 25 ps hold) still carry the triple-width trunk's share of
