@@ -34,22 +34,29 @@ VIEWS_DIR := build/views
 .PHONY: views top-views
 top-views: $(foreach suffix,.lef .v _ss.lib _tt.lib _ff.lib,$(monal_fst_DIR)/monal_fst$(suffix))
 
-views: tile-abstract top-final top-views
+# $(call gather_views,ROOT,DIR): the views of both levels from ROOT/fst_tile
+# and ROOT/monal_fst into DIR, listed with their size and SHA-256 in
+# DIR/manifest.txt (release 1.1's change uses it too, see eco/eco.mk)
+define gather_views
 	@for block in fst_tile monal_fst; do \
-	  mkdir -p $(VIEWS_DIR)/$$block; \
-	  cp $(BUILD_DIR)/$$block/6_final.gds $(VIEWS_DIR)/$$block/$$block.gds; \
-	  cp $(BUILD_DIR)/$$block/$$block.lef $(BUILD_DIR)/$$block/$$block.v $(VIEWS_DIR)/$$block/; \
+	  mkdir -p $(2)/$$block; \
+	  cp $(1)/$$block/6_final.gds $(2)/$$block/$$block.gds; \
+	  cp $(1)/$$block/$$block.lef $(1)/$$block/$$block.v $(2)/$$block/; \
 	  for corner in ss tt ff; do \
-	    cp $(BUILD_DIR)/$$block/$${block}_$$corner.lib $(VIEWS_DIR)/$$block/; \
-	    cp $(BUILD_DIR)/$$block/6_final_$$corner.spef $(VIEWS_DIR)/$$block/$${block}_$$corner.spef; \
+	    cp $(1)/$$block/$${block}_$$corner.lib $(2)/$$block/; \
+	    cp $(1)/$$block/6_final_$$corner.spef $(2)/$$block/$${block}_$$corner.spef; \
 	  done; \
-	  cp constraints/$$block.sdc constraints/$${block}_shift.sdc $(VIEWS_DIR)/$$block/; \
+	  cp constraints/$$block.sdc constraints/$${block}_shift.sdc $(2)/$$block/; \
 	done
-	@cd $(VIEWS_DIR) && find fst_tile monal_fst -type f | sort | \
+	@cd $(2) && find fst_tile monal_fst -type f | sort | \
 	  while read -r file; do \
 	    printf '%-32s %12s  %s\n' "$$file" "$$(stat -c %s "$$file")" "$$(sha256sum "$$file" | cut -c1-64)"; \
 	  done > manifest.txt
-	@cat $(VIEWS_DIR)/manifest.txt
+	@cat $(2)/manifest.txt
+endef
+
+views: tile-abstract top-final top-views
+	$(call gather_views,$(BUILD_DIR),$(VIEWS_DIR))
 
 # -----------------------------------------------------------------------------
 # Sign-off

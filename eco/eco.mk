@@ -169,19 +169,4 @@ ECO_VIEWS_DIR := $(ECO_DIR)/views
 
 .PHONY: eco-handoff
 eco-handoff: eco-views
-	@for block in fst_tile monal_fst; do \
-	  source=$(ECO_DIR)/$$block; \
-	  mkdir -p $(ECO_VIEWS_DIR)/$$block; \
-	  cp $$source/6_final.gds $(ECO_VIEWS_DIR)/$$block/$$block.gds; \
-	  cp $$source/$$block.lef $$source/$$block.v $(ECO_VIEWS_DIR)/$$block/; \
-	  for corner in ss tt ff; do \
-	    cp $$source/$${block}_$$corner.lib $(ECO_VIEWS_DIR)/$$block/; \
-	    cp $$source/6_final_$$corner.spef $(ECO_VIEWS_DIR)/$$block/$${block}_$$corner.spef; \
-	  done; \
-	  cp constraints/$$block.sdc constraints/$${block}_shift.sdc $(ECO_VIEWS_DIR)/$$block/; \
-	done
-	@cd $(ECO_VIEWS_DIR) && find fst_tile monal_fst -type f | sort | \
-	  while read -r file; do \
-	    printf '%-32s %12s  %s\n' "$$file" "$$(stat -c %s "$$file")" "$$(sha256sum "$$file" | cut -c1-64)"; \
-	  done > manifest.txt
-	@cat $(ECO_VIEWS_DIR)/manifest.txt
+	$(call gather_views,$(ECO_DIR),$(ECO_VIEWS_DIR))
