@@ -156,10 +156,10 @@ not a full proof: 90 of its 26,295 compare points rest on 20,000 random
 cycles (one of 6,731 at the top). The route stage's margins for the top
 (30 ps setup, 25 ps hold) still carry the triple-width trunk's share of
 the estimate gap; they were left, since changing `route.tcl` would route
-the tile again. CI ran in 19 min 19 s on a clean clone of `b2a1bf6`
-with an empty HOME on an otherwise idle machine (13 passed), and in
-1,210 s at the last landing, against its 20-minute aim. The tile's
-placement (992 s) and its views bound it.
+the tile again. CI ran in 19 min 0 s on a clean clone of `951db93` with
+an empty HOME on an otherwise idle machine (14 passed, the patch reader's
+test among them), against its 20-minute aim. The tile's placement (968 s)
+and the top's bench with mutants (934 s), which run side by side, bound it.
 
 ## RTL freeze
 
