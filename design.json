@@ -20,6 +20,7 @@
     "rtl/fst_tile.sv",
     "rtl/fst_sync.sv",
     "rtl/fst_reset_control.sv",
+    "rtl/fst_revision_bit.sv",
     "rtl/fst_register_port.sv",
     "rtl/fst_challenge_packer.sv",
     "rtl/fst_query_sampler.sv",

@@ -320,7 +320,7 @@ listed read 0. The map is given below.
 Address     Name             Access  Reset         Contents
 ==========  ===============  ======  ============  ============================================
 0x0000      ``ID``           RO      0x4D465354    Block identifier ("MFST")
-0x0004      ``CONFIG``       RO      Below         Tile count and layout revisions (below)
+0x0004      ``CONFIG``       RO      0x00010010    Tile count and layout revisions (below)
 0x0008      ``STATUS``       RO      0             Command and grind state (below)
 0x000C      ``ERROR``        RW1C    0             Sticky error flags (below)
 0x0010      ``GRIND_START``  RW      0             [31:0] first nonce of the next grind
@@ -334,8 +334,8 @@ two revisions are numbered as given in the MONAL-FST Specification, section 20.
 Bits     Contents
 =======  ====================================================================
 7:0      Tile count, ``TILES`` (16)
-15:8     Metal revision
-23:16    Base-layer revision
+15:8     Metal revision (0)
+23:16    Base-layer revision (1)
 =======  ====================================================================
 
 Each release reads the value of ``CONFIG`` given below, so software can tell
@@ -346,6 +346,7 @@ Release  Base-layer revision  Metal revision  ``CONFIG``
 =======  ===================  ==============  ============
 1.0      0                    0               0x00000010
 1.1      0                    1               0x00000110
+2.0      1                    0               0x00010010
 =======  ===================  ==============  ============
 
 The bits of ``STATUS`` are defined below. Bits 2 and 3 change only when a grind

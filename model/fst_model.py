@@ -267,6 +267,10 @@ class Transcript:
 
 ID_VALUE = 0x4D465354
 
+# Layout revisions in CONFIG
+BASE_REVISION = 1
+METAL_REVISION = 0
+
 ADDR_ID = 0x0000
 ADDR_CONFIG = 0x0004
 ADDR_STATUS = 0x0008
@@ -314,7 +318,7 @@ class Engine:
     def reg_read(self, addr):
         registers = {
             ADDR_ID: ID_VALUE,
-            ADDR_CONFIG: self.tiles & 0xFF,
+            ADDR_CONFIG: (BASE_REVISION << 16) | (METAL_REVISION << 8) | (self.tiles & 0xFF),
             ADDR_STATUS: self.status,
             ADDR_ERROR: self.error,
             ADDR_GRIND_START: self.grind_start,
@@ -441,7 +445,8 @@ def selftest():
     expected = [("chl", Transcript.challenge_bits(reference.sample_challenge())) for _ in range(3)]
     expected += [("qry", reference.sample_query(20)) for _ in range(3)]
     _check(events == expected, "engine command stream")
-    _check(engine.reg_read(ADDR_ID) == ID_VALUE and engine.reg_read(ADDR_CONFIG) == 16, "identity registers")
+    _check(engine.reg_read(ADDR_ID) == ID_VALUE and engine.reg_read(ADDR_CONFIG) == 0x00010010,
+           "identity registers")
     engine.command(0x4000 | 31)
     engine.command(0xF000)
     _check(engine.reg_read(ADDR_ERROR) == ERROR_QUERY_RANGE | ERROR_ILLEGAL_COMMAND, "sticky errors")

@@ -18,7 +18,7 @@ module fst_context_state (
   input  logic [3:0]  base_lane,
   output logic [32:0] base_word,
 
-  input  logic [3:0]  shared_select,
+  input  logic [15:0] shared_select,
   output logic [32:0] shared_words [16]
 );
 
@@ -109,7 +109,7 @@ module fst_context_state (
     for (int lane = 0; lane < 16; lane++) begin
       shared_words[lane] = '0;
       for (int bank = 0; bank < 4; bank++) begin
-        shared_words[lane] = shared_words[lane] | (context_words[bank][lane] & {33{shared_select[bank]}});
+        shared_words[lane] = shared_words[lane] | (context_words[bank][lane] & {33{shared_select[4*(lane/4)+bank]}});
       end
     end
   end

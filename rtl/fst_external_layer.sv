@@ -54,17 +54,29 @@ module fst_external_layer (
   logic [32:0] third_word_q;
   logic [33:0] pair_q;
 
-  always_ff @(posedge clk) begin
-    if (in_valid && in_lane[1:0] == 2'd0) begin
-      first_word_q <= in_word;
-    end
-    if (in_valid && in_lane[1:0] == 2'd1) begin
-      second_word_q <= in_word;
-      pair_q        <= 34'(first_word_q) + 34'(in_word);
-    end
-    if (in_valid && in_lane[1:0] == 2'd2) begin
-      third_word_q <= in_word;
-    end
+  // Each word of the buffer loads through a clock gate of its own
+  logic [2:0] word_clock;
+
+  for (genvar word = 0; word < 3; word++) begin : gen_word_gate
+    fst_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (in_valid && in_lane[1:0] == 2'(word)),
+      .test_enable (test_mode),
+      .gated_clk   (word_clock[word])
+    );
+  end
+
+  always_ff @(posedge word_clock[0]) begin
+    first_word_q <= in_word;
+  end
+
+  always_ff @(posedge word_clock[1]) begin
+    second_word_q <= in_word;
+    pair_q        <= 34'(first_word_q) + 34'(in_word);
+  end
+
+  always_ff @(posedge word_clock[2]) begin
+    third_word_q <= in_word;
   end
 
   // ===========================================================================
@@ -283,20 +295,20 @@ module fst_external_layer (
   // merge adder and rotate, so that after three steps they hold y_g + s' in
   // their own places, ready when group 3 arrives four cycles after group 2.
 
-  logic        store_clock;
-  logic        store_enable;
+  // Each stored group and the column sums load through clock gates of
+  // their own, so that no register needs a hold multiplexer.
+
+  logic        column_clock;
   logic [30:0] stored_q [3][4];
   logic [30:0] column_q [4];
   logic        merge_active_q;
   logic [1:0]  merge_count_q;
 
-  assign store_enable = (group_valid_q && group_index_q != 2'd3) || merge_active_q;
-
-  fst_clock_gate u_store_gate (
+  fst_clock_gate u_column_gate (
     .clk         (clk),
-    .enable      (store_enable),
+    .enable      (group_valid_q && group_index_q != 2'd3 && !merge_active_q),
     .test_enable (test_mode),
-    .gated_clk   (store_clock)
+    .gated_clk   (column_clock)
   );
 
   always_ff @(posedge clk) begin
@@ -329,19 +341,30 @@ module fst_external_layer (
   end
 
   for (genvar group = 0; group < 3; group++) begin : gen_store
+    logic store_clock;
+
+    fst_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((group_valid_q && group_index_q == 2'(group)) || merge_active_q),
+      .test_enable (test_mode),
+      .gated_clk   (store_clock)
+    );
+
+    logic [30:0] group_q [4];
+
     always_ff @(posedge store_clock) begin
       if (merge_active_q) begin
-        stored_q[group] <= (group == 2) ? merge_result : stored_q[(group + 1) % 3];
-      end else if (group_index_q == 2'(group)) begin
-        stored_q[group] <= group_word_q;
+        group_q <= (group == 2) ? merge_result : stored_q[(group + 1) % 3];
+      end else begin
+        group_q <= group_word_q;
       end
     end
+
+    assign stored_q[group] = group_q;
   end
 
-  always_ff @(posedge store_clock) begin
-    if (!merge_active_q) begin
-      column_q <= column_sum;
-    end
+  always_ff @(posedge column_clock) begin
+    column_q <= column_sum;
   end
 
   // ===========================================================================

@@ -32,6 +32,10 @@ module fst_register_port #(
 
   localparam logic [31:0] ID_VALUE = 32'h4D46_5354;
 
+  // Layout revisions read in CONFIG
+  localparam logic [7:0] BASE_REVISION  = 8'd1;
+  localparam logic [7:0] METAL_REVISION = 8'd0;
+
   localparam logic [13:0] WORD_ID          = 14'd0;
   localparam logic [13:0] WORD_CONFIG      = 14'd1;
   localparam logic [13:0] WORD_STATUS      = 14'd2;
@@ -199,10 +203,35 @@ module fst_register_port #(
   assign grind_start = grind_start_q;
   assign status_word = {28'd0, exhausted_q, found_q, grinding, busy};
 
+  // Metal revision
+  // Bits 2:0 come from tied gates, so that metal-only changes can count up
+  // to 7 without new cells. Synthesis would fold plain constants away.
+  logic [7:0] metal_revision;
+
+  fst_revision_bit u_revision_8 (
+    .select   (!METAL_REVISION[0]),
+    .hold     (1'b0),
+    .revision (metal_revision[0])
+  );
+
+  fst_revision_bit u_revision_9 (
+    .select   (!METAL_REVISION[1]),
+    .hold     (1'b0),
+    .revision (metal_revision[1])
+  );
+
+  fst_revision_bit u_revision_10 (
+    .select   (!METAL_REVISION[2]),
+    .hold     (1'b0),
+    .revision (metal_revision[2])
+  );
+
+  assign metal_revision[7:3] = METAL_REVISION[7:3];
+
   always_comb begin
     case (cross_word_q)
       WORD_ID:          read_word = ID_VALUE;
-      WORD_CONFIG:      read_word = 32'(TILES);
+      WORD_CONFIG:      read_word = {8'd0, BASE_REVISION, metal_revision, 8'(TILES)};
       WORD_STATUS:      read_word = status_word;
       WORD_ERROR:       read_word = {29'd0, error_q};
       WORD_GRIND_START: read_word = grind_start_q;

@@ -54,7 +54,7 @@ module fst_tile (
   logic [3:0]  issue_lane;
   logic [3:0]  issue_context_select;
   logic [15:0] issue_lane_select;
-  logic [3:0]  shared_select;
+  logic [15:0] shared_select;
   logic [31:0] scale_value;
   logic        cube_external;
   logic        cube_internal;

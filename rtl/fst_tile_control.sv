@@ -32,7 +32,7 @@ module fst_tile_control (
   output logic [3:0]  issue_lane,
   output logic [3:0]  issue_context_select,
   output logic [15:0] issue_lane_select,
-  output logic [3:0]  shared_select,
+  output logic [15:0] shared_select,
   output logic [31:0] scale_value,
 
 
@@ -164,21 +164,24 @@ module fst_tile_control (
     end
   end
 
-  logic job_clock;
-
-  fst_clock_gate u_job_gate (
-    .clk         (clk),
-    .enable      (job_state),
-    .test_enable (test_mode),
-    .gated_clk   (job_clock)
-  );
-
+  // One gate a word, so that no word needs a hold multiplexer
   for (genvar lane = 0; lane < 16; lane++) begin : gen_job_word
-    always_ff @(posedge job_clock) begin
-      if (state_lane_q == 4'(lane)) begin
-        job_word_q[lane] <= job_data_q[30:0];
-      end
+    logic word_clock;
+
+    fst_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (job_state && state_lane_q == 4'(lane)),
+      .test_enable (test_mode),
+      .gated_clk   (word_clock)
+    );
+
+    logic [30:0] word_q;
+
+    always_ff @(posedge word_clock) begin
+      word_q <= job_data_q[30:0];
     end
+
+    assign job_word_q[lane] = word_q;
   end
 
   // ===========================================================================
@@ -443,9 +446,13 @@ module fst_tile_control (
   // stage early. The shared port serves the internal layer read in the
   // cycle of a partial-round cube, else the issue.
 
+  // The shared select drives 528 gates a bit, so it is registered four
+  // times, once for each group of four lanes. Keep stops synthesis from
+  // merging the copies.
+
   logic [3:0]  issue_context_select_q;
   logic [15:0] issue_lane_select_q;
-  logic [3:0]  shared_select_q;
+  (* keep *) logic [15:0] shared_select_q;
   logic        next_lane_read;
   logic [1:0]  next_shared_context;
 
@@ -455,7 +462,7 @@ module fst_tile_control (
   always_ff @(posedge clk) begin
     issue_context_select_q <= 4'b1 << context_q[1];
     issue_lane_select_q    <= 16'b1 << lane_q[1];
-    shared_select_q        <= 4'b1 << next_shared_context;
+    shared_select_q        <= {4{4'b1 << next_shared_context}};
   end
 
   assign issue_context_select = issue_context_select_q;

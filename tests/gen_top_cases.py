@@ -743,6 +743,16 @@ def run_regs(store):
         r.wr(addr, rng.randrange(1 << 32))
         r.rd(addr)
 
+    # CONFIG under writes
+    # Every write acknowledge returns read data 0, which the bench checks.
+    # No value is drawn from rng, so the later records keep their values.
+    config = r.engine.reg_read(ADDR_CONFIG)
+    for value in (0x00000000, 0xFFFFFFFF, config ^ 0xFFFFFFFF, config):
+        r.rd(ADDR_ID)
+        r.rd(ADDR_CONFIG)
+        r.wr(ADDR_CONFIG, value)
+        r.rd(ADDR_CONFIG)
+
     # GRIND_START holds all 32 bits
     for value in (0xFFFFFFFF, 0xA5A5A5A5, 0x5A5A5A5A, 0x80000000, 1, 0):
         r.wr(ADDR_GRIND_START, value)

@@ -489,11 +489,13 @@ def register_map():
     engine = model.Engine(tiles=12)
     expect(engine.reg_read(0x0000) == 0x4D465354, "ID")
     expect(engine.reg_read(0x0003) == 0x4D465354, "reg_addr[1:0] ignored")
-    expect(engine.reg_read(0x0004) == 12, "CONFIG")
+    expect(engine.reg_read(0x0004) == 0x0001000C, "CONFIG")
+    expect(model.Engine().reg_read(0x0004) == 0x00010010, "CONFIG with 16 tiles")
     expect(engine.reg_read(0x0018) == 0 and engine.reg_read(0xFFFC) == 0, "unmapped read")
+    reset_values = [0x4D465354, 0x0001000C, 0, 0, 0, 0]
     for address in (0x0000, 0x0004, 0x0008, 0x0014, 0x0018):
         engine.reg_write(address, 0xFFFFFFFF)
-    expect([engine.reg_read(a) for a in range(0, 0x18, 4)] == [0x4D465354, 12, 0, 0, 0, 0], "read-only writes")
+    expect([engine.reg_read(a) for a in range(0, 0x18, 4)] == reset_values, "read-only writes")
 
     engine.command(0x6000)
     engine.command(0x4000)
@@ -507,7 +509,7 @@ def register_map():
     engine.reg_write(0x0010, 0xDEADBEEF)
     engine.transcript.observe(1)
     engine.reset_core()
-    expect([engine.reg_read(a) for a in range(0, 0x18, 4)] == [0x4D465354, 12, 0, 0, 0, 0], "core reset values")
+    expect([engine.reg_read(a) for a in range(0, 0x18, 4)] == reset_values, "core reset values")
     expect(engine.transcript.snapshot() == model.Transcript().snapshot(), "core reset clears the transcript")
 
 

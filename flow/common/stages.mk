@@ -50,12 +50,15 @@ $(1)_VIEW_FILES := $$(foreach view,$$($(1)_MACRO_VIEWS),$$(view).lef $$(view)_ss
 
 # Synthesis
 $$($(1)_DIR)/1_synth.stamp: FORCE
-	@$(STAMP) $$@ $$($(1)_VERILOG) flow/common/synth.tcl flow/$(1)/block.mk $$($(1)_ABC_SCRIPT)
+	@$(STAMP) $$@ $$($(1)_VERILOG) flow/common/synth.tcl flow/$(1)/block.mk $$($(1)_ABC_SCRIPT) \
+	  $$($(1)_ADDER_MAP)
 
 $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/1_synth.stamp
 	@$(RUN) $$($(1)_DIR) 1_synth env $$($(1)_ENV) DESIGN=$(1) CLOCK_PERIOD_PS=$$($(1)_PERIOD_PS) \
 	  VERILOG_FILES="$$($(1)_VERILOG)" BLACKBOXES="$$($(1)_BLACKBOXES)" \
-	  ABC_SCRIPT=$$($(1)_ABC_SCRIPT) FLOW_HOME=$(FLOW_HOME) $(YOSYS) flow/common/synth.tcl
+	  ABC_SCRIPT=$$($(1)_ABC_SCRIPT) ADDER_MAP=$$($(1)_ADDER_MAP) SMALL_CELLS=$$($(1)_SMALL_CELLS) \
+	  KEEP_MODULES="$$($(1)_KEEP_MODULES)" \
+	  FLOW_HOME=$(FLOW_HOME) $(YOSYS) flow/common/synth.tcl
 
 # Floorplan
 $$($(1)_DIR)/2_floorplan.stamp: $$($(1)_DIR)/1_synth.v $$($(1)_VIEW_FILES) FORCE
@@ -76,7 +79,8 @@ $$($(1)_DIR)/3_pdn.odb: $$($(1)_DIR)/3_pdn.stamp
 # Placement
 $$($(1)_DIR)/4_place.stamp: $$($(1)_DIR)/3_pdn.odb FORCE
 	@$(STAMP) $$@ $$($(1)_DIR)/3_pdn.odb $$($(1)_VIEW_FILES) $$($(1)_SDC) $(COMMON_TCL) \
-	  flow/$(1)/settings.tcl flow/common/spares.tcl flow/common/place_finish.tcl flow/$(1)/place.tcl
+	  flow/$(1)/settings.tcl flow/common/spares.tcl flow/common/place_finish.tcl flow/common/mirror.tcl \
+	  flow/$(1)/place.tcl
 
 $$($(1)_DIR)/4_place.odb: $$($(1)_DIR)/4_place.stamp
 	@$(RUN) $$($(1)_DIR) 4_place env $$($(1)_ENV) $(OPENROAD) flow/$(1)/place.tcl
@@ -94,7 +98,7 @@ $$($(1)_DIR)/reports/4_place.png: $$($(1)_DIR)/4_place.odb
 # Clock tree
 $$($(1)_DIR)/5_cts.stamp: $$($(1)_DIR)/4_place.odb FORCE
 	@$(STAMP) $$@ $$($(1)_DIR)/4_place.odb $$($(1)_VIEW_FILES) $$($(1)_SDC) $(COMMON_TCL) \
-	  flow/$(1)/settings.tcl flow/common/repair.tcl flow/$(1)/cts.tcl
+	  flow/$(1)/settings.tcl flow/common/repair.tcl flow/common/mirror.tcl flow/$(1)/cts.tcl
 
 $$($(1)_DIR)/5_cts.odb: $$($(1)_DIR)/5_cts.stamp
 	@$(RUN) $$($(1)_DIR) 5_cts env $$($(1)_ENV) $(OPENROAD) flow/$(1)/cts.tcl

@@ -22,8 +22,12 @@ foreach vt $vt_list {
 set flop_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 
 # DFFHQx4 has no scan twin, and scan flops and clock gates are placed by the
-# flow or instantiated in RTL only.
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+# flow or instantiated in RTL only. The weakest drives (xp) are left to a
+# block that maps for area, and the delay cells (HB) are never mapped.
+set dont_use {*x1p*_ASAP7* HB*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+if {!$::env(SMALL_CELLS)} {
+  lappend dont_use *xp*_ASAP7*
+}
 set dont_use_args {}
 foreach pattern $dont_use {
   lappend dont_use_args -dont_use $pattern
@@ -39,13 +43,26 @@ foreach file $liberty_files {
 }
 
 # Design
+# A kept module is read on its own first, so that the design instantiates
+# it instead of flattening it in. Its gates are mapped with its inputs free
+# and it is flattened only at the end, so they survive constant inputs.
+set design_files [lsort $::env(VERILOG_FILES)]
+set keep_modules [split [string trim $::env(KEEP_MODULES)]]
+foreach module $keep_modules {
+  set file [lsearch -inline -glob $design_files */$module.sv]
+  read_slang -D SYNTHESIS --top $module --compat=vcs --ignore-assertions $file
+  set design_files [lsearch -all -inline -not -exact $design_files $file]
+}
 set slang_args [list -D SYNTHESIS --top $top --compat=vcs --ignore-assertions]
 foreach module [split [string trim $::env(BLACKBOXES)]] {
   lappend slang_args --blackboxed-module $module
 }
-read_slang {*}$slang_args {*}[lsort $::env(VERILOG_FILES)]
+read_slang {*}$slang_args {*}$design_files
 setattr -unset init
 hierarchy -check -top $top
+foreach module $keep_modules {
+  setattr -mod -set keep_hierarchy 1 $module
+}
 
 # Register arrays
 # Arrays are mapped to flip-flops before the generic synthesis, whose
@@ -56,7 +73,7 @@ memory_collect
 memory_map
 
 # Generic synthesis
-synth -top $top -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top $top -flatten -noabc -extra-map $::env(ADDER_MAP)
 opt -purge
 renames -wire
 
@@ -80,6 +97,11 @@ splitnets
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
+foreach module $keep_modules {
+  yosys rename -enumerate -pattern gate_% $module/t:*
+  setattr -mod -unset keep_hierarchy $module
+}
+flatten -noscopeinfo
 
 # Reports and netlist
 tee -o $block_dir/reports/1_synth_check.txt check
