@@ -4,13 +4,14 @@
 # The last steps of both levels' place.tcl: setup repair on the placement
 # estimate, legalization with mirroring, a check that every cell's supply
 # pins are on a net, and the stage's reports and database.
+source $::env(FLOW_DIR)/common/mirror.tcl
 
 proc flow_place_finish {block_dir} {
   # Setup repair and legalization
   estimate_parasitics -placement
   repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
   detailed_placement
-  optimize_mirroring
+  flow_mirror
   check_placement -verbose
 
   # Reports

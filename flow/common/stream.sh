@@ -41,7 +41,7 @@ klayout -zz -rd design_name="$DESIGN" \
   -rd in_def="$block_dir/6_final.def" \
   -rd in_files="$cell_gds" \
   -rd seal_file="" \
-  -rd out_file="$block_dir/6_final.gds" \
+  -rd out_file="$block_dir/6_final_stamped.gds" \
   -rd tech_file="$block_dir/klayout.lyt" \
   -rd layer_map="" \
   -r "$utils/def2stream.py" > "$merge_log" 2>&1 || status=$?
@@ -54,4 +54,26 @@ if grep -E 'Invalid via name|not found in LEF|Cannot determine routing layers' "
   echo "stream.sh: the DEF names vias or cells that the .lyt's LEFs lack" >&2
   exit 1
 fi
+
+# Time stamps
+# def2stream.py writes with KLayout's default options, which put the time of
+# writing into the library and every cell header, and it takes no option to
+# leave it out. The stream is read and written once more without the stamps,
+# so two builds of one DEF give the same bytes.
+restamp=$(mktemp --suffix=.py)
+trap 'rm -f "$restamp"' EXIT
+cat > "$restamp" <<'EOF'
+import pya
+
+layout = pya.Layout()
+layout.read(in_file)
+options = pya.SaveLayoutOptions()
+options.format = "GDS2"
+options.gds2_write_timestamps = False
+layout.write(out_file, options)
+EOF
+klayout -zz -rd in_file="$block_dir/6_final_stamped.gds" \
+  -rd out_file="$block_dir/6_final.gds" \
+  -r "$restamp"
+rm -f "$block_dir/6_final_stamped.gds"
 test -s "$block_dir/6_final.gds"

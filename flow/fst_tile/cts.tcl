@@ -4,6 +4,7 @@
 source $::env(FLOW_DIR)/common/platform.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/common/repair.tcl
+source $::env(FLOW_DIR)/common/mirror.tcl
 source $::env(FLOW_DIR)/fst_tile/settings.tcl
 set block_dir $::env(BLOCK_DIR)
 
@@ -186,7 +187,9 @@ flow_repair_design
 estimate_parasitics -placement
 flow_repair_timing $setup_margin $hold_margin
 detailed_placement
-optimize_mirroring
+
+flow_mirror
+
 check_placement -verbose
 
 # -----------------------------------------------------------------------------

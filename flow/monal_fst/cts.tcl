@@ -4,6 +4,7 @@
 source $::env(FLOW_DIR)/common/platform.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/common/repair.tcl
+source $::env(FLOW_DIR)/common/mirror.tcl
 source $::env(FLOW_DIR)/monal_fst/settings.tcl
 set block_dir $::env(BLOCK_DIR)
 
@@ -536,7 +537,9 @@ flow_repair_timing $setup_margin $hold_margin
 # Hold buffers crowd the strip's west end, in front of the port registers,
 # so legalization may move cells up to 150 um along the strip.
 detailed_placement -max_displacement {150 6}
-optimize_mirroring
+
+flow_mirror
+
 check_placement -verbose
 
 # -----------------------------------------------------------------------------
