@@ -655,6 +655,35 @@ Tile    2,143        Inverted (``SDFHx1`` has only QN)
 9       1,636        As shifted in
 ======  ===========  ==========================================
 
+The next base-layer build stitches the spare flip-flops of section 13.5 into
+the chains, each into the nearest chain of its clock. A tile chain
+takes the flip-flops of the groups that lie in its share of the columns, and
+the top's flip-flops, all on ``core_clk``, join chain 9. The spare flip-flop
+trial placed the tile from synthesis and the top on release 1.0's tile views,
+and the scan shift simulation traced and shifted both placed netlists with
+every chain passing. The lengths it gave are listed below. The top's chains 0
+to 7 ran through release 1.0's tiles, so their lengths with the trial's tile
+follow from its chains (eight tiles each) and were not traced.
+
+======  ===========  ======  ====================================
+Chain   Flip-flops   Spares  Polarity at ``scan_out``
+======  ===========  ======  ====================================
+Tile 0  2,148        6       As shifted in (even length)
+Tile 1  2,148        0       As shifted in
+Tile 2  2,148        6       As shifted in
+Tile 3  2,146        6       As shifted in
+0, 2    17,184       48      As shifted in (from the tile chains)
+1       17,184       0       As shifted in (from the tile chains)
+3       17,168       48      As shifted in (from the tile chains)
+4-7     As 0 to 3    As 0-3  As shifted in (from the tile chains)
+8       90           0       As shifted in
+9       1,738        84      As shifted in
+======  ===========  ======  ====================================
+
+The polarity of a tile chain follows the parity of its length, since every
+``SDFHx1`` inverts. A build whose tile chains come out odd inverts them as
+release 1.0 does, and the chains at the top stay as shifted in.
+
 13. Floorplan
 =============
 
@@ -746,32 +775,48 @@ placed the same way.
 ----------------
 
 Both levels carry spare gates for metal-only changes. They stand in groups of
-ten cells abutted in one row. A group holds two each of ``INVx2``, ``BUFx2``,
+cells abutted in one row. A group holds two each of ``INVx2``, ``BUFx2``,
 ``NAND2x1`` and ``NOR2x1`` (LVT), a ``TIEHIx1`` that holds the NAND2 inputs high
-and a ``TIELOx1`` that holds every other input low. The outputs are left open.
-The kit has no 2:1 multiplexer cell, and no spare flip-flop is placed, because
-an unclocked register fails the constraint checks (section 13.5 plans them
-for the next base-layer build). The groups are placed on a regular grid over
-the rows before global placement and are fixed, so the placer works around
-them. Every spare and tie net is dont_touch, so repair
-never sizes or removes one, and a change must clear that mark on the cells it
-uses. The names begin with ``spare_``. The grids are given below, with the
-counts and areas of a trial placement of both levels.
+and a ``TIELOx1`` that holds every other gate input low. From the next
+base-layer build each group ends in the spare flip-flops of section 13.5. The
+gate outputs are left open. The kit has no 2:1 multiplexer cell. The groups
+are placed on a regular grid over the rows before global placement and are
+fixed, so the placer works around them. Every spare gate and tie net is
+dont_touch, so repair never sizes or removes one, and a change must clear that
+mark on the cells it uses. The names begin with ``spare_``. The grids are
+given below, with the counts and areas of the spare flip-flop trial placement
+of both levels, flip-flops included.
 
-=====  ========================================  ======  =====  ====  =========
-Level  Grid                                      Groups  Gates  Ties  Area
-=====  ========================================  ======  =====  ====  =========
-Tile   3 x 6 at 28.8 x 29.2 um                   18      144    36    12.6 um^2
-Top    15 x 2 along the strip, 48.4 um apart     30      240    60    21.0 um^2
-=====  ========================================  ======  =====  ====  =========
+=====  ===========================================  ======  =====  ==========  ====  =========
+Level  Grid                                         Groups  Gates  Flip-flops  Ties  Area
+=====  ===========================================  ======  =====  ==========  ====  =========
+Tile   3 x 6 at 28.8 x 29.2 um                      18      144    18          36    19.2 um^2
+Top    15 x 2 along the strip, 48.4 um apart        30      240    60          60    42.9 um^2
+Top    3 x 4 from x = 100 to 136 um, 12 um apart    12      96     24          24    17.1 um^2
+=====  ===========================================  ======  =====  ==========  ====  =========
 
 On the tile no point of the core is more than about 15 um in x or y from a
-group, and the spares take 0.14% of its 9,065 um^2 of cells. The top's two
-lines lie on rows 7 and 22 of the strip's 30, a quarter of its height from
-each edge, so the middle row stays free for the clock trunk, and the spares
-take 1.6% of the top's 1,311 um^2 of cells. The spares are counted apart from
-the function's cells. In the trial placement the tile had 65,501 cells, of
-which 180 were spares, and the top had 9,665 cells, of which 300 were spares.
+group, and the spares take 0.21% of its 9,042 um^2 of cells in the trial. The
+top's main grid has two lines, on rows 7 and 22 of the strip's 30, a quarter
+of its height from each edge. The spares take 4.4% of the top's 1,369 um^2 of
+cells in the trial. The spares are counted apart from the function's cells. In
+the trial the tile had 65,675 cells, of which 198 were spares, and the top had
+9,754 cells, of which 504 were spares.
+
+Release 1.1's metal-only change built ``CONFIG`` bits 8 to 10 at the register
+port's read multiplexer, which feeds ``cross_rdata_q``, from groups 1, 16 and 17
+of the main grid, and its nets crossed the groups between them. The top
+therefore has a cluster of twelve further groups over the read multiplexer and
+its decode, numbered 30 to 41 after the main grid, so that the main grid keeps
+its numbers. The cluster's four lines are on rows 3, 11, 18 and 26, clear of
+the main grid's lines. The strip's middle row (row 15) holds the clock trunk,
+and the flow stops if a line of spares falls on it. The cluster's x range is
+set in the flow from the placement. In the trial the 32 registers of
+``cross_rdata_q`` lay between x = 107 and 123 um, and 193 of the 311 cells of
+their six levels of fan-in between x = 100 and 130 um. Each of those registers
+then had a median of 103 spare gates within 20 um (Manhattan), against 16
+from the main grid alone. A change to the register port's placement must be
+followed by the cluster's range.
 
 13.5 Spare flip-flops
 ---------------------
@@ -786,7 +831,7 @@ gives the counts below at 0.3645 um^2 a flip-flop.
 Level  Groups  Flip-flops  Area       Share of cells        Group width
 =====  ======  ==========  =========  ====================  ============
 Tile   18      18          6.6 um^2   0.07% of 9,065 um^2   3.94 um
-Top    30      60          21.9 um^2  1.7% of 1,311 um^2    5.29 um
+Top    42      84          30.6 um^2  2.3% of 1,311 um^2    5.29 um
 =====  ======  ==========  =========  ====================  ============
 
 One flip-flop a group keeps every point of the tile's core within about 15 um
@@ -795,23 +840,46 @@ strip, and a register that a change adds there (a synchronizer of two stages,
 or a two-bit count) can need two flip-flops side by side, so each top group
 holds two. A group without flip-flops is 2.59 um wide. The clock pin of each
 flip-flop adds 0.46 fF (LVT, SS) to the tree, which is 8.3 fF in a tile, 0.2%
-of the load of its 8,572 registers, and 27.7 fF at the top, about 3.5% of the
-load of its roughly 1,700 registers, before the wire of the leaves that reach
-them.
+of the load of its 8,572 registers, and 38.6 fF at the top, 4.8% of the load
+of its 1,744 registers, before the wire of the leaves that reach them.
 
-D, SI and SE are on the group's low tie net, and QN is left open. SE held low
-keeps the flip-flops out of the scan chains, so the chain lengths of section
-12 stay as traced and a change that uses a flip-flop restitches no chain. The
-tie nets are dont_touch as in section 13.4, but the clock pin is left free.
-The flow joins it to the level's clock net before the tree is built (a band
-root of the tile's free registers, or the register root of the nearest top
-column), and the tree builder clocks each flip-flop from its nearest leaf.
-None sits behind a bank clock gate. Every spare flip-flop is on
-``core_clk``, and a change that needs a ``cfg_clk`` register must move a
-clock pin to a ``cfg_clk`` leaf, which is found only near the register port.
-Whether the tree builder connects a dont_touch flip-flop must be shown in the
-trial placement, and if it does not, the flip-flops are marked only after the
-tree is built.
+Every spare flip-flop is a scan flip-flop like any other, on ``core_clk``
+and on a chain. D is on the group's low tie net. SI and SE are on the chain,
+and QN drives the next flip-flop's SI or the chain's ``scan_out``. The flow
+joins the clock pin to ``core_clk`` when it places the groups, before global
+placement, and the chain stitch takes each flip-flop in by its location, so
+the chain lengths of section 12 count them. A later metal-only change moves
+only D, from the tie net to its logic, so it restitches no chain and leaves
+the tree as built. The tie nets are dont_touch as in section 13.4, but the
+flip-flop is not, because the tree builder stops on a dont_touch sink
+(ODB-0370). Repair cannot change its master, since the flow holds every
+``SDF`` cell as dont_use.
+
+The tree builder takes each flip-flop as a sink of the tree it was joined to
+(a band root of the tile's free registers, or the register root of the
+nearest top column), so none sits behind a bank clock gate. It forms leaf
+clusters by count and diameter and does not seek the nearest leaf. How it
+treated the flip-flops in the trial's clock tree stage is given below, with
+arrivals at SS on the stage's wire estimate.
+
+=====  ==========  ===============  ================  =================  ==================
+Level  Flip-flops  On nearest leaf  To own leaf       Arrival            Registers' arrival
+=====  ==========  ===============  ================  =================  ==================
+Tile   18          11               2.0 to 49.0 um    150.9 to 214.9 ps  162.0 to 218.0 ps
+Top    84          56               0.6 to 43.6 um    475.3 to 485.8 ps  478.7 ps median,
+                                                                         483.9 ps latest
+=====  ==========  ===============  ================  =================  ==================
+
+The tile's free registers are sparse, so two of its flip-flops hung 45 and
+49 um from their leaf, and ``spare_7_flop_0`` hung on a first-level buffer
+and came 11 ps before the earliest register. At the top the flip-flops off the
+nearest leaf were on a leaf at most 11 um further off, and groups 6 and 21 lie
+42 um from any leaf, because no top register is placed near them. The tree
+can reach every flip-flop, which is what a change needs.
+
+Every spare flip-flop is on ``core_clk``, and a change that needs a
+``cfg_clk`` register must move a clock pin to a ``cfg_clk`` leaf, which is
+found only near the register port.
 
 The checks see a spare flip-flop as listed below.
 
@@ -822,22 +890,24 @@ The checks see a spare flip-flop as listed below.
    * - Check
      - Spare flip-flop
    * - Constraints
-     - A clocked register whose inputs are all constant and whose output is
-       open, so it has no data path to time.
+     - A clocked register whose D is constant, so D ends no path. Its QN
+       starts a shift path to the next SI, timed in the shift mode as for
+       every scan flip-flop. The constraint check of both levels' trial
+       placement passed with the flip-flops in place.
    * - Equivalence and RTL
-     - A register that the RTL lacks. It is covered by the ``[[inserted]]``
-       entry at stage ``layout``, as the scan flops are, with the reason
-       extended to the spares. This is proposed in place of treating it as a
-       constant register, which relies on the checks dropping a register
-       that drives nothing.
+     - A register that the RTL lacks, which drives only an SI. It is covered
+       by the ``[[inserted]]`` entry at stage ``layout``, as the scan flops
+       are, which holds ``scan_en`` at 0, with the reason extended to the
+       spares.
    * - Scan
-     - A register outside every chain.
+     - A scan flip-flop on its chain, traced and shifted by the scan shift
+       simulation.
    * - Power
-     - Its clock pin load and internal clock power, whenever its clock
-       runs.
+     - Its clock pin load and internal clock power whenever its clock runs,
+       and its shift toggles in the shift mode.
    * - Frozen, in a later change
-     - Already a sink of the tree, so a change that uses it leaves
-       ``clock_tree`` unchanged.
+     - Already a sink of the tree and a member of its chain, so a change that
+       moves D leaves ``clock_tree`` and the chains unchanged.
 
 Before the build a trial placement of both levels must pass the constraint,
 equivalence and RTL checks with the flip-flops in place, and the equivalence
@@ -1143,24 +1213,58 @@ is the first metal-only change, made with spare gates on release 1.0's frozen
 layout, and adds the two revisions to ``CONFIG`` with metal revision 1 and
 base-layer revision 0. Each later metal-only change adds 1 to the metal
 revision. A base-layer change, which is a new synthesis and layout, adds 1 to
-the base-layer revision and sets the metal revision to 0. The RTL holds both
-as ``BASE_REVISION`` and ``METAL_REVISION`` of the register port. Because the
-released RTL stays frozen, a metal-only change sets them in a copy of the RTL,
-which is synthesized for the equivalence check.
+the base-layer revision and sets the metal revision to 0. Release 2.0 is the
+first base-layer change, with base-layer revision 1 and metal revision 0, and
+its ``CONFIG`` reads 0x00010010.
+
+The RTL holds both revisions as ``BASE_REVISION`` and ``METAL_REVISION`` of the
+register port. Because the released RTL stays frozen, a metal-only change sets
+them in a copy of the RTL, which is synthesized for the equivalence check.
 
 20.2 Revision gates
 -------------------
 
-In release 1.1's layout, bits 8 to 10 of ``CONFIG`` are each built from one
-spare ``NOR2x1`` of the top. Its B input sits on a tie net of its spare
-group and selects the bit: on the group's low tie net the bit reads 1, and on
-the high tie net it reads 0. A later metal-only change sets or clears each of
-the three bits by moving that one input to the group's other tie net, so
-metal revisions up to 7 need no new gates. Bits 11 to 15 have no such gates,
-and a metal revision of 8 or more needs new spare logic.
+From release 2.0 on, bits 8 to 10 of ``CONFIG`` (bits 2:0 of the metal
+revision) are built in the RTL from tied gates, one ``fst_revision_bit`` for
+each bit. Each holds a ``NOR2x1`` whose A input is on the net of its own
+``TIELOx1``. Its B input selects the bit: on the net of its own ``TIEHIx1``
+the bit reads 0, and on the low net it reads 1. A metal-only change sets or
+clears each of the three bits by moving that one input to the other tie net,
+so metal revisions up to 7 need no new gates. The base-layer revision and
+bits 11 to 15 stay constants, which synthesis folds into the read
+multiplexer, so a metal revision of 8 or more needs spare logic. In
+simulation the wrapper is the constant alone, and the kit's cells are
+instantiated under ``SYNTHESIS``.
 
-The gates of release 1.1 are listed below, as the patch file of the change
-(``eco/config_revision/monal_fst.eco``) connects them.
+Each bit has a tie pair of its own. The top's floorplan gives every tie load
+a tie cell of its own at the pin, so a pair shared by the three gates would be
+split in the same way, and the netlist and layout have the same structure.
+Both nets of a gate then end at its own A and B pins, so moving B needs only
+a short wire. In a trial placement of release 2.0's top every tie lay within
+0.8 um of its gate. A base-layer build starts at metal revision 0, so every B
+input is on its high net and each tie has a load.
+
+The gates of release 2.0 are listed below, as synthesis names them under
+``u_register_port``.
+
+===  ========================  ===========================  ============================  ============
+Bit  Gate                      Low tie (A)                  High tie (B in 2.0)           Value in 2.0
+===  ========================  ===========================  ============================  ============
+8    ``u_revision_8.u_gate``   ``u_revision_8.u_tie_low``   ``u_revision_8.u_tie_high``   0
+9    ``u_revision_9.u_gate``   ``u_revision_9.u_tie_low``   ``u_revision_9.u_tie_high``   0
+10   ``u_revision_10.u_gate``  ``u_revision_10.u_tie_low``  ``u_revision_10.u_tie_high``  0
+===  ========================  ===========================  ============================  ============
+
+The floorplan's tie repair replaces each of the six ties by a new one at its
+pin, named after the gate with a number (``u_revision_8.u_gate_74``, for
+example), on a new net. The numbers depend on the other ties of the top, so a
+metal-only change finds each gate by its name and takes the tie nets from its
+A and B pins in the layout.
+
+In release 1.1's layout, bits 8 to 10 are each built from one spare
+``NOR2x1`` of the top instead, whose B input sits on a tie net of its spare
+group in the same way. These gates are listed below, as release 1.1's
+metal-only change connects them.
 
 ===  ==================  ==================  ============
 Bit  Spare cell          Tie net in 1.1      Value in 1.1
@@ -1169,8 +1273,3 @@ Bit  Spare cell          Tie net in 1.1      Value in 1.1
 9    ``spare_16_nor_1``  ``spare_16_high``   0
 10   ``spare_17_nor_0``  ``spare_17_high``   0
 ===  ==================  ==================  ============
-
-Synthesis folds ``BASE_REVISION`` and ``METAL_REVISION`` into the read
-multiplexer as constants. A base-layer build must therefore build bits 8 to 10
-again from gates with one input on a tie net, so that its own metal-only
-changes can count without new gates.

@@ -89,7 +89,7 @@ load_ff   = 10
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the flow swaps every flip-flop for its scan twin and stitches the chains after synthesis"
+reason = "the flow swaps every flip-flop for its scan twin, adds the spare groups' scan flip-flops and stitches the chains after synthesis"
 
 # ------------------------------------------------------------------------------
 # Constant outputs and unread inputs of the interface

@@ -160,14 +160,15 @@ proc scan_stitch_chains {order async_ports report} {
   return $chains
 }
 
-# Record each chain's length and ends for the reports.
+# Record each chain's length, spare flip-flops and ends for the reports.
 proc scan_report {file chains} {
   set channel [open $file w]
-  puts $channel "chain,scan_in,scan_out,length,first,last"
+  puts $channel "chain,scan_in,scan_out,length,first,last,spares"
   foreach {in_port out_port flops} $chains {
     regexp {\[(\d+)\]} $in_port -> chain
+    set spares [llength [lsearch -all -regexp [lmap flop $flops {$flop getName}] {^spare_\d+_flop_\d+$}]]
     puts $channel [join [list $chain $in_port $out_port [llength $flops] \
-      [[lindex $flops 0] getName] [[lindex $flops end] getName]] ,]
+      [[lindex $flops 0] getName] [[lindex $flops end] getName] $spares] ,]
   }
   close $channel
 }
