@@ -131,6 +131,8 @@ part_checks() {
     --out "$OUT/clock_tree_top"
   check trunk_layers "database $TOP/7_eco.odb" \
     openroad -python -exit scripts/check_floorplan.py --level monal_fst --routed $TOP/7_eco.odb
+  check die_area "database $TOP/7_eco.odb" \
+    openroad -python -exit scripts/check_die_area.py --max 250300 $TOP/7_eco.odb
   check slvt_tile "database $TILE/7_eco.odb" python3 scripts/check_slvt.py $TILE/7_eco.odb
   check slvt_top "databases $TOP/7_eco.odb $TILE/7_eco.odb" \
     python3 scripts/check_slvt.py $TOP/7_eco.odb --tile $TILE/7_eco.odb
