@@ -63,7 +63,7 @@ views: tile-abstract top-final top-views
 # -----------------------------------------------------------------------------
 # Both levels through signoff with the release bars, then the project's own
 # checks. Every check runs, and the target fails if any one of them fails.
-# make signoff builds and signs off release 1.1, make signoff-1.0 release 1.0.
+# make signoff builds and signs off release 2.0 from this tree's own stages.
 # Run as make -j3 signoff: the tile's sign-off then runs beside the top's
 # flow, and the own checks beside the top's sign-off. The thread counts of
 # the flows (NUM_CORES) fix their results; those of the sign-off runs only
@@ -72,39 +72,21 @@ SIGNOFF_TILE_CORES ?= 6
 SIGNOFF_TOP_CORES  ?= 10
 export SIGNOFF_TILE_CORES SIGNOFF_TOP_CORES
 
-# Release 1.1: release 1.0's tile as released and the top with the
-# CONFIG layout revision, from the change's folder and the patched sources.
-RELEASE_11_ENV := TILE_DIR=$(ECO_TILE) TOP_DIR=$(ECO_TOP) SOURCE_DIR=$(ECO_SRC) \
-                  TOP_CONFIG=eco/$(ECO)/monal_fst.toml CHECKS_DIR=build/signoff/checks-1.1 WORK_DIR=$(ECO_DIR)
-RELEASE_10_ENV := CHECKS_DIR=build/signoff/checks-1.0
+RELEASE_20_ENV := CHECKS_DIR=build/signoff/checks-2.0
 
 .PHONY: signoff signoff-tile signoff-top signoff-checks
-signoff-tile: eco-views
-	env $(RELEASE_11_ENV) bash scripts/signoff.sh tile
+signoff-tile: tile-abstract
+	env $(RELEASE_20_ENV) bash scripts/signoff.sh tile
 
 # The top's levels check reads the tile's run in its default folder.
-signoff-top: eco-views signoff-tile
-	env $(RELEASE_11_ENV) bash scripts/signoff.sh top
+signoff-top: views signoff-tile
+	env $(RELEASE_20_ENV) bash scripts/signoff.sh top
 
-signoff-checks: eco-views
-	env $(RELEASE_11_ENV) bash scripts/signoff.sh checks
+signoff-checks: views
+	env $(RELEASE_20_ENV) bash scripts/signoff.sh checks
 
 signoff: signoff-tile signoff-top signoff-checks
-	env $(RELEASE_11_ENV) bash scripts/signoff.sh summary
-
-# Release 1.0, rebuilt by its own stages from the frozen RTL and scripts
-.PHONY: signoff-1.0 signoff-1.0-tile signoff-1.0-top signoff-1.0-checks
-signoff-1.0-tile: tile-abstract
-	env $(RELEASE_10_ENV) bash scripts/signoff.sh tile
-
-signoff-1.0-top: views signoff-1.0-tile
-	env $(RELEASE_10_ENV) bash scripts/signoff.sh top
-
-signoff-1.0-checks: views
-	env $(RELEASE_10_ENV) bash scripts/signoff.sh checks
-
-signoff-1.0: signoff-1.0-tile signoff-1.0-top signoff-1.0-checks
-	env $(RELEASE_10_ENV) bash scripts/signoff.sh summary
+	env $(RELEASE_20_ENV) bash scripts/signoff.sh summary
 
 # CI runs the tile through global placement and holds it to the floorplan
 # and scan targets.
@@ -124,3 +106,52 @@ top-check-routed: $(monal_fst_DIR)/7_eco.odb
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# -----------------------------------------------------------------------------
+# Releases 1.0 and 1.1
+# -----------------------------------------------------------------------------
+# Each release is built and signed off by make signoff at its own commit,
+# in a worktree beside this checkout, where its sign-off finds the same
+# lock folder as this checkout's. The worktree keeps its own build folder,
+# because the release's configurations and scripts name paths under build/
+# that no variable moves.
+RELEASE_10_COMMIT := a57ddd2
+RELEASE_11_COMMIT := 31e4a72
+RELEASE_TREES     ?= $(abspath ..)
+RELEASE_10_TREE   ?= $(RELEASE_TREES)/$(notdir $(CURDIR))-release-1.0
+RELEASE_11_TREE   ?= $(RELEASE_TREES)/$(notdir $(CURDIR))-release-1.1
+
+# The archive must be passed by absolute path. A relative one resolves
+# inside the worktree, where 1.1's metal-only stage finds nothing and
+# rebuilds 1.0's tile and top. Release 1.0's commit reads no archive and
+# always rebuilds both levels.
+RELEASE_10_ARCHIVE := $(abspath $(or $(RELEASE_ARCHIVE),build/archive/release-1.0))
+
+# $(call release_tree,DIR,COMMIT): a worktree of COMMIT at DIR, reused
+# only while it holds COMMIT with no tracked file changed
+define release_tree
+	@commit=$$(git rev-parse --verify --quiet $(2)^{commit}) || { echo "[release] no commit $(2) in this clone"; exit 1; }; \
+	if [ ! -e $(1) ]; then \
+	  git worktree add --detach $(1) $$commit; \
+	elif [ "$$(git -C $(1) rev-parse HEAD 2>/dev/null)" != "$$commit" ]; then \
+	  echo "[release] $(1) does not hold $(2)"; exit 1; \
+	elif [ -n "$$(git -C $(1) status --porcelain --untracked-files=no)" ]; then \
+	  echo "[release] $(1) has changed files"; exit 1; \
+	else \
+	  echo "[release] $(1) holds $(2)"; \
+	fi
+endef
+
+.PHONY: signoff-1.0 signoff-1.0-tree signoff-1.1 signoff-1.1-tree
+signoff-1.0-tree:
+	$(call release_tree,$(RELEASE_10_TREE),$(RELEASE_10_COMMIT))
+
+signoff-1.1-tree:
+	$(call release_tree,$(RELEASE_11_TREE),$(RELEASE_11_COMMIT))
+
+# Any other variable on this command line reaches the release's make too.
+signoff-1.0: signoff-1.0-tree
+	$(MAKE) -C $(RELEASE_10_TREE) signoff NUM_CORES=$(NUM_CORES) RELEASE_ARCHIVE=$(RELEASE_10_ARCHIVE)
+
+signoff-1.1: signoff-1.1-tree
+	$(MAKE) -C $(RELEASE_11_TREE) signoff NUM_CORES=$(NUM_CORES) RELEASE_ARCHIVE=$(RELEASE_10_ARCHIVE)
