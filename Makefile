@@ -36,7 +36,7 @@ top-views: $(foreach suffix,.lef .v _ss.lib _tt.lib _ff.lib,$(monal_fst_DIR)/mon
 
 # $(call gather_views,ROOT,DIR): the views of both levels from ROOT/fst_tile
 # and ROOT/monal_fst into DIR, listed with their size and SHA-256 in
-# DIR/manifest.txt (release 1.1's change uses it too, see eco/eco.mk)
+# DIR/manifest.txt (a named metal-only change's hand-off uses it too, see eco/eco.mk)
 define gather_views
 	@for block in fst_tile monal_fst; do \
 	  mkdir -p $(2)/$$block; \
@@ -125,7 +125,8 @@ RELEASE_11_TREE   ?= $(RELEASE_TREES)/$(notdir $(CURDIR))-release-1.1
 # inside the worktree, where 1.1's metal-only stage finds nothing and
 # rebuilds 1.0's tile and top. Release 1.0's commit reads no archive and
 # always rebuilds both levels.
-RELEASE_10_ARCHIVE := $(abspath $(or $(RELEASE_ARCHIVE),build/archive/release-1.0))
+RELEASE_ARCHIVE    ?= build/archive/release-1.0
+RELEASE_10_ARCHIVE := $(abspath $(RELEASE_ARCHIVE))
 
 # $(call release_tree,DIR,COMMIT): a worktree of COMMIT at DIR, reused
 # only while it holds COMMIT with no tracked file changed

@@ -8,8 +8,11 @@ MONAL-FST Design Review
 The plan was reviewed before any design work by working concrete cases through
 it and recomputing its budgets. Every fault was shown with a failing case, and
 the plan was corrected for each. Rows DR-1 to DR-10 come from that review and
-rows S-1 to S-5 from a second reading of the corrected plan. Each row names the
-test or run that covers the case. The findings are listed below.
+rows S-1 to S-5 from a second reading of the corrected plan. Rows ER-1 to ER-5
+come from a reading of the plan for the first metal-only change (release 1.1),
+and rows BR-1 to BR-5 from a reading of the plan for the first base-layer build
+after release (release 2.0). Each row names the test or run that covers the
+case. The findings are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -250,3 +253,65 @@ test or run that covers the case. The findings are listed below.
        ``build/signoff/fst_tile`` lost the tiles' power (4.8 mW); its
        figures were dropped and the record was made again after the tile's
        run (run top-eco-2, section 3).
+   * - BR-1
+     - Spare flip-flops placed outside the scan chains, as the first plan
+       for them had it, are scan flops on no chain. The scan shift trace
+       stops with a fault on such a flop, and the floorplan check's chain
+       test fails too.
+     - high
+     - Each spare flip-flop is stitched into the nearest chain on
+       ``core_clk``, with SI and SE on the chain and D on its group's low
+       tie net. A later change moves only D, and the chain lengths count the
+       spares.
+     - Trial placements of both levels: scan shift passes at both levels
+       (8,590 tile flops on four chains, 18 of them spares) and the
+       floorplan check passes (specification, section 12). The scan shift of
+       the routed 2.0 netlists and the spare flip-flop control patch through
+       the metal-only stage are still to run.
+   * - BR-2
+     - Two builds with the mirroring settled still differ in every GDS (a
+       time stamp in the header) and every SPEF (a ``*DATE`` line), and a
+       second build in the same sign-off, ECO and view folders overwrites
+       the first's reports.
+     - high
+     - The GDS is written without time stamps, SPEF is compared without its
+       date line (``scripts/compare_builds.sh``), the mirroring is made in
+       database order, the thread count is pinned and recorded, and the
+       second build has folders of its own.
+     - Two clock-tree runs from one placement at eight threads gave
+       byte-identical databases, and two streams of one DEF byte-identical
+       GDS. Two full builds compared file by file are still to run.
+   * - BR-3
+     - A 10% cut of the tile's synthesized cell area (9,065 to 8,158 um^2)
+       gives a die of about 253,100 um^2, over the 250,300 um^2 target,
+       because the channels, ends and strip stay and the strip gains rows as
+       the die narrows. Repair buffers added after synthesis do not move the
+       outline.
+     - medium
+     - The budget is a synthesized tile cell area of about 8,040 um^2 or
+       less, judged at the floorplan. Repair buffers are not a lever.
+     - Run tile-11's floorplan: 7,494 um^2 with the scan flops, a tile of
+       80.784 x 161.460 um. The top's floorplan on the new tile is still to
+       run.
+   * - BR-4
+     - A die target held as a sign-off goal would, if missed, leave a
+       pending row that fails a ``--release`` run, although a thrice-missed
+       target may stand.
+     - medium
+     - The die target is a project check (``die_area``, no colon in the
+       key), and the goal joins the 2.0 configuration only once met.
+     - ``scripts/check_die_area.py`` fails on release 1.0's top (278,125
+       um^2). The check on the 2.0 top is still to run.
+   * - BR-5
+     - A worktree of a release commit under the build folder finds no lock
+       folder, so its sign-off reports the lock check N/A, and a relative
+       archive path resolves inside the worktree, so release 1.0's tile is
+       rebuilt with the other mirroring.
+     - medium
+     - ``make signoff-1.0`` and ``make signoff-1.1`` place the worktrees
+       beside the checkout and pass the archive by absolute path.
+     - In the 1.1 worktree the lock check passed (3 of 3) and the metal
+       stage printed the start checksums of the release 1.1 note
+       (``bc0c8ed3`` for the top, ``3f1e609d`` for the tile's GDS). A
+       worktree under the build folder gave the lock check N/A. A full
+       ``make signoff-1.1`` was not run.

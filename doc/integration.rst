@@ -473,13 +473,13 @@ SS from -24.4 to +6.7 ps.
 
 The spare cells are placed by ``flow/common/spares.tcl`` before global
 placement, from ``flow/fst_tile/place.tcl`` and ``flow/monal_fst/place.tcl``.
-A group holds ten cells abutted in one row: ``TIELOx1``, ``TIEHIx1`` and two
-each of ``INVx2``, ``BUFx2``, ``NAND2x1`` and ``NOR2x1`` (LVT). The NAND2
-inputs are tied high and every other input low, and the outputs are open.
-The cells are fixed and dont_touch, as are their tie nets
-(``spare_N_low``, ``spare_N_high``), and their names begin with
-``spare_N_``. The grids are given below, from the databases of runs tile-09
-and top-12.
+In release 1.0 a group holds ten cells abutted in one row: ``TIELOx1``,
+``TIEHIx1`` and two each of ``INVx2``, ``BUFx2``, ``NAND2x1`` and
+``NOR2x1`` (LVT). The NAND2 inputs are tied high and every other input low,
+and the outputs are open. The cells are fixed and dont_touch, as are their
+tie nets (``spare_N_low``, ``spare_N_high``), and their names begin with
+``spare_N_``. Release 1.0's grids are given below, from the databases of
+runs tile-09 and top-12.
 
 =====  ========================  ======  =======================================  ==================================
 Level  Call                      Groups  West ends of the groups                  Rows
@@ -488,24 +488,39 @@ Tile   ``spare_place 30 30``     18      14.202, 42.984 and 71.766 um           
 Top    ``spare_place 50 4``      30      53.460 to 730.836 um, 48.384 um apart    181.44 and 185.49 um
 =====  ========================  ======  =======================================  ==================================
 
-A metal-only change is a patch file in ``eco/NAME`` with one line a pin
-move (``spare CELL PIN FROM TO`` for a spare, ``input CELL PIN FROM TO`` for
-an input of another cell moved to a net that a spare of the patch drives) and
-the new nets it creates. The RTL, model and bench changes are patches in the
-same folder, which make applies to a copy of the sources in
-``build/eco/NAME/src``. The stage ``flow/common/metal_eco.tcl`` runs as
-below (``make eco-top``, with the controls as ``make eco-control``).
+Release 2.0 adds the spare flip-flops and, at the top, a cluster of twelve
+further groups over the register port (MONAL-FST Specification, sections
+13.4 and 13.5).
+
+11.1 Metal-only stage
+---------------------
+
+A metal-only change starts from release 2.0's routed databases, which this
+tree's stages build (``build/flow/fst_tile/7_eco.odb`` and
+``build/flow/monal_fst/7_eco.odb``). The change is a patch file in
+``eco/NAME`` with one line a pin move (``spare CELL PIN FROM TO`` for a
+spare, ``input CELL PIN FROM TO`` for an input of another cell moved to a
+net that a spare of the patch drives) and the new nets it creates. The
+RTL, model and bench changes are patches in the same folder, which make
+applies to a copy of the sources in ``build/eco/NAME/src``. The change is
+named on make's command line (``make eco-top ECO=NAME``), and make copies
+the start databases and the tile's views into ``build/eco/NAME``. The
+stage ``flow/common/metal_eco.tcl`` runs as below.
 
 1. It prints the SHA-256 of the start database, of the tile GDS that it
-   merges and of the tile's views, so that a record can say whether they are
-   the released ones.
+   merges and of the tile's views, so that a record can say which build
+   the change stands on.
 2. It reads the patch and refuses it on the first fault, before anything is
    changed: a cell that is not a spare, a missing cell, pin or net, a pin
-   whose net is not the one stated, an input moved to a net that no spare of
-   the patch drives. CI runs the reader on the placed tile
+   whose net is not the one stated, a spare input moved to a tie net of
+   another group, a spare flip-flop pin other than ``D``, a flip-flop's
+   ``D`` left open, an input moved to a net that no spare of the patch
+   drives. CI runs the reader on the placed tile
    (``tests/eco/patch_reader.tcl``): it must accept the tile's control patch
-   and refuse a patch for another level, a cell that is not a spare, a
-   missing net, a missing pin and a pin on another net than stated.
+   and a spare gate's move, and refuse a patch for another level, a cell
+   that is not a spare, a missing net, a missing pin, a pin on another net
+   than stated, a move of a flip-flop's ``SI`` or ``CLK``, a flip-flop's
+   ``D`` moved to another group's tie net and a flip-flop's ``D`` left open.
 3. It times the start database at SS and FF on its own extraction, applies
    the moves and times it again with the patch's nets at 0.18 fF/um of their
    half-perimeter.
@@ -515,7 +530,7 @@ below (``make eco-top``, with the controls as ``make eco-control``).
    fails unless they route clean. A net that gains or loses a pin is routed
    again whole.
 5. The new wiring is encoded into the patched database, whose other wires,
-   cells and fill stay as released.
+   cells and fill stay as they were.
 6. The spliced database is checked around the patch (its cells' region
    widened by 5 um) by the router's own check in a session of its own
    (``flow/common/metal_check.tcl``), as the sign-off's routing check reads
@@ -525,21 +540,85 @@ below (``make eco-top``, with the controls as ``make eco-control``).
    becomes a routing obstruction on its layer, 0.02 um wider than the marker
    on every side, and the patch's nets are routed again from the patched
    DEF with every obstruction so far. The stage fails after five rounds with
-   a marker left. Markers between other nets are release 1.0's and are left.
+   a marker left. Markers between other nets belong to the start database
+   and are left.
 7. The database is written as ``7_eco.odb``. The final and views stages
    then run on it in the change's folder, and ``make eco-images`` draws the
    whole level and the change's region with its nets, spares and other cells
    highlighted (``flow/common/patch_image.tcl``).
 
 Release 1.1's change (``eco/config_revision``) used 13 spare gates of groups
-1, 16, 2 and 17 and routed 28 nets at the top. In run top-eco-1 the first
-route was spliced as it came, and the sign-off's routing check then found
-four corner-spacing markers on M3 between patch nets and neighbours. With
-step 6 (run top-eco-2) the first round found those four, the second one
-more, and the third was clean: 4.5 minutes in all. A control patch at each
-level, which moves one NAND2 input from one tie net to the other, routed 2
-nets clean in one round, and the frozen check listed only that cell. There is no spare flip-flop, so no metal-only change can add
-state (section 10), and the kit has no 2:1 multiplexer cell.
+1, 16, 2 and 17 and routed 28 nets at the top of release 1.0. It patches
+release 1.0's RTL, so it is built from release 1.1's own commit and not from
+this tree. In run top-eco-1 the first route was spliced as it came, and the
+sign-off's routing check then found four corner-spacing markers on M3
+between patch nets and neighbours. With step 6 (run top-eco-2) the first
+round found those four, the second one more, and the third was clean: 4.5
+minutes in all. The kit has no 2:1 multiplexer cell.
+
+11.2 Spare flip-flops
+---------------------
+
+From release 2.0 each group ends in spare flip-flops, one in a tile group
+and two in a top group, named ``spare_N_flop_M``. Each is the kit's scan
+flop ``SDFHx1`` (LVT) and is connected as listed below.
+
+========  =========================================================
+Pin       Connection
+========  =========================================================
+``CLK``   ``core_clk``, a sink of the clock tree as built
+``SI``    The scan chain, from the previous flip-flop
+``SE``    The scan enable net of the chain
+``QN``    The next flip-flop's ``SI`` or the chain's ``scan_out``
+``D``     The group's low tie net
+========  =========================================================
+
+The flip-flop is not dont_touch, because the tree builder stops on a
+dont_touch sink, but its tie nets are. A change uses a spare flip-flop by
+moving ``D`` alone, from the tie net to the net of its next-state logic,
+which spare gates of the patch can build. The value is read from ``QN``
+through a spare gate of the same group (an inverter where the change needs
+Q), whose output drives a new net of the patch. The reader refuses a move
+of ``CLK``, ``SI``, ``SE`` or ``QN``, so the chains and the tree stay as
+built, as the frozen check's ``clock_tree`` item requires. It also
+refuses to leave ``D`` open. ``SDFHx1`` has no reset pin, so a register
+that needs a state after reset must take the reset into the logic of
+``D``.
+
+Every spare flip-flop is on ``core_clk``. A change that needs a register
+on ``cfg_clk`` must move a flip-flop's clock pin to a ``cfg_clk`` leaf,
+which is found only near the register port. The stage refuses that move as
+it stands. Such a change needs the reader and its test extended for that
+one move, and a frozen configuration that accounts for one sink leaving the
+``core_clk`` tree for the ``cfg_clk`` tree, which the ``clock_tree`` item
+reports. The scan shift simulation must then be run again, since the
+flip-flop's chain holds a register of the other clock.
+
+Note that the stage's patch slack (step 3 of section 11.1) covers only the
+pins that ``input`` statements move. The path into a flip-flop's new ``D``
+is seen in the level's worst slack and at sign-off.
+
+11.3 Control patches
+--------------------
+
+A control patch at each level moves ``D`` of one spare flip-flop from its
+group's low tie net to the high one: ``spare_3_flop_0`` in the tile
+(``eco/control/fst_tile.eco``) and ``spare_7_flop_0`` at the top
+(``eco/control/monal_fst.eco``). Its ``QN`` drives only the chain, and in
+functional mode its value is never read, so no function changes, yet both
+tie nets of the group are routed again. ``make eco-control`` runs both
+through the stage into ``build/eco/control/fst_tile`` and
+``build/eco/control/monal_fst``, from copies of the start databases in
+``build/eco/control/start``, and judges each by the frozen check alone in a
+sign-off folder of its own. The frozen check must list only the flip-flop,
+and at most 2 nets may be routed again. The tie nets are not listed under
+``except``, because the check reports the moved pin under its cell. Release
+1.0's controls, which moved one NAND2 input from one tie net to the other,
+routed 2 nets clean in one round, and the frozen check listed only that
+cell.
+
+11.4 Sign-off of a change
+-------------------------
 
 Either change gets a sign-off configuration of its own, which includes the
 same limits file as the block's configuration (``signoff/monal_fst.limits.toml``
@@ -549,7 +628,8 @@ nothing else moved. Its keys are set as below.
 ==================  ==========================================  ==========================================
 Key                 ECO stage repair                            Metal-only change
 ==================  ==========================================  ==========================================
-``frozen.start``    The released database                       The released database
+``frozen.start``    The released database                       The start database as make copied it into
+                                                                the change's folder
 ``frozen.keep``     ``ports``, ``logic``, ``clock_tree``,       ``ports``, ``netlist``, ``base_layers``,
                     ``pins``, ``pin_order``, ``outline``        ``clock_tree``, ``pins``, ``pin_order``,
                                                                 ``outline``

@@ -1,78 +1,16 @@
 # =============================================================================
-# eco.mk  Metal-only changes on release 1.0's databases
+# eco.mk  Metal-only changes on release 2.0's databases
 # =============================================================================
-# Release 1.0's RTL and flow scripts stay frozen, so that its stages rebuild
-# its databases. A change stands in eco/NAME: source patches for a copy of
-# the tree, and a patch file of spare-cell moves for each level it changes.
-# Its databases, netlists, parasitics, GDS and views are built in
-# build/eco/NAME, and release 1.0's folders stay as they are.
-
-ECO          := config_revision
-ECO_DIR      := build/eco/$(ECO)
-ECO_SRC      := $(ECO_DIR)/src
-ECO_TILE     := $(ECO_DIR)/fst_tile
-ECO_TOP      := $(ECO_DIR)/monal_fst
-ECO_PATCHES  := eco/$(ECO)/rtl.patch eco/$(ECO)/verification.patch
-
-# Release 1.0's databases, kept outside the repository. Where they are
-# missing, the stages rebuild them, and the checksums printed by the
-# metal stage then differ from those of the release note.
-RELEASE_ARCHIVE ?= build/archive/release-1.0
-
-TILE_RELEASE_FILES := 1_synth.v 7_eco.odb 6_final.gds 6_final.v 6_final_ss.spef 6_final_tt.spef \
-                      6_final_ff.spef fst_tile.lef fst_tile.v fst_tile_ss.lib fst_tile_tt.lib fst_tile_ff.lib
+# Every change starts from the routed databases that this tree's stages
+# build (7_eco.odb of each level under build/flow). A change stands in
+# eco/NAME and is named on the command line (make eco-top ECO=NAME): source
+# patches for a copy of the tree, and a patch file of spare-cell moves for
+# each level it changes. Its databases, netlists, parasitics, GDS and views
+# are built in build/eco/NAME, and the flow's folders stay as they are.
+# Release 1.1's change (eco/config_revision) patches release 1.0's RTL, so
+# it is built from release 1.1's own commit and not from this tree.
 
 METAL_ENV = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR)
-
-# -----------------------------------------------------------------------------
-# Patched copy of the sources
-# -----------------------------------------------------------------------------
-# The copy's design.json names the copy's files, and its bench reads the
-# copy's cases, since sign-off runs every bench from the project's root.
-ECO_COPIED := rtl tb model tests design.json designs
-
-$(ECO_SRC)/.stamp: $(ECO_PATCHES) FORCE
-	@$(STAMP) $(ECO_DIR)/src.inputs $(ECO_PATCHES) $$(git ls-files $(ECO_COPIED) 2>/dev/null || find $(ECO_COPIED) -type f | sort)
-	@if [ ! -f $@ ] || [ $(ECO_DIR)/src.inputs -nt $@ ]; then \
-	  rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && \
-	  cp -r $(ECO_COPIED) $(ECO_SRC)/ && \
-	  for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done && \
-	  python3 eco/copy_design.py $(ECO_SRC) && \
-	  cp $(ECO_DIR)/src.inputs $@ && echo "[eco] sources patched in $(ECO_SRC)"; \
-	fi
-
-# -----------------------------------------------------------------------------
-# Release 1.0's tile and top
-# -----------------------------------------------------------------------------
-$(ECO_TILE)/.stamp: | $(if $(wildcard $(RELEASE_ARCHIVE)/fst_tile/7_eco.odb),,tile-abstract)
-	@mkdir -p $(ECO_TILE)
-	@if [ -f $(RELEASE_ARCHIVE)/fst_tile/7_eco.odb ]; then source=$(RELEASE_ARCHIVE)/fst_tile; \
-	 else source=$(fst_tile_DIR); echo "[eco] no release archive, the tile comes from a rebuild"; fi; \
-	 for file in $(TILE_RELEASE_FILES); do cp $$source/$$file $(ECO_TILE)/ || exit 1; done
-	@cp $(ECO_TILE)/6_final.gds $(ECO_TILE)/fst_tile.gds
-	@touch $@
-
-$(ECO_DIR)/start/monal_fst.odb: | $(if $(wildcard $(RELEASE_ARCHIVE)/monal_fst/7_eco.odb),,top-eco)
-	@mkdir -p $(ECO_DIR)/start
-	@if [ -f $(RELEASE_ARCHIVE)/monal_fst/7_eco.odb ]; then cp $(RELEASE_ARCHIVE)/monal_fst/7_eco.odb $@; \
-	 else echo "[eco] no release archive, the top comes from a rebuild"; cp $(monal_fst_DIR)/7_eco.odb $@; fi
-
-$(ECO_DIR)/start/fst_tile.odb: $(ECO_TILE)/.stamp
-	@mkdir -p $(ECO_DIR)/start
-	@cp $(ECO_TILE)/7_eco.odb $@
-
-# -----------------------------------------------------------------------------
-# Synthesis of the patched RTL
-# -----------------------------------------------------------------------------
-# The equivalence checks compare the changed layout with this netlist.
-$(ECO_TOP)/1_synth.stamp: $(ECO_SRC)/.stamp FORCE
-	@$(STAMP) $@ $$(ls $(ECO_SRC)/rtl/*.sv) flow/common/synth.tcl flow/monal_fst/block.mk
-
-$(ECO_TOP)/1_synth.v: $(ECO_TOP)/1_synth.stamp
-	@$(RUN) $(ECO_TOP) 1_synth env BLOCK=monal_fst BLOCK_DIR=$(ECO_TOP) $(METAL_ENV) DESIGN=monal_fst \
-	  CLOCK_PERIOD_PS=$(monal_fst_PERIOD_PS) VERILOG_FILES="$$(LC_ALL=C ls $(ECO_SRC)/rtl/*.sv)" \
-	  BLACKBOXES="$(monal_fst_BLACKBOXES)" ABC_SCRIPT=$(monal_fst_ABC_SCRIPT) FLOW_HOME=$(FLOW_HOME) \
-	  $(YOSYS) flow/common/synth.tcl
 
 # -----------------------------------------------------------------------------
 # metal_level DIR BLOCK START PATCH MACRO_VIEWS MACRO_GDS
@@ -102,7 +40,106 @@ $(1)/6_final.gds $(1)/6_final.v $(1)/6_final_ss.spef &: $(1)/6_final.stamp
 
 endef
 
+# -----------------------------------------------------------------------------
+# Controls
+# -----------------------------------------------------------------------------
+# At each level D of one spare flip-flop moves from the low tie net of its
+# group to the high one. Each routes two nets and is judged by the frozen
+# check alone, in a sign-off folder of its own, so that no release folder
+# is emptied. The start databases are copied into the controls' folder, so
+# that the frozen check reads the database that the patch was applied to,
+# even after the flow has run again.
+CONTROL_DIR := build/eco/control
+
+$(CONTROL_DIR)/start/%.odb: $(BUILD_DIR)/%/7_eco.odb
+	@mkdir -p $(@D)
+	@cp $< $@
+
+$(eval $(call metal_level,$(CONTROL_DIR)/fst_tile,fst_tile,$(CONTROL_DIR)/start/fst_tile.odb,eco/control/fst_tile.eco,,))
+$(eval $(call metal_level,$(CONTROL_DIR)/monal_fst,monal_fst,$(CONTROL_DIR)/start/monal_fst.odb,eco/control/monal_fst.eco,$(fst_tile_ABSTRACT),$(fst_tile_ABSTRACT).gds))
+
+# The top's stage prints the tile GDS's checksum, and the top's own stages
+# need that GDS only in their final stage.
+$(CONTROL_DIR)/monal_fst/7_eco.stamp: $(fst_tile_ABSTRACT).gds
+
+.PHONY: eco-control eco-control-tile eco-control-top
+eco-control-tile: $(CONTROL_DIR)/fst_tile/7_eco.odb
+	signoff run eco/control/fst_tile.toml --only frozen --out $(CONTROL_DIR)/signoff_fst_tile
+eco-control-top: $(CONTROL_DIR)/monal_fst/7_eco.odb tile-abstract
+	signoff run eco/control/monal_fst.toml --only frozen --out $(CONTROL_DIR)/signoff_monal_fst
+eco-control: eco-control-tile eco-control-top
+
+# -----------------------------------------------------------------------------
+# Named change
+# -----------------------------------------------------------------------------
+ECO ?=
+ECO_TARGETS := eco-sources eco-synth eco-top eco-views eco-images eco-handoff
+
+ifneq ($(ECO),)
+
+ECO_DIR      := build/eco/$(ECO)
+ECO_SRC      := $(ECO_DIR)/src
+ECO_TILE     := $(ECO_DIR)/fst_tile
+ECO_TOP      := $(ECO_DIR)/monal_fst
+ECO_PATCHES  := eco/$(ECO)/rtl.patch eco/$(ECO)/verification.patch
+
+# -----------------------------------------------------------------------------
+# Patched copy of the sources
+# -----------------------------------------------------------------------------
+# The copy's design.json names the copy's files, and its bench reads the
+# copy's cases, since sign-off runs every bench from the project's root.
+ECO_COPIED := rtl tb model tests design.json designs
+
+$(ECO_SRC)/.stamp: $(ECO_PATCHES) FORCE
+	@$(STAMP) $(ECO_DIR)/src.inputs $(ECO_PATCHES) $$(git ls-files $(ECO_COPIED) 2>/dev/null || find $(ECO_COPIED) -type f | sort)
+	@if [ ! -f $@ ] || [ $(ECO_DIR)/src.inputs -nt $@ ]; then \
+	  rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && \
+	  cp -r $(ECO_COPIED) $(ECO_SRC)/ && \
+	  for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done && \
+	  python3 eco/copy_design.py $(ECO_SRC) && \
+	  cp $(ECO_DIR)/src.inputs $@ && echo "[eco] sources patched in $(ECO_SRC)"; \
+	fi
+
+# -----------------------------------------------------------------------------
+# Release 2.0's tile and top
+# -----------------------------------------------------------------------------
+# The change's folder holds a copy of the routed tile and its views, against
+# which the changed top is built and signed off.
+TILE_RELEASE_FILES := 1_synth.v 7_eco.odb 6_final.gds 6_final.v 6_final_ss.spef 6_final_tt.spef \
+                      6_final_ff.spef fst_tile.lef fst_tile.v fst_tile_ss.lib fst_tile_tt.lib fst_tile_ff.lib
+
+$(ECO_TILE)/.stamp: $(addprefix $(fst_tile_DIR)/,1_synth.v 7_eco.odb 6_final.gds) \
+                    $(foreach suffix,.lef .v _ss.lib _tt.lib _ff.lib,$(fst_tile_ABSTRACT)$(suffix))
+	@mkdir -p $(ECO_TILE)
+	@for file in $(TILE_RELEASE_FILES); do cp $(fst_tile_DIR)/$$file $(ECO_TILE)/ || exit 1; done
+	@cp $(ECO_TILE)/6_final.gds $(ECO_TILE)/fst_tile.gds
+	@touch $@
+
+$(ECO_DIR)/start/monal_fst.odb: $(monal_fst_DIR)/7_eco.odb
+	@mkdir -p $(ECO_DIR)/start
+	@cp $< $@
+
+$(ECO_DIR)/start/fst_tile.odb: $(ECO_TILE)/.stamp
+	@mkdir -p $(ECO_DIR)/start
+	@cp $(ECO_TILE)/7_eco.odb $@
+
+# -----------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# -----------------------------------------------------------------------------
+# The equivalence checks compare the changed layout with this netlist.
+$(ECO_TOP)/1_synth.stamp: $(ECO_SRC)/.stamp FORCE
+	@$(STAMP) $@ $$(ls $(ECO_SRC)/rtl/*.sv) flow/common/synth.tcl flow/monal_fst/block.mk \
+	  $(monal_fst_ADDER_MAP)
+
+$(ECO_TOP)/1_synth.v: $(ECO_TOP)/1_synth.stamp
+	@$(RUN) $(ECO_TOP) 1_synth env BLOCK=monal_fst BLOCK_DIR=$(ECO_TOP) $(METAL_ENV) DESIGN=monal_fst \
+	  CLOCK_PERIOD_PS=$(monal_fst_PERIOD_PS) VERILOG_FILES="$$(LC_ALL=C ls $(ECO_SRC)/rtl/*.sv)" \
+	  BLACKBOXES="$(monal_fst_BLACKBOXES)" ABC_SCRIPT=$(monal_fst_ABC_SCRIPT) FLOW_HOME=$(FLOW_HOME) \
+	  ADDER_MAP=$(monal_fst_ADDER_MAP) SMALL_CELLS=$(monal_fst_SMALL_CELLS) \
+	  KEEP_MODULES="$(monal_fst_KEEP_MODULES)" $(YOSYS) flow/common/synth.tcl
+
 $(eval $(call metal_level,$(ECO_TOP),monal_fst,$(ECO_DIR)/start/monal_fst.odb,eco/$(ECO)/monal_fst.eco,$(ECO_TILE)/fst_tile,$(ECO_TILE)/fst_tile.gds))
+$(ECO_TOP)/7_eco.stamp: $(ECO_TILE)/.stamp
 
 # Views of the changed top
 ECO_TOP_ENV := BLOCK=monal_fst BLOCK_DIR=$(ECO_TOP) $(METAL_ENV) SDC_FILE=$(monal_fst_SDC) MACRO_VIEWS="$(ECO_TILE)/fst_tile"
@@ -141,32 +178,22 @@ eco-top:     $(ECO_TOP)/6_final.gds $(ECO_TILE)/.stamp
 eco-views:   eco-top $(foreach suffix,.lef .v _ss.lib _tt.lib _ff.lib,$(ECO_TOP)/monal_fst$(suffix)) eco-synth
 
 # -----------------------------------------------------------------------------
-# Controls
-# -----------------------------------------------------------------------------
-# One spare NAND2 input moves from one tie net to the other at each level.
-# Each routes two nets and is judged by the frozen check alone, in a
-# sign-off folder of its own, so that no release folder is emptied.
-CONTROL_DIR := build/eco/control
-
-$(eval $(call metal_level,$(CONTROL_DIR)/fst_tile,fst_tile,$(ECO_DIR)/start/fst_tile.odb,eco/control/fst_tile.eco,,))
-$(eval $(call metal_level,$(CONTROL_DIR)/monal_fst,monal_fst,$(ECO_DIR)/start/monal_fst.odb,eco/control/monal_fst.eco,$(ECO_TILE)/fst_tile,$(ECO_TILE)/fst_tile.gds))
-
-.PHONY: eco-control eco-control-tile eco-control-top
-eco-control-tile: $(CONTROL_DIR)/fst_tile/7_eco.odb
-	signoff run eco/control/fst_tile.toml --only frozen --out $(CONTROL_DIR)/signoff_fst_tile
-eco-control-top: $(CONTROL_DIR)/monal_fst/7_eco.odb $(ECO_TILE)/.stamp
-	signoff run eco/control/monal_fst.toml --only frozen --out $(CONTROL_DIR)/signoff_monal_fst
-eco-control: eco-control-tile eco-control-top
-
-# -----------------------------------------------------------------------------
 # Hand-off views of the change
 # -----------------------------------------------------------------------------
-# As make views for release 1.0: GDS, LEF, netlist, Liberty and SPEF per
-# corner and the SDC of each mode, the tile's from the start files and the
-# changed top's from its folder, gathered under ECO_DIR/views and listed
-# with their size and SHA-256 in its manifest.txt.
+# As make views: GDS, LEF, netlist, Liberty and SPEF per corner and the
+# SDC of each mode, the tile's from the start files and the changed top's
+# from its folder, gathered under ECO_DIR/views and listed with their size
+# and SHA-256 in its manifest.txt.
 ECO_VIEWS_DIR := $(ECO_DIR)/views
 
 .PHONY: eco-handoff
 eco-handoff: eco-views
 	$(call gather_views,$(ECO_DIR),$(ECO_VIEWS_DIR))
+
+else
+
+.PHONY: $(ECO_TARGETS)
+$(ECO_TARGETS):
+	@echo "[eco] $@ builds a named change: make $@ ECO=NAME, with the change in eco/NAME"; exit 1
+
+endif

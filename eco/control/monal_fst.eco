@@ -1,10 +1,11 @@
 # ==============================================================================
 # monal_fst.eco  Control patch of the top's metal-only stage
 # ==============================================================================
-# One input of a spare NAND2 moves from the high tie net to the low one. The
-# gate's output is open, so no function changes, yet both tie nets of the
-# group are routed again.
+# D of a spare flip-flop moves from the low tie net to the high one. Its QN
+# drives only the scan chain, and in functional mode its value is never
+# read, so no function changes, yet both tie nets of the group are routed
+# again.
 level   monal_fst
-change  Control: spare_7_nand_0 pin A moves from spare_7_high to spare_7_low, no function change.
+change  Control: spare_7_flop_0 pin D moves from spare_7_low to spare_7_high, no function change.
 
-spare   spare_7_nand_0  A  spare_7_high  spare_7_low
+spare   spare_7_flop_0  D  spare_7_low  spare_7_high

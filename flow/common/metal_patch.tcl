@@ -7,13 +7,23 @@
 #   change  TEXT                      the change that the patch implements
 #   net     NAME                      a net that the patch creates
 #   spare   CELL PIN FROM TO          a pin of a spare cell moves from net
-#                                     FROM to net TO ("-" for no net)
+#                                     FROM to net TO ("-" for no net), or
+#                                     D of a spare flip-flop moves to TO
 #   input   CELL PIN FROM TO          an input of another cell moves to a net
 #                                     that a spare output of the patch drives
 # Every statement is checked against the database before any is applied,
 # and the first fault stops the stage.
 
-set metal_spare_masters {INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L}
+set metal_spare_masters     {INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L}
+set metal_spare_flop_master SDFHx1_ASAP7_75t_L
+
+# Pins of a spare flip-flop that stay as the flow built them
+set metal_spare_flop_fixed {
+  CLK  "the clock tree"
+  SI   "the scan chain"
+  SE   "the scan chain"
+  QN   "the scan chain"
+}
 
 proc metal_find_inst {block name} {
   set inst [$block findInst $name]
@@ -104,9 +114,15 @@ proc metal_patch_read {file block} {
       error "$where: no cell $cell_name"
     }
     set master [$inst getMaster]
-    set spare [expr {[regexp {^spare_[0-9]+_(inverter|buffer|nand|nor)_[0-9]+$} [$inst getName]]
-                     && [$inst isDoNotTouch]
-                     && [lsearch -exact $::metal_spare_masters [$master getName]] >= 0}]
+    set gate [expr {[regexp {^spare_[0-9]+_(inverter|buffer|nand|nor)_[0-9]+$} [$inst getName]]
+                    && [$inst isDoNotTouch]
+                    && [lsearch -exact $::metal_spare_masters [$master getName]] >= 0}]
+
+    # A spare flip-flop is not dont_touch, since the tree builder stops on a
+    # dont_touch sink, so its name and master alone mark it.
+    set flop [expr {[regexp {^spare_[0-9]+_flop_[0-9]+$} [$inst getName]]
+                    && [$master getName] eq $::metal_spare_flop_master}]
+    set spare [expr {$gate || $flop}]
     if {$kind eq "spare" && !$spare} {
       error "$where: $cell_name is not a spare cell"
     }
@@ -120,6 +136,13 @@ proc metal_patch_read {file block} {
     if {[lsearch -exact {POWER GROUND} [[$pin getMTerm] getSigType]] >= 0} {
       error "$where: $cell_name/$pin_name is a supply pin"
     }
+    if {$flop && $pin_name ne "D"} {
+      error "$where: $cell_name/$pin_name belongs to [dict get $::metal_spare_flop_fixed $pin_name],\
+             and only D of a spare flip-flop moves"
+    }
+    if {$flop && $to eq "-"} {
+      error "$where: $cell_name/D would be left open, and a register input needs a net"
+    }
     if {[dict exists $touched $cell_name/$pin_name]} {
       error "$where: $cell_name/$pin_name moves twice"
     }
@@ -130,6 +153,10 @@ proc metal_patch_read {file block} {
     }
     if {$to ne "-" && [lsearch -exact $nets $to] < 0 && [metal_find_net $block $to] eq "NULL"} {
       error "$where: no net $to"
+    }
+    if {$spare && [regexp {^spare_([0-9]+)_(low|high)$} $to -> tie_group]
+        && [regexp {^spare_([0-9]+)_} $cell_name -> cell_group] && $tie_group != $cell_group} {
+      error "$where: $to is a tie net of group $tie_group, and $cell_name is in group $cell_group"
     }
     if {$kind eq "input" && [$pin getIoType] ne "INPUT"} {
       error "$where: $cell_name/$pin_name is not an input"

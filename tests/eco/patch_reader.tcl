@@ -2,9 +2,10 @@
 # patch_reader.tcl  The metal-only stage's patch reader on good and bad patches
 # =============================================================================
 # Reads a database (PATCH_DB, the placed tile in CI) and runs the stage's
-# reader (flow/common/metal_patch.tcl) on the tile's control patch, which it
-# must accept, and on patches with one fault each, written here into
-# PATCH_DIR from a template, which it must refuse with the fault's message.
+# reader (flow/common/metal_patch.tcl) on the tile's control patch
+# (eco/control/fst_tile.eco) and a spare gate's move, which it must accept,
+# and on patches with one fault each, written here into PATCH_DIR from a
+# template, which it must refuse with the fault's message.
 # PATCH_READER names another copy of the reader, to see this test fail on a
 # damaged one. The reader only reads, so the database is left as it was.
 # Exits 1 unless every case ends as expected.
@@ -28,26 +29,44 @@ if {$other eq ""} {
   exit 1
 }
 
+# Nets of the spare flip-flop's chain and clock pins, which differ by build
+set flop [metal_find_inst $block spare_3_flop_0]
+if {$flop eq "NULL"} {
+  puts "FAIL: no spare flip-flop spare_3_flop_0"
+  exit 1
+}
+set flop_si  [metal_pin_net [$flop findITerm SI]]
+set flop_clk [metal_pin_net [$flop findITerm CLK]]
+
 set head "level fst_tile\nchange Test patch of the reader.\n"
 # name  statement  expected message (empty: accepted)
 set cases [list \
-  control   "spare spare_3_nand_0 A spare_3_high spare_3_low"   "" \
-  bad_cell  "spare $other A - -"                               "is not a spare cell" \
-  bad_net   "spare spare_3_nand_0 A spare_3_high spare_3_none"  "no net spare_3_none" \
-  bad_pin   "spare spare_3_nand_0 C spare_3_high spare_3_low"   "has no pin C" \
-  bad_from  "spare spare_3_nand_0 A spare_3_low spare_3_high"   "is on spare_3_high, not on spare_3_low" \
-  bad_level "spare spare_3_nand_0 A spare_3_high spare_3_low"   "database holds" \
+  control    ""                                                  "" \
+  gate       "spare spare_3_nand_0 A spare_3_high spare_3_low"   "" \
+  bad_cell   "spare $other A - -"                               "is not a spare cell" \
+  bad_net    "spare spare_3_nand_0 A spare_3_high spare_3_none"  "no net spare_3_none" \
+  bad_pin    "spare spare_3_nand_0 C spare_3_high spare_3_low"   "has no pin C" \
+  bad_from   "spare spare_3_nand_0 A spare_3_low spare_3_high"   "is on spare_3_high, not on spare_3_low" \
+  bad_level  "spare spare_3_nand_0 A spare_3_high spare_3_low"   "database holds" \
+  bad_si     "spare spare_3_flop_0 SI $flop_si spare_3_low"      "belongs to the scan chain" \
+  bad_clk    "spare spare_3_flop_0 CLK $flop_clk spare_3_high"   "belongs to the clock tree" \
+  bad_group  "spare spare_3_flop_0 D spare_3_low spare_4_high"   "is a tie net of group 4" \
+  bad_open   "spare spare_3_flop_0 D spare_3_low -"              "would be left open" \
 ]
 set failures 0
 foreach {name statement expected} $cases {
   set file $dir/$name.eco
-  set channel [open $file w]
-  if {$name eq "bad_level"} {
-    puts $channel "level monal_fst\nchange Test patch of the reader.\n$statement"
+  if {$name eq "control"} {
+    set file eco/control/fst_tile.eco
   } else {
-    puts $channel "$head$statement"
+    set channel [open $file w]
+    if {$name eq "bad_level"} {
+      puts $channel "level monal_fst\nchange Test patch of the reader.\n$statement"
+    } else {
+      puts $channel "$head$statement"
+    }
+    close $channel
   }
-  close $channel
   set failed [catch {metal_patch_read $file $block} message]
   if {$expected eq ""} {
     set ok [expr {!$failed}]
