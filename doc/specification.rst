@@ -696,8 +696,11 @@ routed on M1 to M5. From the cell area A_c, its width and height are
    W = sqrt(A_c / (0.6 x 2)),  H = 2 W.
 
 The plan's estimate of about 3,900 um^2 of cells gives 6,500 um^2 and about
-57 x 114 um. The synthesized tile with its scan flip-flops has A_c = 9,065 um^2 (run
-tile-04), which gives a core of 15,117 um^2 and a die of 88.56 x 177.12 um.
+57 x 114 um. In releases 1.0 and 1.1 the synthesized tile with its scan
+flip-flops has A_c = 9,065 um^2 (run tile-04), which gives a core of 15,117
+um^2 and a die of 88.56 x 177.12 um. Base-layer revision 1 maps the tile for
+area (section 17) to A_c = 7,494 um^2, which gives a die of 80.784 x 161.460
+um (run tile-11).
 
 The 70 chain pins of each side use M4 in the third of the west and east edges
 nearest the strip, so row-end routes stay short. The east pins lie at exactly
@@ -748,6 +751,13 @@ wiring along the 757 um die as much as a cell area, so its height is set by
 congestion and timing. Its starting utilization is recorded (22% in run
 top-08) and is not a target, since the requirements fix the starting
 utilization of the tile alone.
+
+Base-layer revision 1 keeps the channels, ends and edge margins. With the
+tile of 80.784 x 161.460 um a row is 8 x 80.784 + 7 x 4.032 = 674.5 um long,
+and the strip grows to 32 rows (8.64 um) because its width falls. The die is
+694.656 x 336.690 um, 233,884 um^2, against 278,125 um^2 in release 1.0
+(floorplan of run top-15). The die target of release 2.0 is 250,300 um^2, a
+tenth below release 1.0's.
 
 13.3 Pins
 ---------
@@ -1066,6 +1076,26 @@ because a batch takes 760 cycles: 12 tiles would test a nonce every 15.8
 cycles and 14 tiles every 13.6, both beyond the 12-cycle target, while 16
 tiles test one every 11.875 cycles. The miss against the cell estimate is
 reported as it stands, and nothing was added or removed to approach it.
+
+Base-layer revision 1 recovers the tile's area at the same clock. Its
+synthesis maps with the kit's weakest drives (the xp cells, which the flow's
+repair leaves out) and builds every carry tree as Han-Carlson, which has
+about half the cells of Kogge-Stone for one more level. Clock gates replace
+the hold multiplexers of the job words and of the external layer's word
+buffers and stored groups, and the shared read select of the context store
+is registered once for each group of four lanes, because it drives 528
+gates a bit. The table below compares the two tiles after synthesis (run
+tile-11).
+
+=====================================  ===============  ===============
+Tile after synthesis                   Releases 1.x     Revision 1
+=====================================  ===============  ===============
+Cells                                  65,958           67,856
+Cell area, scan flops counted          9,065 um^2       7,494 um^2
+Flip-flops                             8,572            8,572
+Clock gates                            11               32
+Flip-flops behind a hold multiplexer   1,213            128
+=====================================  ===============  ===============
 
 18. Targets
 ===========

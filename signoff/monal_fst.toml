@@ -149,3 +149,13 @@ files     = ["tb/monal_fst_tb.sv"]
 defines   = ["TILE_CLOCK_WATCH"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=regs", "+test=grind_drain"]
+
+# ------------------------------------------------------------------------------
+# Release 2.0's die target
+# ------------------------------------------------------------------------------
+
+# A tenth below release 1.0's 278,125 um2, met by the 2.0 floorplan
+# (694.656 x 336.690 um, 233,884 um2)
+[[goal]]
+figure = "die_area_um2"
+max    = 250300

@@ -26,4 +26,11 @@ proc flow_repair_timing {setup_margin hold_margin} {
   # Functional paths
   set_case_analysis 0 $scan_enable
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
+
+  # Setup again, keeping the hold buffers
+  # The hold buffers load nets that the first pass had closed. On the tile
+  # mapped with the kit's weakest drives they left 32 endpoints down to
+  # -101.8 ps after the clock tree (run tile-11), which 26 resizes and four
+  # buffers mended.
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
 }

@@ -45,10 +45,11 @@ set spare_flops         2
 
 # The clock trunk runs in the strip's middle row, which no spare line may
 # take. A denser cluster of groups stands over the register port's read
-# multiplexer and decode, which the placer puts between x 100 and 136 um
-# (release 1.1's change reached three groups of the main grid from there).
+# multiplexer and decode, which the placer puts between x 80 and 116 um on
+# the 2.0 die (release 1.1's change reached three groups of the main grid
+# from there).
 set spare_clear_middle_row 1
-set spare_cluster_x     {100.0 136.0}
+set spare_cluster_x     {80.0 116.0}
 set spare_cluster_pitch {12.0 2.0}
 
 # -----------------------------------------------------------------------------
