@@ -21,6 +21,7 @@ foreach {name value} {
   eco_droute_end_iter  30
   eco_setup_margin     5
   eco_hold_margin      10
+  eco_lift_rules       {}
   min_clock_layer      M4
 } {
   if {![info exists $name]} {
@@ -247,13 +248,192 @@ proc eco_pin_net {name} {
   return NULL
 }
 
+# A net's wire as the database encodes it, rules and tapers included
+proc eco_wire_data {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set data {}
+  for {set index 0} {$index < [$wire count]} {incr index} {
+    lappend data [$wire getOpcode $index] [$wire getData $index]
+  }
+  return $data
+}
+
+# Non-default rules off for the detailed route, for the rules named
+# The route stage tapers the clock nets' pin shapes to the default rule,
+# but the router reads those tapered wires back as wires of the tree
+# builder's rule and judges them at its double spacing. On the tile that
+# left 45 markers at the clock gates that no pass could clear. Each rule
+# goes back on after the route. Note that the router writes every lifted
+# net again without the rule, so all of its wires come back tapered, and
+# that it may put a new wire at the default spacing from a clock wire.
+proc eco_lift_rules {patterns} {
+  set rules [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} {
+      continue
+    }
+    set name [$rule getName]
+    if {[lsearch -exact [lmap pattern $patterns {string match $pattern $name}] 1] >= 0} {
+      dict set rules [$net getName] [list $rule [eco_wire_data $net]]
+      $net setNonDefaultRule NULL
+    }
+  }
+  return $rules
+}
+
+# Rules back on, and the names of the nets whose wires changed
+proc eco_restore_rules {rules} {
+  set block [ord::get_db_block]
+  set changed {}
+  if {[dict size $rules] == 0} {
+    return $changed
+  }
+  dict for {name entry} $rules {
+    lassign $entry rule data
+    set net [$block findNet $name]
+    $net setNonDefaultRule $rule
+    if {[eco_wire_data $net] ne $data} {
+      lappend changed $name
+    }
+  }
+  puts "eco route: rules restored on [dict size $rules] nets, [llength $changed] with new wires $changed"
+  return $changed
+}
+
+# Regions around the wires of some nets, overlapping ones merged
+# The corners come from the wire's points (opcodes X and Y), since the
+# wire's own bounding box does not reach Tcl.
+proc eco_regions {names} {
+  set block [ord::get_db_block]
+  set margin [ord::microns_to_dbu 1.0]
+  set boxes {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach {opcode value} [eco_wire_data $net] {
+      switch [expr {$opcode & 31}] {
+        4 {lappend xs $value}
+        5 {lappend ys $value}
+      }
+    }
+    if {$xs eq {} || $ys eq {}} {
+      continue
+    }
+    lappend boxes [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+                        [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+  }
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set result {}
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      set index 0
+      foreach other $result {
+        lassign $other a0 b0 a1 b1
+        if {$x0 <= $a1 && $a0 <= $x1 && $y0 <= $b1 && $b0 <= $y1} {
+          lset result $index [list [expr {min($x0, $a0)}] [expr {min($y0, $b0)}] \
+                                   [expr {max($x1, $a1)}] [expr {max($y1, $b1)}]]
+          set merged 1
+          break
+        }
+        incr index
+      }
+      if {$index == [llength $result]} {
+        lappend result $box
+      }
+    }
+    set boxes $result
+  }
+  return $boxes
+}
+
+# Router's markers in some regions of a database, in a session of its own
+# Each marker is {type layer bbox nets}. The router keeps the design that
+# it read first, so the check of the stage's own wires reads them from
+# the database as written.
+proc eco_markers {database boxes stem} {
+  set script ${stem}.tcl
+  set channel [open $script w]
+  puts $channel "read_db $database"
+  set index 0
+  foreach box $boxes {
+    puts $channel "drt::check_drc -box {$box} -output_file ${stem}_$index.rpt -marker_name eco_check_$index"
+    incr index
+  }
+  puts $channel "puts \"ECO CHECK DONE $index\""
+  close $channel
+  exec openroad -no_init -no_splash -exit -threads [ord::thread_count] $script > ${stem}.log 2>@1
+  set channel [open ${stem}.log]
+  set text [read $channel]
+  close $channel
+  if {![regexp "ECO CHECK DONE $index" $text]} {
+    error "eco route check: the check of $database did not finish, see ${stem}.log"
+  }
+  set markers {}
+  for {set index 0} {$index < [llength $boxes]} {incr index} {
+    set type ""
+    set nets {}
+    set channel [open ${stem}_$index.rpt]
+    while {[gets $channel line] >= 0} {
+      if {[regexp {^violation type: (.*)$} $line -> type]} {
+        set nets {}
+      } elseif {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
+        set nets [lsort [lmap source $sources {string map {\\ ""} $source}]]
+      } elseif {[regexp {^\s*bbox = (\(.*\)) on Layer (\S+)} $line -> bbox layer]} {
+        lappend markers [list $type $layer $bbox $nets]
+      } elseif {[string trim $line] ne ""} {
+        error "eco route check: unread line in ${stem}_$index.rpt: $line"
+      }
+    }
+    close $channel
+  }
+  return [lsort -unique $markers]
+}
+
+# New markers of the router's check around the rerouted nets
+# The wires were routed without the rules, so the check reads the round's
+# database with the rules back on. A bare check also marks wires that it
+# cuts at its own tile edges, so only markers that the same check does
+# not find in the round's starting database are counted.
+proc eco_route_check {names reference stem} {
+  set boxes [eco_regions $names]
+  if {$boxes eq {}} {
+    return 0
+  }
+  set database ${stem}.odb
+  write_db $database
+  set before [eco_markers $reference $boxes ${stem}_before]
+  set after  [eco_markers $database $boxes ${stem}_after]
+  file delete $database
+  set new {}
+  foreach marker $after {
+    if {$marker ni $before} {
+      lappend new $marker
+      puts "eco route check: new marker $marker"
+    }
+  }
+  puts [format "eco route check: %d regions, markers %d before and %d after, %d new" \
+    [llength $boxes] [llength $before] [llength $after] [llength $new]]
+  return [llength $new]
+}
+
 # Detailed route of the nets without wires
 # The router keeps every other routed net as it is, but it can stop with
 # DRT-1231 on a pin of an untouched net that it has to reroute and cannot
 # access. The wires of those nets are destroyed too and the route is run
-# again.
+# again. Returns the violations left and the nets destroyed on the way.
 proc eco_detailed_route {attempts end_iter drc_report} {
   set block [ord::get_db_block]
+  set destroyed {}
   for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
     set start [clock seconds]
     utl::teeStringBegin
@@ -264,7 +444,7 @@ proc eco_detailed_route {attempts end_iter drc_report} {
     set passes [lmap pass $passes {lindex $pass end}]
     if {!$failed} {
       puts [format "eco route: attempt %d, %.1f min, violations per pass %s" $attempt $minutes $passes]
-      return [drt::detailed_route_num_drvs]
+      return [list [drt::detailed_route_num_drvs] $destroyed]
     }
     set nets {}
     foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} $log] {
@@ -280,8 +460,16 @@ proc eco_detailed_route {attempts end_iter drc_report} {
     puts [format "eco route: attempt %d stopped after %.1f min (passes %s), %d nets without access: %s" \
       $attempt $minutes $passes [llength $nets] $nets]
     eco_destroy_wires $nets
+    lappend destroyed {*}$nets
   }
   error "detailed routing still stops on pins without access after $attempts attempts"
+}
+
+proc eco_drop {round reason} {
+  set channel [open $::reports/7_eco_dropped.txt w]
+  puts $channel "eco round $round dropped: $reason"
+  close $channel
+  puts "eco: round $round dropped, $reason"
 }
 
 # The routed database goes on unchanged
@@ -360,6 +548,7 @@ set block [ord::get_db_block]
 # Each round repairs on the extracted parasitics of the last one, routes
 # the changes and extracts again, until nothing misses.
 set kept 0
+set reference $block_dir/6_route.odb
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set start [clock seconds]
   remove_fillers
@@ -493,20 +682,22 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # A round that does not route clean is dropped, and the database of the
   # round before goes on, so that sign-off judges the misses it left.
   global_route -end_incremental {*}$congestion -congestion_report_file $reports/7_eco_congestion.rpt
-  if {$open == 0} {
-    set result 0
-  } elseif {[catch {eco_detailed_route $eco_route_attempts $eco_droute_end_iter $reports/7_eco_drc.rpt} result]} {
-    set dropped "detailed routing stopped: $result"
-  } elseif {$result > 0} {
-    set dropped "detailed routing left $result violations, see 7_eco_drc.rpt"
-  } else {
-    set dropped ""
+  set dropped ""
+  set checked {}
+  if {$open > 0} {
+    set rules [eco_lift_rules $eco_lift_rules]
+    set failed [catch {eco_detailed_route $eco_route_attempts $eco_droute_end_iter $reports/7_eco_drc.rpt} result]
+    set rerouted [eco_restore_rules $rules]
+    if {$failed} {
+      set dropped "detailed routing stopped: $result"
+    } elseif {[lindex $result 0] > 0} {
+      set dropped "detailed routing left [lindex $result 0] violations, see 7_eco_drc.rpt"
+    } elseif {[dict size $rules] > 0} {
+      set checked [lsort -unique [concat [dict keys $reroute] [lindex $result 1] $rerouted]]
+    }
   }
   if {$dropped ne ""} {
-    set channel [open $reports/7_eco_dropped.txt w]
-    puts $channel "eco round $round dropped: $dropped"
-    close $channel
-    puts "eco: round $round dropped, $dropped"
+    eco_drop $round $dropped
     break
   }
   check_antennas -report_file $reports/7_eco_antennas.txt
@@ -516,6 +707,18 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   check_placement -verbose
   global_connect
 
+  # Check of the new wires with the rules back on
+  # The router's check does not apply a rule's spacing to other nets, so
+  # it cannot see a new wire at the default spacing from a lifted net's
+  # wire. Run tile-eco-5 found one such M5 wire by a check of the geometry.
+  if {$checked ne {}} {
+    set markers [eco_route_check $checked $reference $reports/7_eco_check]
+    if {$markers > 0} {
+      eco_drop $round "$markers new markers of the router's check with the rules on"
+      break
+    }
+  }
+
   # Extraction and reports
   write_db $block_dir/7_eco.odb
   eco_extract $block_dir/7_eco.odb $block_dir/7_eco.spef
@@ -523,6 +726,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   puts [format "eco round %d: %.1f min" $round [expr {([clock seconds] - $start) / 60.0}]]
   eco_reports
   incr kept
+  set reference $block_dir/7_eco.odb
 
   set electrical [eco_electrical]
   set misses [eco_timing_misses]
