@@ -1189,7 +1189,7 @@ survivor.
        less-double result always has its borrow bit set and is never
        selected.
    * - Tile
-     - ``fst_tile_control.sv:264``, bit 4 of the next constant index outside
+     - ``fst_tile_control.sv:267``, bit 4 of the next constant index outside
        a batch
      - The index reaches the datapath only through the load path and the
        constant add, which are used only in a batch. In setup and output

@@ -10,6 +10,20 @@ challenges and query indices.
 
 ![Routed top, run top-14: 756.9 x 367.5 um, 16 tiles in two rows, M1 to M7](runs/top-14.png)
 
+Release 2.0, base-layer revision 1, is being built from this tree and is not
+signed off. It recovers area at the same clock and targets: the tile maps
+with the kit's weakest drives and Han-Carlson carry trees, and clock gates
+replace 1,085 hold multiplexers, so its synthesized area falls from 9,065
+to 7,494 um2 (scan flops counted) and its outline from 88.56 x 177.12 to
+80.784 x 161.460 um (run tile-11). The top's floorplan on that tile gives a
+die of 694.656 x 336.690 um, 233,884 um2 against the 250,300 um2 target and
+release 1.0's 278,125 um2 (run top-15). Release 2.0 also reads base-layer
+revision 1 in `CONFIG` (0x0001_0010, with metal revision bits 8 to 10 from
+NOR2 gates on tie nets), adds spare flip-flops stitched into the scan
+chains, mirrors placed cells in database order so that two builds agree,
+writes GDS without time stamps, and moves the metal-only stage onto its own
+databases. The state of each part is given under Status.
+
 Release 1.0 is built from commit `a57ddd2`. One `make -j3 signoff
 NUM_CORES=8` in a clean clone with an empty build folder, completed at
 that commit, built both levels from synthesis to GDS and views (runs
@@ -17,41 +31,40 @@ tile-10 and top-14) and signed them off. The tile and the top each give
 SIGNOFF PASS with the release bars (28 and 30 checks passed, none open).
 Every check of the project's own passes except the routed-trunk check,
 which finds six jogs of the detailed router, 3.0 um in all, where the
-top's clock trunk leaves M6 and M7. That target is not met. It stays
-pending after three attempts, and `make signoff` ends with that one
-failure. The release note (MONAL-FST Release 1.0) gives the verdicts, the
-views with their checksums and the open items, each of which stands with
-its figure in `signoff/pending`.
+top's clock trunk leaves M6 and M7. That target is not met. The release
+note (MONAL-FST Release 1.0) gives the verdicts, the views with their
+checksums and the open items.
 
 Release 1.1, the first metal-only change, is built from commit `31e4a72`
 and signed off at both levels. It adds the layout revision to `CONFIG`
 (metal revision 1, reading 0x0000_0110) with 13 spare gates on release
-1.0's top, whose other wires, cells and fill stay as released. The
-metal-only stage started from release 1.0's archived databases, whose
-printed checksums equal the release's, so 1.1 stands on the released base
-layers. It routed the change's 28 nets in three rounds of route and check,
-4.5 minutes in all (run top-eco-2). `make -j3 signoff NUM_CORES=8` gave
-SIGNOFF PASS with the release bars for the tile (28 checks) and for the
-changed top with its `[frozen]` configuration (31 checks; frozen 12 of 12,
-no cell added or moved, 28 nets routed again). Every project check passes
-on the changed top but the routed trunk, as in 1.0. The run was made in the
-working clone with its build cache, not from a clean checkout, and in two
-parts: the sign-off at `d629459`, and the project checks again at
-`31e4a72` after a fix to the idle-power check's reader of the patched
-sources. Release 1.0 stays buildable as `make signoff-1.0`. The release
-note (MONAL-FST Release 1.1) gives the verdicts, the start checksums, the
-views with their checksums and the open items.
+1.0's top, whose other wires, cells and fill stay as released (run
+top-eco-2, `make -j3 signoff NUM_CORES=8` in the working clone in two
+parts, at `d629459` and `31e4a72`). The release note (MONAL-FST Release
+1.1) gives the verdicts, the start checksums, the views and the open items.
+
+Both earlier releases stay buildable from their own commits by `make -j3
+signoff-1.0 NUM_CORES=8` and `make -j3 signoff-1.1 NUM_CORES=8`. Each
+target makes a worktree of its commit beside this checkout, where its
+sign-off finds the same lock folder, and runs that commit's `make signoff`
+there with its own build folder and release 1.0's archived databases
+passed by absolute path. Release 1.0's commit always rebuilds both levels,
+and its tile's clock-tree stage settles one mirroring tie (`hold6604`)
+differently from run to run, so a rebuild matches the recorded figures but
+not the released masks. With the archive, release 1.1's metal-only stage
+starts from the released databases and prints the start checksums of its
+release note; without it, 1.1 stands on a rebuilt 1.0 and gives the same
+figures on other masks.
 
 ## Targets and results
 
-The figures come from release 1.1's run (run top-eco-2, section 5, commit
-`31e4a72`), whose tile is release 1.0's (run tile-10), unless a row names
-another run. Each top figure equals release 1.0's (run top-14) except the
-top's synthesized cell count (8,367 against 8,371) and the earliest tile
-clock pin (0.1 ps later), and the record check
-held the run to the figures recorded from the changed top before it.
-Timing is at SS for setup and FF for hold, with 5% derates and the
-specification's uncertainty.
+The first table holds the signed-off figures of releases 1.0 and 1.1. They
+come from release 1.1's run (run top-eco-2, section 5, commit `31e4a72`),
+whose tile is release 1.0's (run tile-10), unless a row names another run.
+Each top figure equals release 1.0's (run top-14) except the top's
+synthesized cell count (8,367 against 8,371) and the earliest tile clock
+pin (0.1 ps later). Timing is at SS for setup and FF for hold, with 5%
+derates and the specification's uncertainty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -76,6 +89,19 @@ specification's uncertainty.
 | Static IR drop | <= 3% in all (1.5% a level) | tile 0.48%; top 1.27% with each tile at the 20.79 mW of its own run; 1.75% in all | tile-10, top-eco-2 |
 | Idle power | <= 15% of grinding | 2.71%: 9.18 mW idle against 338.4 mW grinding at TT | top-eco-2 |
 | Flat against Liberty timing | within 10 ps | 0 of 4,928 tile-pin checks apart, worst 6.61 ps at SS setup and 4.38 ps at FF hold | top-eco-2 |
+
+The second table holds release 2.0's figures so far, from the flow's own
+reports unless a row names a check. None of them is signed off.
+
+| Target | Limit | Release 1.0 | Release 2.0 so far | Run |
+|---|---|---|---|---|
+| Die area (own check) | <= 250,300 um2 | 278,125 um2 | 233,884 um2 (694.656 x 336.690 um) at the floorplan | top-15 |
+| Tile shape | 1:2, 60% start | 88.56 x 177.12 um, 59.8% | 80.784 x 161.460 um, 59.8% | tile-11 |
+| Tile cell area after synthesis, scan flops counted | sets the outline | 9,065 um2, 65,958 cells | 7,494 um2, 67,856 cells | tile-11 |
+| Top's own cells after synthesis | synthesis <= 36,000 | 8,371 | 8,376 | top-15 |
+| Strip | not a target | 30 rows, 8.10 um | 32 rows, 8.64 um | top-15 |
+| SLVT share, tile | <= 32% | 22.2% placed, 21.1% routed | 32.2% placed | tile-11 |
+| `CONFIG` | reads the layout revision | 0x0000_0010 (1.1: 0x0000_0110) | 0x0001_0010 in RTL, model and top bench | tile-11 |
 
 The whole macro is about 2.6 times the planned cell count, because the tile
 maps to about 66,000 cells against the 26,000 of the plan (its 8,572 flip-flops
@@ -163,16 +189,14 @@ and the top's bench with mutants (934 s), which run side by side, bound it.
 
 ## RTL freeze
 
-The RTL is frozen from commit `a4d2d82`. A later change to `rtl/` needs a
-reason from a report, a review or a failing test, given in its commit.
-Since the freeze, `89f52f5` arms the tile's assertions at its first reset,
-because the sign-off's gate-level runs of the top start from random states
-and the assertions fired before any reset had acted. The tile's
-synthesized netlist is byte-identical, and the top's has the same 8,551
-cells. Commit `6757dda` changes the top only, for two sign-off misses of
-run top-10: each edge's handshake outputs are forced by their own copy of
-the synchronized core reset, and the job mux takes a registered one-hot
-select (top synthesis 8,317 cells).
+The RTL of releases 1.0 and 1.1 was frozen from commit `a4d2d82`; the
+changes after the freeze, each with its reason, are in those releases'
+commits. Release 2.0 changes `rtl/` for the reasons of run tile-11 (commit
+`380eefe`): clock gates in place of the hold multiplexers of the job words
+and of the external layer's buffers, the shared read select registered once
+for each group of four lanes, and the layout revision in `CONFIG` with its
+revision gates. The RTL is frozen again from the commit that the first full
+pass of release 2.0 names here.
 
 ## Tools
 
@@ -190,10 +214,12 @@ Yosys 0.69 with `read_slang`, Verilator 5, Icarus Verilog and Python 3.11.
 | `make tile-final`, `make top-final` | The ECO stage, extraction, final netlist and GDS |
 | `make top-check-routed` | The routed clock trunk held to M6 and M7 |
 | `make views` | GDS, LEF, netlist, Liberty and SPEF per corner, and SDC of both levels, under `build/views/` |
-| `make eco-top`, `make eco-control` | The metal-only change of release 1.1 on release 1.0's top (under `build/eco/`), and the control patches of both levels with their frozen checks |
-| `make eco-handoff`, `make eco-images` | Release 1.1's views of both levels with their manifest under `build/eco/config_revision/views/`, and the pictures of the changed top and of the change's region with its nets highlighted |
-| `make -j3 signoff-1.0` | Release 1.0's sign-off as below, on its own build |
-| `make -j3 signoff` | Release 1.1: the change's views, then `signoff` with the release bars on the tile and the top and every check of the project's own (`scripts/signoff.sh`); with `-j3` the tile's sign-off runs beside the top's flow and the own checks beside the top's sign-off. It fails if any check fails or does not run |
+| `make eco-control` | The control patches of both levels (one spare flip-flop's D moved from its low to its high tie net) through the metal-only stage on release 2.0's databases, under `build/eco/control/` |
+| `make eco-top ECO=NAME`, `make eco-handoff ECO=NAME` | A named metal-only change in `eco/NAME` on release 2.0's top, and its views with their manifest |
+| `make -j3 signoff` | Release 2.0: both levels through views, then `signoff` with the release bars on the tile and the top and every check of the project's own (`scripts/signoff.sh`); with `-j3` the tile's sign-off runs beside the top's flow and the own checks beside the top's sign-off. It fails if any check fails or does not run |
+| `make -j3 signoff-1.0`, `make -j3 signoff-1.1` | Release 1.0 or 1.1 built and signed off by `make signoff` at its own commit, in a worktree beside this checkout |
+| `python3 scripts/area_breakdown.py NETLIST` | Cell area of a tile netlist by unit and by kind |
+| `scripts/compare_builds.sh DIR_A DIR_B` | Two build folders compared file by file, SPEF without its date line |
 | `bash tb/run_tile.sh`, `bash tb/run_top.sh`, `bash tb/run_sampler.sh` | The benches alone |
 | `scripts/boundary_latency.sh build/flow/monal_fst` | Clock arrival at the port budgets' reference registers, one corner a session, for the integration notes |
 | `python3 scripts/pin_table.py build/flow/monal_fst/monal_fst.lef --into doc/integration.rst` | The pin tables of the integration notes, from the top's LEF |
