@@ -793,46 +793,48 @@ gate outputs are left open. The kit has no 2:1 multiplexer cell. The groups
 are placed on a regular grid over the rows before global placement and are
 fixed, so the placer works around them. Every spare gate and tie net is
 dont_touch, so repair never sizes or removes one, and a change must clear that
-mark on the cells it uses. The names begin with ``spare_``. The grids are
-given below, with the counts and areas of the spare flip-flop trial placement
-of both levels, flip-flops included.
+mark on the cells it uses. The names begin with ``spare_``. The grids of
+base-layer revision 1 are given below, with their counts and areas,
+flip-flops included (placements of runs tile-11 and top-15).
 
 =====  ===========================================  ======  =====  ==========  ====  =========
 Level  Grid                                         Groups  Gates  Flip-flops  Ties  Area
 =====  ===========================================  ======  =====  ==========  ====  =========
-Tile   3 x 6 at 28.8 x 29.2 um                      18      144    18          36    19.2 um^2
-Top    15 x 2 along the strip, 48.4 um apart        30      240    60          60    42.9 um^2
-Top    3 x 4 from x = 100 to 136 um, 12 um apart    12      96     24          24    17.1 um^2
+Tile   3 x 5 at 26.2 x 31.9 um                      15      120    15          30    16.0 um^2
+Top    13 x 2 along the strip, 51.1 um apart        26      208    52          52    37.2 um^2
+Top    3 x 4 from x = 80 to 116 um, 12 um apart     12      96     24          24    17.1 um^2
 =====  ===========================================  ======  =====  ==========  ====  =========
 
-On the tile no point of the core is more than about 15 um in x or y from a
-group, and the spares take 0.21% of its 9,042 um^2 of cells in the trial. The
-top's main grid has two lines, on rows 7 and 22 of the strip's 30, a quarter
-of its height from each edge. The spares take 4.4% of the top's 1,369 um^2 of
-cells in the trial. The spares are counted apart from the function's cells. In
-the trial the tile had 65,675 cells, of which 198 were spares, and the top had
-9,754 cells, of which 504 were spares.
+On the tile no point of the core is more than about 16 um in x or y from a
+group, and the spares take 0.21% of its 7,585 um^2 of placed cells. The
+top's main grid has two lines, on rows 8 and 24 of the strip's 32, a quarter
+of its height from each edge, and the cluster's lines are on rows 4, 12, 20
+and 28. The spares take 4.0% of the top's 1,362 um^2 of placed cells. The
+spares are counted apart from the function's cells. The placed tile has
+68,696 cells, of which 180 are spares, and the placed top 9,693 cells, of
+which 456 are spares.
 
 Release 1.1's metal-only change built ``CONFIG`` bits 8 to 10 at the register
 port's read multiplexer, which feeds ``cross_rdata_q``, from groups 1, 16 and 17
 of the main grid, and its nets crossed the groups between them. The top
 therefore has a cluster of twelve further groups over the read multiplexer and
-its decode, numbered 30 to 41 after the main grid, so that the main grid keeps
-its numbers. The cluster's four lines are on rows 3, 11, 18 and 26, clear of
-the main grid's lines. The strip's middle row (row 15) holds the clock trunk,
-and the flow stops if a line of spares falls on it. The cluster's x range is
-set in the flow from the placement. In the trial the 32 registers of
-``cross_rdata_q`` lay between x = 107 and 123 um, and 193 of the 311 cells of
-their six levels of fan-in between x = 100 and 130 um. Each of those registers
-then had a median of 103 spare gates within 20 um (Manhattan), against 16
-from the main grid alone. A change to the register port's placement must be
+its decode, numbered after the main grid (26 to 37 in revision 1), so that a
+change to the main grid alone renumbers no cluster group. The cluster's four
+lines are clear of the main grid's lines. The strip's middle row (row 16)
+holds the clock trunk, and the flow stops if a line of spares falls on it.
+The cluster's x range is set in the flow from the placement. In a trial on
+release 1.x's outline the 32 registers of ``cross_rdata_q`` lay between
+x = 107 and 123 um, and each then had a median of 103 spare gates within
+20 um (Manhattan), against 16 from the main grid alone. On the revision 1
+die they lie between x = 92 and 108 um (run top-15), and the range was
+moved to 80 to 116 um. A change to the register port's placement must be
 followed by the cluster's range.
 
 13.5 Spare flip-flops
 ---------------------
 
 Releases 1.0 and 1.1 have no spare flip-flop, so no metal-only change on
-their layouts can add state. The next base-layer build adds flip-flops to the
+their layouts can add state. Base-layer revision 1 adds flip-flops to the
 spare groups of section 13.4, as the kit's scan flop ``SDFHx1`` (LVT) that
 every register uses. Each tile group holds one and each top group two, which
 gives the counts below at 0.3645 um^2 a flip-flop.
@@ -840,12 +842,12 @@ gives the counts below at 0.3645 um^2 a flip-flop.
 =====  ======  ==========  =========  ====================  ============
 Level  Groups  Flip-flops  Area       Share of cells        Group width
 =====  ======  ==========  =========  ====================  ============
-Tile   18      18          6.6 um^2   0.07% of 9,065 um^2   3.94 um
-Top    42      84          30.6 um^2  2.3% of 1,311 um^2    5.29 um
+Tile   15      15          5.5 um^2   0.07% of 7,494 um^2   3.94 um
+Top    38      76          27.7 um^2  2.3% of 1,213 um^2    5.29 um
 =====  ======  ==========  =========  ====================  ============
 
-One flip-flop a group keeps every point of the tile's core within about 15 um
-of one, as for the gates. The top's groups stand 48.4 um apart along the
+One flip-flop a group keeps every point of the tile's core within about 16 um
+of one, as for the gates. The top's groups stand 51.1 um apart along the
 strip, and a register that a change adds there (a synchronizer of two stages,
 or a two-bit count) can need two flip-flops side by side, so each top group
 holds two. A group without flip-flops is 2.59 um wide. The clock pin of each
@@ -1175,6 +1177,12 @@ an extra bench of the ``regs`` and ``grind_drain`` runs. That bench counts
 for the mutant check but not at a release, where the mutant remains a
 survivor.
 
+The table lists the survivors of release 1.x, with line numbers of the
+present RTL. A draw on the RTL of run tile-11 left at the tile the same
+three survivors (28 of 30 and 19 of 20), and at the top five of the seven
+below (28 of 30 and 15 of 20). The external layer's first-word survivor
+could not recur there, because a clock gate now loads that register.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 30 62
@@ -1189,7 +1197,7 @@ survivor.
        less-double result always has its borrow bit set and is never
        selected.
    * - Tile
-     - ``fst_tile_control.sv:267``, bit 4 of the next constant index outside
+     - ``fst_tile_control.sv:268``, bit 4 of the next constant index outside
        a batch
      - The index reaches the datapath only through the load path and the
        constant add, which are used only in a batch. In setup and output
@@ -1211,7 +1219,7 @@ survivor.
      - ``fst_nonce_test.sv:204``, tile 10's permutation flag stuck at 0
      - Permutation jobs go to row A only, so tile 10 never sets the flag.
    * - Top
-     - ``fst_tile_control.sv:196``, tile 11's setup match stuck at 1
+     - ``fst_tile_control.sv:200``, tile 11's setup match stuck at 1
      - In idle the count end compares with 31, but the count is always 0 in
        idle and never advances there.
    * - Top

@@ -164,24 +164,25 @@ module fst_tile_control (
     end
   end
 
-  // One gate a word, so that no word needs a hold multiplexer
+  // One gate for the bank
+  // A gate for each word made 16 small gated trees over the same registers,
+  // whose rules the global router had to drop for congestion, and whose
+  // enable decode missed the gate's early clock by 101.8 ps (run tile-11).
+  logic job_clock;
+
+  fst_clock_gate u_job_gate (
+    .clk         (clk),
+    .enable      (job_state),
+    .test_enable (test_mode),
+    .gated_clk   (job_clock)
+  );
+
   for (genvar lane = 0; lane < 16; lane++) begin : gen_job_word
-    logic word_clock;
-
-    fst_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (job_state && state_lane_q == 4'(lane)),
-      .test_enable (test_mode),
-      .gated_clk   (word_clock)
-    );
-
-    logic [30:0] word_q;
-
-    always_ff @(posedge word_clock) begin
-      word_q <= job_data_q[30:0];
+    always_ff @(posedge job_clock) begin
+      if (state_lane_q == 4'(lane)) begin
+        job_word_q[lane] <= job_data_q[30:0];
+      end
     end
-
-    assign job_word_q[lane] = word_q;
   end
 
   // ===========================================================================

@@ -119,3 +119,44 @@ the hold buffers. In the stage it came before the legalization, so it found
 little (two resizes), and the stage again ended at -101.8 ps. The route
 stage starts with its own repair on the saved database, so the stage was
 not run a third time.
+
+5. Route
+========
+
+The route stage stopped in its incremental global route after the timing
+repair, 70 minutes in::
+
+    [INFO RSZ-0032] Inserted 738 hold buffers.
+    max displacement           22.9 u
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_control.gen_job_word\[13\].u_gate.gated_clk
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The first global route had found no overflow at 40.0% usage (36.7% in
+release 1.0), and its repair had brought setup from -141.1 ps to +3.1 ps
+with 106 resizes and 10 buffers, so the stop came from the hold buffers and
+the legalization after them, at 66% utilization against 63% in release 1.0.
+The only nets whose rules the router dropped for congestion, in every
+incremental route, were the 16 gated trees of the job words, one for each
+word over the same 496 registers, and the worst path after the clock tree
+was one of their enables. The job words therefore go back to one gate with
+hold multiplexers (about 50 um^2 more), and the tile's incremental global
+routes now hand what overflow is left to the detailed router, as the top's
+do. The tile was started again from synthesis with both changes (section
+6).
+
+6. Two builds
+=============
+
+A second build of the same commit at eight threads in a folder of its own
+(``make BUILD_DIR=build/repeat20 NUM_CORES=8``, at lower priority beside
+the first) gave byte-identical results through the clock tree::
+
+    equal      1_synth.v 61bced9f...
+    equal      2_floorplan.odb b779c4c1...
+    equal      3_pdn.odb c0c7dee2...
+    equal      4_place.odb 38c1e8fb...
+    equal      5_cts.odb aa2d6358...
+    compare_builds.sh: 5 equal, 0 different
+
+The later stages were not compared, since the first build stopped in
+routing.

@@ -25,6 +25,12 @@ set south_pin_layer     M3
 # -----------------------------------------------------------------------------
 set min_routing_layer   M2
 set max_routing_layer   M5
+
+# The incremental global routes after repair hand what overflow is left to
+# the detailed router. After the timing repair of run tile-11 (738 hold
+# buffers, cells legalized up to 22.9 um away) the stage stopped there with
+# GRT-0232 at 40% usage overall.
+set groute_allow_congestion 1
 set supply_pin_layer    M5
 
 # -----------------------------------------------------------------------------
