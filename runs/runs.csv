@@ -31,4 +31,6 @@ tile-eco-4,2026-12-28,8cefc27,fst_tile,incremental global and detailed route of 
 top-eco-1,2026-12-28,277d847,monal_fst,metal-only change on release 1.0's top (CONFIG metal revision): 13 spare gates and 28 nets routed in 2.0 min with 0 violations; frozen check 12 of 12,6.7,0.0,19.3,,0,,
 top-eco-2,2026-12-28,d629459,monal_fst,metal-only change of top-eco-1 with the stage's check of the spliced database: 4 M3 corner-spacing markers on patch nets in round 1 and 1 in round 2 and none in round 3 (4.5 min); routing and frozen checks pass; figures recorded,6.7,0.0,19.3,,0,,
 release-1.1,2026-12-28,31e4a72,both,make -j3 signoff at d629459 (tile and top sign-off with the release bars: SIGNOFF PASS 28 and 31 checks) and make signoff-checks at 31e4a72 after the idle-power fix (13 of 14 own checks; routed trunk fails as pending),6.7,0.0,19.3,,0,,
-tile-eco-5,2026-12-28,uncommitted,fst_tile,ECO stage trial on a copy of the release 1.0 route with the 28 clock nets' rules lifted for the detailed route (uncertainty +20/+8 ps; hold margin 0 ps; 4 threads): 5 hold buffers and 5 swaps; 25 then 1 then 0 violations in 48.3 min; no DRT-1231; round kept; rules restored but every clock wire comes back tapered and one new M5 wire lies 0.024 um from a full-rule clock wire,,,,,0 (router),,
+tile-eco-5,2026-12-28,248530a,fst_tile,ECO stage trial on a copy of the release 1.0 route with the 28 clock nets' rules lifted for the detailed route (uncertainty +20/+8 ps; hold margin 0 ps; 4 threads): 5 hold buffers and 5 swaps; 25 then 1 then 0 violations in 48.3 min; no DRT-1231; round kept; rules restored but every clock wire comes back tapered and one new M5 wire lies 0.024 um from a full-rule clock wire,,,,,0 (router),,
+tile-11,2026-12-28,f5a91ee,fst_tile,revision 1 area recovery (xp cells; Han-Carlson adders; clock gates for hold multiplexers): synthesis 7494 um2 with scan flops; placement and clock tree; route stopped on GRT-0232 after the timing repair; second build byte-identical through the clock tree,-101.8,-982.5,5.6,,,7585.2,68696
+top-15,2026-12-28,f5a91ee,monal_fst,floorplan and placement on the placed views of the tile-11 tile: die 694.656 x 336.690 um (233884 um2); clock tree on those views not judged,3.2,0.0,9.0,,,1362.3,9693

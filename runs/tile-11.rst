@@ -7,7 +7,8 @@ Release 2.0 must fit a die of at most 250,300 um^2, a tenth below release
 tile's synthesized cell area, from which its floorplan sets the outline,
 must fall from 9,065 um^2 to about 8,040 um^2. This run found where the
 area was, made one set of changes that the breakdown justified, and built
-the tile by make from commit ``380eefe`` on eight threads.
+the tile by make on eight threads from commit ``380eefe``, with the repair
+change of ``f5a91ee`` for the clock tree.
 
 1. Breakdown of release 1.0's tile
 ==================================
