@@ -290,9 +290,9 @@ case. The findings are listed below.
      - medium
      - The budget is a synthesized tile cell area of about 8,040 um^2 or
        less, judged at the floorplan. Repair buffers are not a lever.
-     - Run tile-11's floorplan: 7,494 um^2 with the scan flops, a tile of
-       80.784 x 161.460 um. The top's floorplan on the new tile is still to
-       run.
+     - Run tile-12's floorplan: 7,585 um^2 with the scan flops, a tile of
+       81.216 x 162.540 um. Run top-15's floorplan on that tile: a die of
+       698.112 x 338.850 um, 236,555 um^2.
    * - BR-4
      - A die target held as a sign-off goal would, if missed, leave a
        pending row that fails a ``--release`` run, although a thrice-missed
@@ -301,7 +301,8 @@ case. The findings are listed below.
      - The die target is a project check (``die_area``, no colon in the
        key), and the goal joins the 2.0 configuration only once met.
      - ``scripts/check_die_area.py`` fails on release 1.0's top (278,125
-       um^2). The check on the 2.0 top is still to run.
+       um^2) and passes on run top-15's floorplan (236,555 um^2). The check
+       on the routed 2.0 top is still to run.
    * - BR-5
      - A worktree of a release commit under the build folder finds no lock
        folder, so its sign-off reports the lock check N/A, and a relative

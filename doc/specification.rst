@@ -699,8 +699,8 @@ The plan's estimate of about 3,900 um^2 of cells gives 6,500 um^2 and about
 57 x 114 um. In releases 1.0 and 1.1 the synthesized tile with its scan
 flip-flops has A_c = 9,065 um^2 (run tile-04), which gives a core of 15,117
 um^2 and a die of 88.56 x 177.12 um. Base-layer revision 1 maps the tile for
-area (section 17) to A_c = 7,494 um^2, which gives a die of 80.784 x 161.460
-um (run tile-11).
+area (section 17) to A_c = 7,585 um^2, which gives a die of 81.216 x 162.540
+um (run tile-12).
 
 The 70 chain pins of each side use M4 in the third of the west and east edges
 nearest the strip, so row-end routes stay short. The east pins lie at exactly
@@ -753,10 +753,10 @@ top-08) and is not a target, since the requirements fix the starting
 utilization of the tile alone.
 
 Base-layer revision 1 keeps the channels, ends and edge margins. With the
-tile of 80.784 x 161.460 um a row is 8 x 80.784 + 7 x 4.032 = 674.5 um long,
+tile of 81.216 x 162.540 um a row is 8 x 81.216 + 7 x 4.032 = 677.9 um long,
 and the strip grows to 32 rows (8.64 um) because its width falls. The die is
-694.656 x 336.690 um, 233,884 um^2, against 278,125 um^2 in release 1.0
-(floorplan of run top-15). The die target of release 2.0 is 250,300 um^2, a
+698.112 x 338.850 um, 236,555 um^2, against 278,125 um^2 in release 1.0
+(floorplan of run top-15 on run tile-12's tile). The die target of release 2.0 is 250,300 um^2, a
 tenth below release 1.0's.
 
 13.3 Pins
@@ -795,7 +795,7 @@ fixed, so the placer works around them. Every spare gate and tie net is
 dont_touch, so repair never sizes or removes one, and a change must clear that
 mark on the cells it uses. The names begin with ``spare_``. The grids of
 base-layer revision 1 are given below, with their counts and areas,
-flip-flops included (placements of runs tile-11 and top-15).
+flip-flops included (placements of runs tile-12 and top-15).
 
 =====  ===========================================  ======  =====  ==========  ====  =========
 Level  Grid                                         Groups  Gates  Flip-flops  Ties  Area
@@ -806,12 +806,12 @@ Top    3 x 4 from x = 80 to 116 um, 12 um apart     12      96     24          2
 =====  ===========================================  ======  =====  ==========  ====  =========
 
 On the tile no point of the core is more than about 16 um in x or y from a
-group, and the spares take 0.21% of its 7,585 um^2 of placed cells. The
+group, and the spares take 0.21% of its 7,665 um^2 of placed cells. The
 top's main grid has two lines, on rows 8 and 24 of the strip's 32, a quarter
 of its height from each edge, and the cluster's lines are on rows 4, 12, 20
 and 28. The spares take 4.0% of the top's 1,362 um^2 of placed cells. The
 spares are counted apart from the function's cells. The placed tile has
-68,696 cells, of which 180 are spares, and the placed top 9,693 cells, of
+69,988 cells, of which 180 are spares, and the placed top 9,675 cells, of
 which 456 are spares.
 
 Release 1.1's metal-only change built ``CONFIG`` bits 8 to 10 at the register
@@ -826,7 +826,7 @@ The cluster's x range is set in the flow from the placement. In a trial on
 release 1.x's outline the 32 registers of ``cross_rdata_q`` lay between
 x = 107 and 123 um, and each then had a median of 103 spare gates within
 20 um (Manhattan), against 16 from the main grid alone. On the revision 1
-die they lie between x = 92 and 108 um (run top-15), and the range was
+die they lie between x = 91 and 107 um (run top-15), and the range was
 moved to 80 to 116 um. A change to the register port's placement must be
 followed by the cluster's range.
 
@@ -842,7 +842,7 @@ gives the counts below at 0.3645 um^2 a flip-flop.
 =====  ======  ==========  =========  ====================  ============
 Level  Groups  Flip-flops  Area       Share of cells        Group width
 =====  ======  ==========  =========  ====================  ============
-Tile   15      15          5.5 um^2   0.07% of 7,494 um^2   3.94 um
+Tile   15      15          5.5 um^2   0.07% of 7,585 um^2   3.94 um
 Top    38      76          27.7 um^2  2.3% of 1,213 um^2    5.29 um
 =====  ======  ==========  =========  ====================  ============
 
@@ -1083,20 +1083,21 @@ Base-layer revision 1 recovers the tile's area at the same clock. Its
 synthesis maps with the kit's weakest drives (the xp cells, which the flow's
 repair leaves out) and builds every carry tree as Han-Carlson, which has
 about half the cells of Kogge-Stone for one more level. Clock gates replace
-the hold multiplexers of the job words and of the external layer's word
-buffers and stored groups, and the shared read select of the context store
-is registered once for each group of four lanes, because it drives 528
-gates a bit. The table below compares the two tiles after synthesis (run
-tile-11).
+the hold multiplexers of the external layer's word buffers and stored
+groups, and the shared read select of the context store is registered once
+for each group of four lanes, because it drives 528 gates a bit. A gate for
+each job word was tried as well (run tile-11) and taken back, because its
+16 small trees crowded the global route. The table below compares the two
+tiles after synthesis (run tile-12).
 
 =====================================  ===============  ===============
 Tile after synthesis                   Releases 1.x     Revision 1
 =====================================  ===============  ===============
-Cells                                  65,958           67,856
-Cell area, scan flops counted          9,065 um^2       7,494 um^2
+Cells                                  65,958           69,202
+Cell area, scan flops counted          9,065 um^2       7,585 um^2
 Flip-flops                             8,572            8,572
-Clock gates                            11               32
-Flip-flops behind a hold multiplexer   1,213            128
+Clock gates                            11               17
+Flip-flops behind a hold multiplexer   1,213            435
 =====================================  ===============  ===============
 
 18. Targets

@@ -3,7 +3,7 @@ top-15: the top's floorplan and placement on the tile of run tile-11
 =====================================================================
 
 This trial placed the top of base-layer revision 1 on the placed views of
-run tile-11's tile (``make tile-abstract-placed``), to judge the die before
+run tile-11's tile, and again on run tile-12's (``make tile-abstract-placed``), to judge the die before
 the tile is routed. It ran by make from the files of commit ``f5a91ee`` (the top's
 spare cluster as moved below), in a build folder of its own on four threads.
 
@@ -56,3 +56,18 @@ an ideal clock (115 ps from ``core_clk`` to ``chain_out_job_data[0]`` at SS,
 against 272 ps in release 1.0's routed views), so the top's tree is built
 against the wrong tile latency and the stage says nothing of the real top.
 The top is built again on the routed tile's views.
+
+4. On run tile-12's tile
+========================
+
+Run tile-12 gives the job words one clock gate again, which adds 91 um^2 of
+synthesized cells and grows the tile to 81.216 x 162.540 um. The top's
+floorplan and placement were repeated on its placed views from commit
+``dac1eb5``::
+
+    die 698.112 x 338.850 um, strip 8.640 um (32 rows) from y 164.970, top cells 1213.3 um2, 16 tiles
+    PASS: die area 236,555 um2 within 250,300 um2
+
+The placement ends at +14.0 ps of setup and +9.6 ps of hold on those views,
+the floorplan check passes again (5,123 items), and ``cross_rdata_q`` lies
+between x = 91 and 107 um, inside the spare cluster's range.

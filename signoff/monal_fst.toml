@@ -155,7 +155,7 @@ plusargs  = ["+test=regs", "+test=grind_drain"]
 # ------------------------------------------------------------------------------
 
 # A tenth below release 1.0's 278,125 um2, met by the 2.0 floorplan
-# (694.656 x 336.690 um, 233,884 um2)
+# (698.112 x 338.850 um, 236,555 um2)
 [[goal]]
 figure = "die_area_um2"
 max    = 250300

@@ -13,10 +13,10 @@ challenges and query indices.
 Release 2.0, base-layer revision 1, is being built from this tree and is not
 signed off. It recovers area at the same clock and targets: the tile maps
 with the kit's weakest drives and Han-Carlson carry trees, and clock gates
-replace 1,085 hold multiplexers, so its synthesized area falls from 9,065
-to 7,494 um2 (scan flops counted) and its outline from 88.56 x 177.12 to
-80.784 x 161.460 um (run tile-11). The top's floorplan on that tile gives a
-die of 694.656 x 336.690 um, 233,884 um2 against the 250,300 um2 target and
+replace 589 hold multiplexers, so its synthesized area falls from 9,065
+to 7,585 um2 (scan flops counted) and its outline from 88.56 x 177.12 to
+81.216 x 162.540 um (runs tile-11 and tile-12). The top's floorplan on that tile gives a
+die of 698.112 x 338.850 um, 236,555 um2 against the 250,300 um2 target and
 release 1.0's 278,125 um2 (run top-15). Release 2.0 also reads base-layer
 revision 1 in `CONFIG` (0x0001_0010, with metal revision bits 8 to 10 from
 NOR2 gates on tie nets), adds spare flip-flops stitched into the scan
@@ -95,13 +95,14 @@ reports unless a row names a check. None of them is signed off.
 
 | Target | Limit | Release 1.0 | Release 2.0 so far | Run |
 |---|---|---|---|---|
-| Die area (own check) | <= 250,300 um2 | 278,125 um2 | 233,884 um2 (694.656 x 336.690 um) at the floorplan | top-15 |
-| Tile shape | 1:2, 60% start | 88.56 x 177.12 um, 59.8% | 80.784 x 161.460 um, 59.8% | tile-11 |
-| Tile cell area after synthesis, scan flops counted | sets the outline | 9,065 um2, 65,958 cells | 7,494 um2, 67,856 cells | tile-11 |
+| Die area (own check) | <= 250,300 um2 | 278,125 um2 | 236,555 um2 (698.112 x 338.850 um) at the floorplan | top-15 |
+| Tile shape | 1:2, 60% start | 88.56 x 177.12 um, 59.8% | 81.216 x 162.540 um, 59.8% | tile-12 |
+| Tile cell area after synthesis, scan flops counted | sets the outline | 9,065 um2, 65,958 cells | 7,585 um2, 69,202 cells | tile-12 |
 | Top's own cells after synthesis | synthesis <= 36,000 | 8,371 | 8,376 | top-15 |
 | Strip | not a target | 30 rows, 8.10 um | 32 rows, 8.64 um | top-15 |
-| SLVT share, tile | <= 32% | 22.2% placed, 21.1% routed | 32.2% placed | tile-11 |
-| `CONFIG` | reads the layout revision | 0x0000_0010 (1.1: 0x0000_0110) | 0x0001_0010 in RTL, model and top bench | tile-11 |
+| Tile setup and hold after the clock tree (flow's estimate) | >= 0 | +3.2 ps, -3.5 ps | +4.9 ps, +7.7 ps | tile-12 |
+| SLVT share, tile | <= 32% | 22.2% placed, 21.1% routed | 32.1% placed, 30.0% after the clock tree | tile-12 |
+| `CONFIG` | reads the layout revision | 0x0000_0010 (1.1: 0x0000_0110) | 0x0001_0010 in RTL, model and top bench | top bench in CI |
 
 The whole macro is about 2.6 times the planned cell count, because the tile
 maps to about 66,000 cells against the 26,000 of the plan (its 8,572 flip-flops
@@ -120,16 +121,43 @@ view (integration notes, section 2).
 
 ## Status
 
-Closed: the specification and interface documents with the design-review
-table, the reference model, the RTL of both levels (frozen, see below), both
-self-checking testbenches with coverage and mutants in CI, the sampler's
-directed bench, the winning-nonce latency check, both levels through clock
-tree, routing, the ECO stage, GDS and views (LEF, netlist, SS, TT and FF
-Liberty, each corner in a session of its own, SPEF per corner and the SDC
-of both modes, listed with their checksums by `make views`), the
-integration notes, the scan shift simulation of both routed netlists, the
-four-state simulation with a grind in the first cycle after reset, the
-idle-power check, the SLVT check and the flat check of both levels.
+Release 2.0 is not signed off, and no part of it has been through
+`signoff` with the release bars. What stands so far, at the commit that
+carries this README:
+
+- Closed in the tree and shown by a run or test: the tile's area breakdown
+  and the changes it justified (run tile-11); the tile's outline of 81.216 x
+  162.540 um from 7,585 um2 of synthesized cells (run tile-12, floorplan);
+  the die-area check, which fails on release 1.0's top; `CONFIG` at
+  0x0001_0010 with its revision gates kept by synthesis, through the model,
+  the top bench and sign-off's `design` and `bench` checks; spare
+  flip-flops on the scan chains at both levels (scan shift and floorplan
+  check of trial placements pass); the metal-only stage on 2.0's databases
+  with the spare flip-flop control patches, whose reader test runs in CI;
+  GDS written without time stamps and mirroring in database order, with two
+  builds of the tile byte-identical through the clock tree; `make
+  signoff-1.0` and `make signoff-1.1` from their commits (in the 1.1
+  worktree the lock check passes and the start checksums equal the release
+  note's); coverage and mutants on the changed RTL at the bars of release
+  1.x (tile 28 of 30 and 19 of 20, top 28 of 30 and 15 of 20, every
+  survivor one listed in the specification, section 19).
+- Open: the tile's first route (run tile-11) stopped on GRT-0232 in the
+  incremental global route after the timing repair; the tile runs again
+  with the job words back on one clock gate and residual overflow handed to
+  the detailed router (run tile-12, not finished at this commit). The top
+  has been floorplanned and placed only on the placed tile's views (run
+  top-15), so the top's route, the routed trunk, power, IR, flat timing and
+  every sign-off check of both levels are still to run, as are the spare
+  flip-flop controls through the stage, two full builds compared file by
+  file, and the clean-checkout release run. The SLVT share of the placed
+  tile is 32.1%, just over the 32% that the routed tile must meet, so the
+  routed count decides whether a threshold swap on the routed database is
+  needed. The ECO stage's repair stays off on the tile (`eco_repair`,
+  restated after run tile-eco-5), and the routed trunk stays pending until
+  the 2.0 top is routed.
+- CI ran on a clean clone of `248530a` with an empty HOME in 27 min 17 s
+  (14 passed) while the tile's route and two sign-off runs shared the
+  machine; on an idle machine it ran in 19 min at release 1.1.
 
 Release 1.0 (runs tile-10 and top-14): a clean clone ran `make -j3
 signoff NUM_CORES=8`, started at commit `85561ab` and completed at
