@@ -48,6 +48,9 @@ $(1)_ENV := BLOCK=$(1) BLOCK_DIR=$$($(1)_DIR) FLOW_DIR=flow PLATFORM_DIR=$(PLATF
             SDC_FILE=$$($(1)_SDC) MACRO_VIEWS="$$($(1)_MACRO_VIEWS)"
 $(1)_VIEW_FILES := $$(foreach view,$$($(1)_MACRO_VIEWS),$$(view).lef $$(view)_ss.lib $$(view)_ff.lib)
 
+# Route scripts, the first of them run by the stage
+$(1)_ROUTE_TCL ?= flow/common/route.tcl
+
 # Synthesis
 $$($(1)_DIR)/1_synth.stamp: FORCE
 	@$(STAMP) $$@ $$($(1)_VERILOG) flow/common/synth.tcl flow/$(1)/block.mk $$($(1)_ABC_SCRIPT) \
@@ -106,10 +109,10 @@ $$($(1)_DIR)/5_cts.odb: $$($(1)_DIR)/5_cts.stamp
 # Routing
 $$($(1)_DIR)/6_route.stamp: $$($(1)_DIR)/5_cts.odb FORCE
 	@$(STAMP) $$@ $$($(1)_DIR)/5_cts.odb $$($(1)_VIEW_FILES) $$($(1)_SDC) $(COMMON_TCL) \
-	  flow/$(1)/settings.tcl flow/common/repair.tcl flow/common/route.tcl
+	  flow/$(1)/settings.tcl flow/common/repair.tcl $$($(1)_ROUTE_TCL)
 
 $$($(1)_DIR)/6_route.odb: $$($(1)_DIR)/6_route.stamp
-	@$(RUN) $$($(1)_DIR) 6_route env $$($(1)_ENV) $(OPENROAD) flow/common/route.tcl
+	@$(RUN) $$($(1)_DIR) 6_route env $$($(1)_ENV) $(OPENROAD) $$(firstword $$($(1)_ROUTE_TCL))
 
 # ECO on the routed database
 $$($(1)_DIR)/7_eco.stamp: $$($(1)_DIR)/6_route.odb FORCE

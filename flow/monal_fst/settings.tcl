@@ -37,6 +37,16 @@ set groute_resistance_aware 1
 set legalize_displacement {150 200}
 set supply_pin_layer    M7
 
+# Trunk routed first
+# The clock range alone still let the detailed router jog the trunk onto
+# M4 and M5 among the signal wires (run top-13). The step in route.tcl of
+# this folder routes the trunk by itself and holds it as special wiring
+# while the other nets are routed. It left shorts against the held trunk in
+# run top-trunk-1, so block.mk does not use it yet.
+set trunk_net_pattern     clock_trunk_*
+set trunk_route_layers    M6-M7
+set trunk_droute_end_iter 20
+
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
