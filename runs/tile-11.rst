@@ -161,3 +161,22 @@ the first) gave byte-identical results through the clock tree::
 
 The later stages were not compared, since the first build stopped in
 routing.
+
+7. Run tile-12
+==============
+
+The tile built again from synthesis at commit ``dac1eb5`` (eight threads)
+synthesizes to 7,585 um^2 with the scan flops (69,202 cells, 17 clock
+gates) and a die of 81.216 x 162.540 um. Its clock-tree stage ends at +4.9
+ps of setup and +7.7 ps of hold (SLVT 30.0%), against -101.8 ps in run
+tile-11. The global route's repair ended at -36.7 ps of setup on the
+global-route estimate and +7.5 ps of hold, at 67.0% utilization and 29.2%
+SLVT, and the detailed route finished with no violation and no antenna
+violation (344,411 um of wire)::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+
+The stage was still placing fill when this record was written. The ECO,
+extraction, final and views stages, the tile's sign-off and its own
+checks were not run, so no slack after routing is known yet.

@@ -144,7 +144,9 @@ carries this README:
 - Open: the tile's first route (run tile-11) stopped on GRT-0232 in the
   incremental global route after the timing repair; the tile runs again
   with the job words back on one clock gate and residual overflow handed to
-  the detailed router (run tile-12, not finished at this commit). The top
+  the detailed router (run tile-12): its clock tree ends at +4.9 ps and
+  +7.7 ps and its detailed route has no violation, while its ECO, final,
+  views and sign-off stages had not run at this commit. The top
   has been floorplanned and placed only on the placed tile's views (run
   top-15), so the top's route, the routed trunk, power, IR, flat timing and
   every sign-off check of both levels are still to run, as are the spare
