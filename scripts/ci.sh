@@ -81,6 +81,12 @@ step tile_place make ci-flow NUM_CORES="$FLOW_CORES"
 step eco_patch_reader env PATCH_DB=build/flow/fst_tile/4_place.odb PATCH_DIR="$CI_DIR/patch_reader" \
   openroad -no_init -no_splash -exit tests/eco/patch_reader.tcl
 
+# The ECO stage's restore of the clock rules' wires and its gap check, on
+# wires drawn on the placed tile: it puts a rule's wire back and flags a
+# gap under the rule's spacing, a moved clock wire and an unknown net.
+step eco_wires env WIRES_DB=build/flow/fst_tile/4_place.odb WIRES_DIR="$CI_DIR/eco_wires" \
+  openroad -python -exit tests/eco/eco_wires_test.py
+
 # -----------------------------------------------------------------------------
 # Early sign-off of both levels
 # -----------------------------------------------------------------------------

@@ -22,6 +22,9 @@ foreach {name value} {
   eco_setup_margin     5
   eco_hold_margin      10
   eco_lift_rules       {}
+  eco_setup_swap       1
+  eco_port_buffers     {}
+  eco_port_buffer_cell BUFx6f_ASAP7_75t_R
   min_clock_layer      M4
 } {
   if {![info exists $name]} {
@@ -198,6 +201,147 @@ proc eco_hold_swap {hold_margin setup_margin} {
   }
   puts "eco hold swap: [llength $endpoints] endpoints under the margin, $swapped cells swapped"
   return $swapped
+}
+
+# Faster flavours of a master, fastest first
+proc eco_faster_masters {name} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> stem flavour]} {
+    return {}
+  }
+  set masters {}
+  foreach faster [dict get {L {SL R} R {SL} SL {}} $flavour] {
+    lappend masters [[ord::get_db] findMaster $stem$faster]
+  }
+  return $masters
+}
+
+# Setup by faster flavours along the paths under the margin
+# The flavours share one layout, so a swap needs neither legalization nor
+# new routes, and the parasitics stay as extracted. A swap stands where it
+# raises the endpoint's setup slack, keeps the cell's hold slack above the
+# margin (or where it was) and its slew inside 90% of the limit. Hold is
+# judged per swap with scan enable low, since a change of case analysis
+# times the whole block again; with it high it is judged once at the end,
+# and if the worst hold slack there fell under the margin every swap is
+# taken back. Each swap is listed in REPORT.
+proc eco_setup_swap {setup_margin hold_margin report} {
+  set block [ord::get_db_block]
+  set scan_enable [get_ports scan_en]
+  set slew_limit [expr {0.9 * [sta::time_sta_ui [sta::max_slew_check_limit]]}]
+  set_case_analysis 1 $scan_enable
+  set shift_hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set_case_analysis 0 $scan_enable
+  set paths [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100000 -endpoint_path_count 1]
+  set endpoints [lmap path $paths {get_property $path endpoint}]
+  set lines {}
+  set swaps {}
+  foreach endpoint $endpoints {
+    set path [find_timing_paths -path_delay max -to $endpoint]
+    set start [get_property $path startpoint]
+    set drivers {}
+    foreach pin [[$path path] pins] {
+      if {$pin eq $start} {
+        break
+      }
+      if {[$pin is_driver]} {
+        lappend drivers $pin
+      }
+    }
+    foreach pin $drivers {
+      set slack [eco_pin_slack $endpoint max]
+      if {$slack >= $setup_margin} {
+        break
+      }
+      set inst [$block findInst [get_full_name [$pin instance]]]
+      set net  [$block findNet [get_full_name [$pin net]]]
+      if {$inst eq "NULL" || $net eq "NULL" || [$inst isDoNotTouch] || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      set master [$inst getMaster]
+      if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]]} {
+        continue
+      }
+      set hold_before [eco_pin_slack $pin min]
+      set slew_before [get_property $pin slew_max]
+      foreach faster [eco_faster_masters [$master getName]] {
+        $inst swapMaster $faster
+        if {[eco_pin_slack $endpoint max] > $slack
+            && [eco_pin_slack $pin min] >= min($hold_margin, $hold_before)
+            && [get_property $pin slew_max] <= max($slew_before, $slew_limit)} {
+          lappend lines [format "%s %s %s %s %.1f %.1f" [$inst getName] [$master getName] [$faster getName] \
+            [get_full_name $endpoint] $slack [eco_pin_slack $endpoint max]]
+          lappend swaps $inst $master
+          break
+        }
+        $inst swapMaster $master
+      }
+    }
+  }
+  set_case_analysis 1 $scan_enable
+  set shift_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set_case_analysis 0 $scan_enable
+  set channel [open $report w]
+  puts $channel "# eco setup swaps: cell, master before, master after, endpoint, endpoint setup slack before and after (ps)"
+  puts $channel [join $lines \n]
+  if {$shift_hold < min($hold_margin, $shift_hold_before)} {
+    foreach {inst master} $swaps {
+      $inst swapMaster $master
+    }
+    puts $channel [format "# taken back: hold slack with scan enable high %.1f ps, %.1f ps before" \
+      $shift_hold $shift_hold_before]
+    puts "eco setup swap: hold with scan enable high fell to $shift_hold ps, [expr {[llength $swaps] / 2}] swaps taken back"
+    set swaps {}
+  }
+  close $channel
+  set swapped [expr {[llength $swaps] / 2}]
+  puts "eco setup swap: [llength $endpoints] endpoints under the margin, $swapped cells swapped"
+  return $swapped
+}
+
+# A buffer beside each named input port whose net breaks the slew limit
+# Repair does not buffer a port's own net, and the flow's port buffers
+# leave out the test ports, which every mode holds by case analysis, so
+# a long test port net keeps the port's drive. The buffer goes beside the
+# port's pin, 1 um inside the core, and drives every load of the net.
+# Slews are judged with the test ports free, as repair sees them.
+proc eco_port_buffers {ports master} {
+  set block [ord::get_db_block]
+  set test_ports [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_ports
+  set limit [expr {0.9 * [sta::time_sta_ui [sta::max_slew_check_limit]]}]
+  set core [$block getCoreArea]
+  set inserted {}
+  foreach name $ports {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "eco port buffers: no port $name"
+    }
+    set net [$bterm getNet]
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst <= $limit} {
+      puts [format "eco port buffers: %s worst load slew %.1f ps, within %.1f ps" $name $worst $limit]
+      continue
+    }
+    set box [$bterm getBBox]
+    set inside [ord::microns_to_dbu 1.0]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inside), [$core xMax] - $inside)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inside), [$core yMax] - $inside)}]
+    insert_buffer -net [$net getName] -buffer_cell $master \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_${name}_buffer -net_name eco_${name}_net
+    puts [format "eco port buffers: %s worst load slew %.1f ps over %.1f ps, %s inserted at (%.3f, %.3f)" \
+      $name $worst $limit $master [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    lappend inserted $name
+  }
+  set_case_analysis 0 $test_ports
+  return $inserted
 }
 
 # Signal nets of two pins or more without a wire
@@ -465,6 +609,33 @@ proc eco_detailed_route {attempts end_iter drc_report} {
   error "detailed routing still stops on pins without access after $attempts attempts"
 }
 
+# The lifted rules' wires put back, in a session of its own
+# flow/common/eco_wires.py puts back each lifted net's wire from the
+# round's starting database where the route kept its shapes, and lists
+# the gaps from the round's nets to those wires under the rules' spacing.
+# Returns 0 when every wire came back and no gap was found.
+proc eco_wires {database reference lifted changed report} {
+  set stem [file rootname $report]
+  foreach {file names} [list ${stem}_lifted.txt $lifted ${stem}_changed.txt $changed] {
+    set channel [open $file w]
+    puts $channel [join $names \n]
+    close $channel
+  }
+  set status [catch {exec openroad -python -exit $::env(FLOW_DIR)/common/eco_wires.py $database $reference \
+    ${stem}_lifted.txt ${stem}_changed.txt $report >@ stdout 2>@ stderr} message options]
+  if {$status == 0} {
+    return 0
+  }
+  set code [lindex [dict get $options -errorcode] 0]
+  if {$code eq "CHILDSTATUS"} {
+    set exit [lindex [dict get $options -errorcode] 2]
+    if {$exit == 1} {
+      return 1
+    }
+  }
+  error "eco wires: the script did not finish: $message"
+}
+
 proc eco_drop {round reason} {
   set channel [open $::reports/7_eco_dropped.txt w]
   puts $channel "eco round $round dropped: $reason"
@@ -475,8 +646,11 @@ proc eco_drop {round reason} {
 # The routed database goes on unchanged
 # The copy keeps the routed database's date, which would make the stage
 # run again on every make.
-proc eco_pass_on {} {
-  file copy -force $::block_dir/6_route.odb $::block_dir/7_eco.odb
+proc eco_pass_on {{source ""}} {
+  if {$source eq ""} {
+    set source $::block_dir/6_route.odb
+  }
+  file copy -force $source $::block_dir/7_eco.odb
   file mtime $::block_dir/7_eco.odb [clock seconds]
 }
 
@@ -511,7 +685,32 @@ set misses [eco_timing_misses]
 puts "eco: $electrical electrical violations with the test ports free, timing misses $misses"
 eco_reports
 
+# Setup, by faster flavours first
+# The swaps change no layout, so a block whose misses they remove needs no
+# round of routing.
+set setup_swaps 0
+file delete -force $reports/7_eco_setup_swaps.txt
+if {$eco_setup_swap && [dict get $misses setup]} {
+  set setup_swaps [eco_setup_swap $eco_setup_margin $eco_hold_margin $reports/7_eco_setup_swaps.txt]
+  if {$setup_swaps > 0} {
+    eco_summary swapped
+    set misses [eco_timing_misses]
+  }
+}
+# A dropped round leaves the swapped database
+set fallback $block_dir/6_route.odb
+if {$setup_swaps > 0} {
+  set fallback $block_dir/7_eco_swapped.odb
+  write_db $fallback
+}
+
 if {!$eco_repair || ($electrical == 0 && ![dict get $misses setup] && ![dict get $misses hold])} {
+  if {$setup_swaps > 0} {
+    puts "eco: $setup_swaps faster flavours and no other change, misses left $misses"
+    eco_pass_on $fallback
+    eco_reports
+    exit
+  }
   if {$eco_repair} {
     puts "eco: nothing to repair, 7_eco.odb is the routed database"
   } else {
@@ -572,6 +771,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -start_incremental
 
   # Electrical
+  if {$electrical > 0 && $eco_port_buffers ne {}} {
+    eco_port_buffers $eco_port_buffers $eco_port_buffer_cell
+  }
   if {$electrical > 0} {
     unset_case_analysis [get_ports test_mode]
     flow_repair_design
@@ -684,6 +886,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -end_incremental {*}$congestion -congestion_report_file $reports/7_eco_congestion.rpt
   set dropped ""
   set checked {}
+  set rules [dict create]
   if {$open > 0} {
     set rules [eco_lift_rules $eco_lift_rules]
     set failed [catch {eco_detailed_route $eco_route_attempts $eco_droute_end_iter $reports/7_eco_drc.rpt} result]
@@ -721,6 +924,19 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   # Extraction and reports
   write_db $block_dir/7_eco.odb
+
+  # The rules' own wires back, and the gaps to them
+  # The database in memory keeps the router's tapered wires, so a round
+  # that lifted rules is the last one.
+  set last 0
+  if {[dict size $rules] > 0} {
+    set status [eco_wires $block_dir/7_eco.odb $reference [dict keys $rules] $checked $reports/7_eco_wires.txt]
+    if {$status != 0} {
+      eco_drop $round "the clock rules' wires did not come back as they were, see 7_eco_wires.txt"
+      break
+    }
+    set last 1
+  }
   eco_extract $block_dir/7_eco.odb $block_dir/7_eco.spef
   eco_summary "round $round"
   puts [format "eco round %d: %.1f min" $round [expr {([clock seconds] - $start) / 60.0}]]
@@ -730,7 +946,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   set electrical [eco_electrical]
   set misses [eco_timing_misses]
-  if {$electrical == 0 && ![dict get $misses setup] && ![dict get $misses hold]} {
+  if {$last || ($electrical == 0 && ![dict get $misses setup] && ![dict get $misses hold])} {
     break
   }
 }
@@ -739,8 +955,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 # Result
 # -----------------------------------------------------------------------------
 if {$kept == 0} {
-  puts "eco: no round kept, 7_eco.odb is the routed database"
-  eco_pass_on
+  if {$setup_swaps > 0} {
+    puts "eco: no round kept, 7_eco.odb is the routed database with $setup_swaps faster flavours"
+  } else {
+    puts "eco: no round kept, 7_eco.odb is the routed database"
+  }
+  eco_pass_on $fallback
   exit
 }
 puts "eco: $kept rounds kept in 7_eco.odb"
