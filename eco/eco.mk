@@ -23,7 +23,7 @@ define metal_level
 $(1)/7_eco.stamp: $(3) $(4) $(wildcard $(5).lef) FORCE
 	@$(STAMP) $$@ $(3) $(4) $(6) $(foreach view,$(5),$(view).lef $(view)_ss.lib $(view)_ff.lib) \
 	  $$($(2)_SDC) $(COMMON_TCL) flow/$(2)/settings.tcl flow/common/metal_eco.tcl \
-	  flow/common/metal_patch.tcl flow/common/metal_route.tcl flow/common/metal_check.tcl
+	  flow/common/metal_patch.tcl flow/common/metal_route.tcl flow/common/metal_check.tcl flow/common/held_route.tcl
 
 $(1)/7_eco.odb: $(1)/7_eco.stamp
 	@$(RUN) $(1) 7_metal env BLOCK=$(2) BLOCK_DIR=$(1) $(METAL_ENV) SDC_FILE=$$($(2)_SDC) \

@@ -4,6 +4,7 @@
 source $::env(FLOW_DIR)/common/platform.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/common/repair.tcl
+source $::env(FLOW_DIR)/common/held_route.tcl
 source $::env(FLOW_DIR)/$::env(BLOCK)/settings.tcl
 set block_dir $::env(BLOCK_DIR)
 set reports   $block_dir/reports
@@ -25,6 +26,11 @@ foreach {name value} {
   eco_setup_swap       1
   eco_port_buffers     {}
   eco_port_buffer_cell BUFx6f_ASAP7_75t_R
+  eco_clock_slew_limit {}
+  eco_route_held       0
+  eco_held_rounds      5
+  eco_clock_leaf_rule  eco_clock_leaf
+  eco_reroute_nets     {}
   min_clock_layer      M4
 } {
   if {![info exists $name]} {
@@ -153,7 +159,7 @@ proc eco_pin_slack {pin side} {
 # inside 90% of the limit.
 proc eco_hold_swap {hold_margin setup_margin} {
   set block [ord::get_db_block]
-  set slew_limit [expr {0.9 * [sta::time_sta_ui [sta::max_slew_check_limit]]}]
+  set slew_limit [expr {0.9 * [sta::max_slew_check_limit]}]
   set paths [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1]
   set endpoints [lmap path $paths {get_property $path endpoint}]
   set swapped 0
@@ -227,7 +233,7 @@ proc eco_faster_masters {name} {
 proc eco_setup_swap {setup_margin hold_margin report} {
   set block [ord::get_db_block]
   set scan_enable [get_ports scan_en]
-  set slew_limit [expr {0.9 * [sta::time_sta_ui [sta::max_slew_check_limit]]}]
+  set slew_limit [expr {0.9 * [sta::max_slew_check_limit]}]
   set_case_analysis 1 $scan_enable
   set shift_hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
   set_case_analysis 0 $scan_enable
@@ -308,7 +314,7 @@ proc eco_port_buffers {ports master} {
   set block [ord::get_db_block]
   set test_ports [get_ports {scan_en test_mode}]
   unset_case_analysis $test_ports
-  set limit [expr {0.9 * [sta::time_sta_ui [sta::max_slew_check_limit]]}]
+  set limit [expr {0.9 * [sta::max_slew_check_limit]}]
   set core [$block getCoreArea]
   set inserted {}
   foreach name $ports {
@@ -342,6 +348,79 @@ proc eco_port_buffers {ports master} {
   }
   set_case_analysis 0 $test_ports
   return $inserted
+}
+
+# Clock nets whose sinks break the clock slew limit at TT
+# The slew limit holds at the typical corner, which this session does not
+# load, so flow/common/eco_clock_slew.tcl finds the nets in a session of its
+# own on DATABASE and its parasitics SPEF. Returns the nets' names.
+proc eco_slow_clock_nets {database spef limit} {
+  set output $::reports/7_eco_clock_slew.txt
+  file delete -force $output
+  exec env ECO_DB=$database ECO_SPEF=$spef ECO_LIMIT=$limit ECO_OUTPUT=$output FLOW_CORNERS=tt \
+    openroad -no_init -no_splash -exit -threads [ord::thread_count] $::env(FLOW_DIR)/common/eco_clock_slew.tcl \
+    > $::reports/7_eco_clock_slew.log 2>@1
+  set names {}
+  set done ""
+  set channel [open $output]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^done (\d+)$} $line -> done]} {
+      continue
+    }
+    if {![regexp {^(\S+) (\S+) (\d+)$} $line -> name worst count]} {
+      error "eco clock slew: unread line in $output: $line"
+    }
+    puts "eco clock slew: $name, $count sinks over $limit ps at TT, worst $worst ps"
+    lappend names $name
+  }
+  close $channel
+  if {$done eq "" || $done != [llength $names]} {
+    error "eco clock slew: $output is incomplete"
+  }
+  return $names
+}
+
+# A rule of double width and spacing on M2 to M5, made once
+# The leaf nets of the clock tree are routed on M2 and M3, which the global
+# router keeps for leaf nets whatever the clock's layer range, and their
+# resistance sets the sinks' slew. Twice the width halves it.
+proc eco_leaf_rule {name} {
+  set block [ord::get_db_block]
+  set rule [$block findNonDefaultRule $name]
+  if {$rule ne "NULL"} {
+    return $rule
+  }
+  set rule [odb::dbTechNonDefaultRule_create $block $name]
+  foreach layer_name {M2 M3 M4 M5} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set layer_rule [odb::dbTechLayerRule_create $rule $layer]
+    $layer_rule setWidth   [expr {2 * [$layer getWidth]}]
+    $layer_rule setSpacing [expr {2 * [$layer getSpacing]}]
+  }
+  return $rule
+}
+
+# Nets to route again, marked for the incremental global route
+# A net whose pins stay as they are is not rerouted by the incremental
+# global route, so each one's driver is disconnected and connected again.
+proc eco_mark_nets {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: no net $name to route again"
+    }
+    set iterms [$net getITerms]
+    set iterm [lindex $iterms 0]
+    foreach candidate $iterms {
+      if {[$candidate isOutputSignal]} {
+        set iterm $candidate
+        break
+      }
+    }
+    $iterm disconnect
+    $iterm connect $net
+  }
 }
 
 # Signal nets of two pins or more without a wire
@@ -406,6 +485,8 @@ proc eco_wire_data {net} {
 }
 
 # Non-default rules off for the detailed route, for the rules named
+# Only nets with a wire are lifted: a net that the round routes again
+# keeps its rule.
 # The route stage tapers the clock nets' pin shapes to the default rule,
 # but the router reads those tapered wires back as wires of the tree
 # builder's rule and judges them at its double spacing. On the tile that
@@ -421,12 +502,88 @@ proc eco_lift_rules {patterns} {
       continue
     }
     set name [$rule getName]
-    if {[lsearch -exact [lmap pattern $patterns {string match $pattern $name}] 1] >= 0} {
+    if {[$net getWire] ne "NULL" && [lsearch -exact [lmap pattern $patterns {string match $pattern $name}] 1] >= 0} {
       dict set rules [$net getName] [list $rule [eco_wire_data $net]]
       $net setNonDefaultRule NULL
     }
   }
   return $rules
+}
+
+# The nets of the rules named, as eco_lift_rules returns them, with their
+# rules left on
+proc eco_rule_nets {patterns} {
+  set rules [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$net getWire] ne "NULL"
+        && [lsearch -exact [lmap pattern $patterns {string match $pattern [$rule getName]}] 1] >= 0} {
+      dict set rules [$net getName] [list $rule [eco_wire_data $net]]
+    }
+  }
+  return $rules
+}
+
+# Regions for the router's check of the round's nets
+# Each net's cells and ports, 2 um around, merged where they overlap and
+# cut into squares of at most 30 um, since the check of a whole tile did
+# not fit in memory (run tile-eco-5).
+proc eco_check_boxes {names} {
+  set block [ord::get_db_block]
+  set margin [ord::microns_to_dbu 2.0]
+  set boxes {}
+  foreach name $names {
+    set net [$block findNet $name]
+    set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
+    set shapes {}
+    foreach iterm [$net getITerms] {
+      lappend shapes [[$iterm getInst] getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend shapes [$bterm getBBox]
+    }
+    foreach box $shapes {
+      set x0 [expr {min($x0, [$box xMin])}]; set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]; set y1 [expr {max($y1, [$box yMax])}]
+    }
+    lappend boxes [list [expr {int($x0) - $margin}] [expr {int($y0) - $margin}] \
+                        [expr {int($x1) + $margin}] [expr {int($y1) + $margin}]]
+  }
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set result {}
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      set index 0
+      foreach other $result {
+        lassign $other a0 b0 a1 b1
+        if {$x0 <= $a1 && $a0 <= $x1 && $y0 <= $b1 && $b0 <= $y1} {
+          lset result $index [list [expr {min($x0, $a0)}] [expr {min($y0, $b0)}] \
+                                   [expr {max($x1, $a1)}] [expr {max($y1, $b1)}]]
+          set merged 1
+          break
+        }
+        incr index
+      }
+      if {$index == [llength $result]} {
+        lappend result $box
+      }
+    }
+    set boxes $result
+  }
+  set side [ord::microns_to_dbu 30.0]
+  set squares {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    for {set x $x0} {$x < $x1} {incr x $side} {
+      for {set y $y0} {$y < $y1} {incr y $side} {
+        lappend squares [list $x $y [expr {min($x + $side, $x1)}] [expr {min($y + $side, $y1)}]]
+      }
+    }
+  }
+  puts "eco check boxes: [llength $names] nets, [llength $boxes] regions, [llength $squares] squares"
+  return $squares
 }
 
 # Rules back on, and the names of the nets whose wires changed
@@ -770,6 +927,22 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   global_route -start_incremental
 
+  # Nets routed again: those that the settings name, and clock leaf nets
+  # over the slew limit, which get the wide rule
+  set forced $eco_reroute_nets
+  if {$eco_clock_slew_limit ne "" && $round == 1} {
+    set leaves [eco_slow_clock_nets $fallback $block_dir/7_eco_before.spef $eco_clock_slew_limit]
+    set rule [eco_leaf_rule $eco_clock_leaf_rule]
+    foreach name $leaves {
+      [$block findNet $name] setNonDefaultRule $rule
+    }
+    lappend forced {*}$leaves
+  }
+  if {$forced ne {}} {
+    eco_mark_nets $forced
+    puts "eco round $round: [llength $forced] nets to route again: $forced"
+  }
+
   # Electrical
   if {$electrical > 0 && $eco_port_buffers ne {}} {
     eco_port_buffers $eco_port_buffers $eco_port_buffer_cell
@@ -858,6 +1031,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       dict set reroute $name 1
     }
   }
+  foreach name $forced {
+    dict set reroute $name 1
+  }
   foreach name $changed {
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
@@ -887,7 +1063,22 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set dropped ""
   set checked {}
   set rules [dict create]
-  if {$open > 0} {
+  if {$open > 0 && $eco_route_held} {
+    # The round's nets alone, every other net held (held_route.tcl); the
+    # rules' nets are not touched, and their wires are measured afterwards
+    set names {}
+    foreach name [eco_open_nets] {
+      if {$name ni $open_before} {
+        lappend names $name
+      }
+    }
+    set rules [eco_rule_nets $eco_lift_rules]
+    if {[catch {held_route $names [eco_check_boxes $names] $block_dir/7_eco_held $eco_held_rounds} result]} {
+      set dropped "held route: $result"
+    } else {
+      set checked $names
+    }
+  } elseif {$open > 0} {
     set rules [eco_lift_rules $eco_lift_rules]
     set failed [catch {eco_detailed_route $eco_route_attempts $eco_droute_end_iter $reports/7_eco_drc.rpt} result]
     set rerouted [eco_restore_rules $rules]
@@ -914,7 +1105,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # The router's check does not apply a rule's spacing to other nets, so
   # it cannot see a new wire at the default spacing from a lifted net's
   # wire. Run tile-eco-5 found one such M5 wire by a check of the geometry.
-  if {$checked ne {}} {
+  if {$checked ne {} && !$eco_route_held} {
     set markers [eco_route_check $checked $reference $reports/7_eco_check]
     if {$markers > 0} {
       eco_drop $round "$markers new markers of the router's check with the rules on"

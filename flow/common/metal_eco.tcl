@@ -4,6 +4,7 @@
 source $::env(FLOW_DIR)/common/platform.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/common/metal_patch.tcl
+source $::env(FLOW_DIR)/common/held_route.tcl
 source $::env(FLOW_DIR)/$::env(BLOCK)/settings.tcl
 set block_dir $::env(BLOCK_DIR)
 set reports   $block_dir/reports
@@ -120,141 +121,12 @@ puts "metal patch: [llength [dict get $contents moves]] pin moves, [llength $cha
 metal_estimate $changed
 metal_timing patched $sinks
 
-set channel [open $block_dir/7_metal_nets.txt w]
-puts $channel [join $changed \n]
-close $channel
-write_def $block_dir/7_metal_patched.def
 
 # -----------------------------------------------------------------------------
 # Route, splice and check
 # -----------------------------------------------------------------------------
-# The patch's nets are routed in a scratch session (metal_route.tcl), and
-# each routed net's DEF wiring is encoded again in this session's database,
-# so that every other wire and every cell, fill included, stays as it was.
-# The scratch route holds every other net as special wiring, and the
-# router does not judge the corner spacing of its new wires against those
-# (run top-eco-1 spliced four such corners on M3, which the sign-off's
-# routing check found). So the spliced database is checked around the
-# patch in a session of its own (metal_check.tcl), as the sign-off's
-# routing check does, and every marker on a patch net becomes a routing
-# obstruction on its layer for the next round, which routes the patch's
-# nets again from the patched DEF. Markers between other
-# nets are release 1.0's and are left as they are.
-proc metal_splice {routed changed} {
-  set block [ord::get_db_block]
-  set tech [[ord::get_db] getTech]
-  set wiring {}
-  set channel [open $routed]
-  set in_nets 0
-  set net_name ""
-  while {[gets $channel line] >= 0} {
-    if {!$in_nets} {
-      set in_nets [regexp {^NETS } $line]
-      continue
-    }
-    if {[regexp {^END NETS} $line]} break
-    if {[regexp {^\s*- (\S+)} $line -> name]} {
-      set net_name [expr {[lsearch -exact $changed $name] >= 0 ? $name : ""}]
-    }
-    if {$net_name ne ""} {
-      dict append wiring $net_name " $line"
-    }
-  }
-  close $channel
-
-  set spliced 0
-  foreach name $changed {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    if {![dict exists $wiring $name]} {
-      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        error "metal splice: net $name has no wiring in the routed DEF"
-      }
-      continue
-    }
-
-    # Tokens of the DEF routing statement, after the net's pin list
-    set text [dict get $wiring $name]
-    set first [string first "+ ROUTED" $text]
-    if {$first < 0} {
-      error "metal splice: net $name has no routing in the routed DEF"
-    }
-    set tokens [regexp -all -inline {\S+} [string map {( " ( " ) " ) " ; ""} [string range $text $first end]]]
-    set wire    [odb::dbWire_create $net]
-    set encoder [odb::dbWireEncoder]
-    $encoder begin $wire
-    set index 0
-    set count [llength $tokens]
-    set rect  0
-    set x 0
-    set y 0
-    while {$index < $count} {
-      set token [lindex $tokens $index]
-      switch -- $token {
-        + {
-          set keyword [lindex $tokens [incr index]]
-          if {$keyword eq "USE"} {
-            incr index 2
-            continue
-          }
-          if {$keyword ne "ROUTED"} {
-            error "metal splice: net $name has + $keyword"
-          }
-          $encoder newPath [$tech findLayer [lindex $tokens [incr index]]] ROUTED
-          incr index
-        }
-        NEW {
-          $encoder newPath [$tech findLayer [lindex $tokens [incr index]]] ROUTED
-          incr index
-        }
-        RECT {
-          set rect 1
-          incr index
-        }
-        ( {
-          set close  [lsearch -start $index -exact $tokens )]
-          set values [lrange $tokens [expr {$index + 1}] [expr {$close - 1}]]
-          set index  [expr {$close + 1}]
-          if {$rect} {
-            $encoder addRect {*}$values
-            set rect 0
-            continue
-          }
-          lassign $values new_x new_y extension
-          if {$new_x ne "*"} {
-            set x $new_x
-          }
-          if {$new_y ne "*"} {
-            set y $new_y
-          }
-          if {$extension eq ""} {
-            $encoder addPoint $x $y
-          } else {
-            $encoder addPoint $x $y $extension
-          }
-        }
-        default {
-          set via [$tech findVia $token]
-          if {$via ne "NULL"} {
-            $encoder addTechVia $via
-          } elseif {[set via [$block findVia $token]] ne "NULL"} {
-            $encoder addVia $via
-          } else {
-            error "metal splice: net $name has unread token $token"
-          }
-          incr index
-        }
-      }
-    }
-    $encoder end
-    incr spliced
-  }
-  puts "metal splice: $spliced nets wired from the scratch route"
-
-}
-
+# The patch's nets are routed with every other net held and checked around
+# the patch (held_route.tcl).
 # The region of the check: the cells on the patch's nets, widened by 5 um
 proc metal_region {changed} {
   set block [ord::get_db_block]
@@ -273,90 +145,6 @@ proc metal_region {changed} {
                [expr {int($x1) + $margin}] [expr {int($y1) + $margin}]]
 }
 
-# Markers of the router's check on the patch's nets: {type layer x1 y1 x2 y2 nets}
-proc metal_check {changed region file} {
-  set database [file rootname $file].odb
-  write_db $database
-  set log [file rootname $file].log
-  exec env METAL_CHECK_DB=$database METAL_CHECK_BOX=$region METAL_CHECK_OUT=$file \
-    openroad -no_init -no_splash -exit -threads [ord::thread_count] $::env(FLOW_DIR)/common/metal_check.tcl \
-    > $log 2>@1
-  file delete $database
-  set channel [open $log]
-  set text [read $channel]
-  close $channel
-  if {![regexp {METAL CHECK MARKERS (\d+)} $text -> total]} {
-    error "metal check: no marker count in $log"
-  }
-  set misses {}
-  set read 0
-  set type ""
-  set nets {}
-  set channel [open $file]
-  while {[gets $channel line] >= 0} {
-    if {[regexp {^violation type: (.*)$} $line -> type]} {
-      set nets {}
-    } elseif {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
-      set nets {}
-      foreach source $sources {
-        if {[regexp {^net:(.*)$} $source -> name]} {
-          lappend nets [string map {\\ ""} $name]
-        }
-      }
-    } elseif {[regexp {^\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
-      incr read
-      foreach name $nets {
-        if {[lsearch -exact $changed $name] >= 0} {
-          lappend misses [list $type $layer $x1 $y1 $x2 $y2 $nets]
-          break
-        }
-      }
-    } elseif {[string trim $line] ne ""} {
-      error "metal check: unread line in $file: $line"
-    }
-  }
-  close $channel
-  if {$read != $total} {
-    error "metal check: $read markers read from $file, the check counted $total"
-  }
-  puts "metal check: $total markers around the patch, [llength $misses] on its nets"
-  foreach miss $misses {
-    puts "metal check: miss [lindex $miss 0] on [lindex $miss 1] at ([lindex $miss 2], [lindex $miss 3]) - ([lindex $miss 4], [lindex $miss 5]): [lindex $miss 6]"
-  }
-  return $misses
-}
-
-set region [metal_region $changed]
-set blockages {}
-set rounds 5
-set started [clock seconds]
-for {set round 1} {$round <= $rounds} {incr round} {
-  set channel [open $block_dir/7_metal_blockages.txt w]
-  puts -nonewline $channel [join $blockages \n]
-  close $channel
-  exec env METAL_DEF=$block_dir/7_metal_patched.def METAL_NETS=$block_dir/7_metal_nets.txt \
-    METAL_BLOCKAGES=$block_dir/7_metal_blockages.txt \
-    METAL_OUT=$block_dir/7_metal_routed.def METAL_DRC=$reports/7_metal_drc.rpt \
-    openroad -no_init -no_splash -exit -threads [ord::thread_count] $::env(FLOW_DIR)/common/metal_route.tcl \
-    > $block_dir/logs/7_metal_route_$round.log 2>@1
-  puts [format "metal route: round %d, %d obstructions, %.1f min so far" $round [llength $blockages] \
-          [expr {([clock seconds] - $started) / 60.0}]]
-  metal_splice $block_dir/7_metal_routed.def $changed
-  set misses [metal_check $changed $region $reports/7_metal_check_$round.rpt]
-  if {[llength $misses] == 0} break
-  if {$round == $rounds} {
-    error "metal check: [llength $misses] markers on the patch's nets after $rounds rounds"
-  }
-  # An obstruction over each marker, 0.02 um wider on every side, which the
-  # patch's wires then keep their spacing from
-  set grow 0.02
-  foreach miss $misses {
-    lassign $miss type layer x1 y1 x2 y2
-    lappend blockages [list $layer \
-      [ord::microns_to_dbu [expr {$x1 - $grow}]] [ord::microns_to_dbu [expr {$y1 - $grow}]] \
-      [ord::microns_to_dbu [expr {$x2 + $grow}]] [ord::microns_to_dbu [expr {$y2 + $grow}]]]
-  }
-}
-puts [format "metal route: %.1f min, %d rounds" [expr {([clock seconds] - $started) / 60.0}] $round]
+held_route $changed [list [metal_region $changed]] $block_dir/7_metal 5
 
 write_db $block_dir/7_eco.odb

@@ -117,7 +117,8 @@ $$($(1)_DIR)/6_route.odb: $$($(1)_DIR)/6_route.stamp
 # ECO on the routed database
 $$($(1)_DIR)/7_eco.stamp: $$($(1)_DIR)/6_route.odb FORCE
 	@$(STAMP) $$@ $$($(1)_DIR)/6_route.odb $$($(1)_VIEW_FILES) $$($(1)_SDC) $(COMMON_TCL) \
-	  flow/$(1)/settings.tcl flow/common/repair.tcl flow/common/eco.tcl flow/common/eco_wires.py \
+	  flow/$(1)/settings.tcl flow/common/repair.tcl flow/common/eco.tcl flow/common/eco_wires.py flow/common/eco_clock_slew.tcl \
+	  flow/common/held_route.tcl flow/common/metal_route.tcl flow/common/metal_check.tcl \
 	  $$(wildcard flow/$(1)/eco_settings.tcl)
 
 $$($(1)_DIR)/7_eco.odb: $$($(1)_DIR)/7_eco.stamp
