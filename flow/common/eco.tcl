@@ -29,6 +29,7 @@ foreach {name value} {
   eco_clock_slew_limit {}
   eco_route_held       0
   eco_held_rounds      5
+  eco_held_end_iter    8
   eco_clock_leaf_rule  eco_clock_leaf
   eco_reroute_nets     {}
   min_clock_layer      M4
@@ -390,12 +391,17 @@ proc eco_leaf_rule {name} {
   if {$rule ne "NULL"} {
     return $rule
   }
+  # A DEF reader takes a rule only with every routing layer in it, so the
+  # other layers get their own width and spacing
   set rule [odb::dbTechNonDefaultRule_create $block $name]
-  foreach layer_name {M2 M3 M4 M5} {
-    set layer [[ord::get_db_tech] findLayer $layer_name]
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+      continue
+    }
+    set factor [expr {[$layer getName] in {M2 M3 M4 M5} ? 2 : 1}]
     set layer_rule [odb::dbTechLayerRule_create $rule $layer]
-    $layer_rule setWidth   [expr {2 * [$layer getWidth]}]
-    $layer_rule setSpacing [expr {2 * [$layer getSpacing]}]
+    $layer_rule setWidth   [expr {$factor * [$layer getWidth]}]
+    $layer_rule setSpacing [expr {$factor * [$layer getSpacing]}]
   }
   return $rule
 }
@@ -1073,7 +1079,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       }
     }
     set rules [eco_rule_nets $eco_lift_rules]
-    if {[catch {held_route $names [eco_check_boxes $names] $block_dir/7_eco_held $eco_held_rounds} result]} {
+    if {[catch {held_route $names [eco_check_boxes $names] $block_dir/7_eco_held $eco_held_rounds $eco_held_end_iter} result]} {
       set dropped "held route: $result"
     } else {
       set checked $names

@@ -196,10 +196,11 @@ proc held_check {changed boxes file} {
   return $misses
 }
 
-# Route CHANGED from the session's database in up to ROUNDS rounds, with
-# the files under STEM, and check them in BOXES. Returns the rounds run;
+# Route CHANGED from the session's database in up to ROUNDS rounds of at
+# most END_ITER router passes, with the files under STEM, and check them
+# in BOXES. Returns the rounds run;
 # stops with an error when markers are left after the last.
-proc held_route {changed boxes stem rounds} {
+proc held_route {changed boxes stem rounds {end_iter 20}} {
   set def ${stem}_patched.def
   write_def $def
   set channel [open ${stem}_nets.txt w]
@@ -211,7 +212,7 @@ proc held_route {changed boxes stem rounds} {
     set channel [open ${stem}_blockages.txt w]
     puts -nonewline $channel [join $blockages \n]
     close $channel
-    exec env METAL_DEF=$def METAL_NETS=${stem}_nets.txt METAL_BLOCKAGES=${stem}_blockages.txt \
+    exec env METAL_DEF=$def METAL_NETS=${stem}_nets.txt METAL_BLOCKAGES=${stem}_blockages.txt METAL_END_ITER=$end_iter \
       METAL_OUT=${stem}_routed.def METAL_DRC=${stem}_drc_$round.rpt \
       openroad -no_init -no_splash -exit -threads [ord::thread_count] $::env(FLOW_DIR)/common/metal_route.tcl \
       > ${stem}_route_$round.log 2>@1

@@ -150,10 +150,35 @@ puts "metal route: $obstructions obstructions"
 # every wire on M5 and above stay exactly as released.
 set_routing_layers -signal $min_routing_layer-M4
 global_route -verbose
-detailed_route -output_drc $::env(METAL_DRC) -droute_end_iter 20 -verbose 1
+# METAL_END_ITER bounds the router's passes (20 by default).
+set end_iter [expr {[info exists ::env(METAL_END_ITER)] ? $::env(METAL_END_ITER) : 20}]
+detailed_route -output_drc $::env(METAL_DRC) -droute_end_iter $end_iter -verbose 1
+# The router also counts markers between held nets, which it cannot move
+# (a held route across the whole tile met hundreds of them), so the route
+# lists the markers on the patch's nets and leaves them to the stage's
+# check of the spliced database, which turns each one on a patch net into
+# an obstruction for the next round.
 set violations [drt::detailed_route_num_drvs]
-puts "metal route: $violations violations after detailed routing"
+set own 0
 if {$violations > 0} {
-  error "metal route: the patch's nets did not route clean, see $::env(METAL_DRC)"
+  set channel [open $::env(METAL_DRC)]
+  set markers 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^violation type:} $line]} {
+      incr markers
+    } elseif {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.*)$} $source -> name] && [dict exists $changed [string map {\\ ""} $name]]} {
+          incr own
+          break
+        }
+      }
+    }
+  }
+  close $channel
+  if {$markers != $violations} {
+    error "metal route: $markers markers read from $::env(METAL_DRC), the router counted $violations"
+  }
 }
+puts "metal route: $violations violations after detailed routing, $own on the patch's nets"
 write_def $::env(METAL_OUT)
