@@ -35,4 +35,5 @@ tile-eco-5,2026-12-28,248530a,fst_tile,ECO stage trial on a copy of the release 
 tile-11,2026-12-28,f5a91ee,fst_tile,revision 1 area recovery (xp cells; Han-Carlson adders; clock gates for hold multiplexers): synthesis 7494 um2 with scan flops; placement and clock tree; route stopped on GRT-0232 after the timing repair; second build byte-identical through the clock tree,-101.8,-982.5,5.6,,,7585.2,68696
 top-15,2026-12-28,dac1eb5,monal_fst,floorplan and placement on the placed views of the tile-11 tile (die 694.656 x 336.690 um) and then of the tile-12 tile: die 698.112 x 338.850 um (236555 um2); clock tree on placed views not judged,14.0,0.0,9.6,,,1361.6,9675
 top-trunk-1,2026-12-28,40a32d4,monal_fst,route stage trial on release 1.0 5_cts with the trunk routed alone and held as special wiring (4 threads): routed-trunk check PASS with no jog (M6 665.8 um and M7 7.9 um) and 0 router violations but 151 shorts at the trunk in the router's own check cause open (held nets keep their global-route guides); step not enabled,5.9,,11.7,,151 shorts (router check),,
-tile-12,2026-12-29,dac1eb5,fst_tile,revision 1 tile with one job-word gate: synthesis 7585 um2 with scan flops; clock tree +4.9/+7.7 ps; detailed route 0 violations; later stages not run,-36.7,-102.4,7.5,0,0,,78908
+tile-12,2026-12-29,dac1eb5,fst_tile,revision 1 tile with one job-word gate: synthesis 7585 um2 with scan flops; detailed route 0 violations; final -9.9/+1.8 ps; sign-off without the release bars fails electrical (test_mode SE slew 337.8 ps) slack (-10.4 ps) clocks (71.8 ps TT clock slew at 11 sinks) routing (2 M1 spacing) and record; ECO trial 1 met setup by 7 faster flavours (+5.2 ps) but its round was dropped at 18 shorts,5.2,0.0,1.8,0,0,8496.0,78908
+top-16,2026-12-29,28dc3f1,monal_fst,top on the tile-12 ECO trial 1 views: die 698.112 x 338.850 um (236555 um2; die check PASS); detailed route 0 violations; ECO 16 faster flavours; sign-off slack check PASS (+5.25/+1.47 ps); SLVT flat 29.04%; routed trunk FAIL (3 nets below M6); other checks not run,5.2,0.0,1.5,0,0,1594.4,12024

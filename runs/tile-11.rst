@@ -177,6 +177,4 @@ violation (344,411 um of wire)::
     [INFO DRT-0199]   Number of violations = 0.
     [INFO ANT-0002] Found 0 net violations.
 
-The stage was still placing fill when this record was written. The ECO,
-extraction, final and views stages, the tile's sign-off and its own
-checks were not run, so no slack after routing is known yet.
+The rest of the run, its sign-off and its ECO stage are in run tile-12.
