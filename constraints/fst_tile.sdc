@@ -67,8 +67,8 @@ set_output_delay {*}$tile_clock -max 733 $chain_outputs
 set_output_delay {*}$tile_clock -min -32 $chain_outputs
 
 # South ports
-# scan_en and test_mode are held low below, and the shift mode holds them
-# high.
+# scan_en and test_mode are held low below. The shift mode holds
+# test_mode high and times scan_en against the test clock.
 set south_inputs  [get_ports {core_rst_n scan_en test_mode scan_in[*]}]
 set south_outputs [get_ports {scan_out[*]}]
 set_input_delay  {*}$tile_clock -max 350 $south_inputs
@@ -79,9 +79,9 @@ set_output_delay {*}$tile_clock -min -32 $south_outputs
 # -----------------------------------------------------------------------------
 # Exceptions
 # -----------------------------------------------------------------------------
-# Mission mode ties scan_en and test_mode low; they change only under the
-# 250 MHz test clock, which the shift mode times. Holding them here keeps
-# the scan enable tree, which reaches every flop, out of the core clock's
-# paths without a multicycle exception.
+# Mission mode ties scan_en and test_mode low. scan_en changes only under
+# the 250 MHz test clock, and the shift mode times its tree to every SE
+# pin against that clock. Holding both here keeps the tree out of the
+# core clock's paths without a multicycle exception.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]

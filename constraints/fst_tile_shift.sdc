@@ -13,9 +13,9 @@ set_clock_uncertainty -hold  8  [get_clocks core_clk]
 # -----------------------------------------------------------------------------
 # Mode
 # -----------------------------------------------------------------------------
-# The tester holds scan_en and test_mode high for the whole shift, which
-# selects every SI input and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# The tester holds test_mode high for the whole test, which opens every
+# clock gate. scan_en is timed below, since the capture after a shift
+# needs the scan enable tree settled at every SE pin.
 set_case_analysis 1 [get_ports test_mode]
 
 # -----------------------------------------------------------------------------
@@ -55,3 +55,12 @@ set_input_delay  {*}$tile_clock -max 350 $south_inputs
 set_input_delay  {*}$tile_clock -min -40 $south_inputs
 set_output_delay {*}$tile_clock -max 733 $south_outputs
 set_output_delay {*}$tile_clock -min -32 $south_outputs
+
+# Scan enable
+# The tester changes scan_en between 1.0 and 2.0 ns after the test clock's
+# mean arrival at the top's registers. With up to 0.8 ns through the strip
+# and the tile's registers clocked from 0.2 ns before to 0.5 ns after the
+# top's mean, the tile takes scan_en from 0.5 to 3.0 ns after its own mean
+# arrival, which leaves 972 ps for its enable tree.
+set_input_delay  {*}$tile_clock -max 3000 [get_ports scan_en]
+set_input_delay  {*}$tile_clock -min 500  [get_ports scan_en]

@@ -471,6 +471,17 @@ one round on the top swapped three cells to a faster threshold and resized
 one, routed their nets again in 14.4 minutes, and took the setup slack at
 SS from -24.4 to +6.7 ps.
 
+In release 2.0 the stage first meets setup misses by faster threshold
+flavours along the failing paths (``eco_setup_swap``), which change no
+layout; a block whose misses they remove needs no round. A round can also
+put a buffer beside a test port whose net breaks the slew limit
+(``eco_port_buffers``), route named nets again (``eco_reroute_nets``), and
+route its nets with every other net held (``eco_route_held``), by the same
+route, splice and check as the metal-only stage (``flow/common/held_route.tcl``).
+On run top-16 sixteen swaps took the top from -13.0 to +5.2 ps with no
+round. On the tile seven swaps met setup, and its rounds had not yet routed
+clean (run tile-12, section 3).
+
 The spare cells are placed by ``flow/common/spares.tcl`` before global
 placement, from ``flow/fst_tile/place.tcl`` and ``flow/monal_fst/place.tcl``.
 In release 1.0 a group holds ten cells abutted in one row: ``TIELOx1``,

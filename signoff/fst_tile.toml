@@ -35,9 +35,24 @@ driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10
 
 [[timing.port]]
-name      = ["core_rst_n", "scan_en", "test_mode", "scan_in*", "scan_out*"]
+name      = ["core_rst_n", "test_mode", "scan_in*", "scan_out*"]
 input_ns  = [-0.040, 0.350]
 output_ns = [-0.032, 0.733]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_en"
+modes     = ["func"]
+input_ns  = [-0.040, 0.350]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+# The tester's window for scan_en, derived in the tile's shift constraints
+[[timing.port]]
+name      = "scan_en"
+modes     = ["shift"]
+input_ns  = [0.500, 3.000]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10
 

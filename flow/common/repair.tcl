@@ -2,17 +2,19 @@
 # repair.tcl  Electrical and timing repair across both modes
 # =============================================================================
 
-# Sign-off holds scan_en at 0 in the functional mode and at 1 in the shift
-# mode, so the flow repairs each mode's paths under its own value. The
-# scan enable tree itself is buffered with the pin free, because repair
-# skips a net under case analysis. Slew and capacitance are repaired to 10%
-# inside their limits, because the detailed routes load some nets more than
-# the estimate from placement or global routes did (up to 8% on the tile).
-proc flow_repair_design {} {
-  set scan_enable [get_ports scan_en]
-  unset_case_analysis $scan_enable
-  repair_design -slew_margin 10 -cap_margin 10 -verbose
-  set_case_analysis 0 $scan_enable
+# The functional mode holds scan_en at 0 and the shift mode holds it at 1
+# for the shift paths, so the flow repairs each mode's paths under its own
+# value. The scan enable and test mode trees are buffered with their ports
+# free, because repair skips a net under case analysis (test_mode's net
+# broke the slew limit at three clock gates' SE pins in run tile-12). Slew
+# and capacitance are repaired to 10% inside their limits, because the
+# detailed routes load some nets more than the estimate from placement or
+# global routes did (up to 8% on the tile).
+proc flow_repair_design {{slew_margin 10} {cap_margin 10}} {
+  set test_ports [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_ports
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+  set_case_analysis 0 $test_ports
 }
 
 proc flow_repair_timing {setup_margin hold_margin} {

@@ -75,10 +75,7 @@ global_route -end_incremental {*}$congestion -congestion_report_file $reports/6_
 # to 42% above this estimate, and on nets over 10 fF loads up to 20% above
 # (90th percentiles, runs tile-08 and top-10).
 estimate_parasitics -global_routing
-set scan_enable [get_ports scan_en]
-unset_case_analysis $scan_enable
-repair_design -slew_margin 30 -cap_margin 20 -verbose
-set_case_analysis 0 $scan_enable
+flow_repair_design 30 20
 global_route -start_incremental
 detailed_placement {*}$legalize
 global_route -end_incremental {*}$congestion -congestion_report_file $reports/6_groute_repair_final.rpt

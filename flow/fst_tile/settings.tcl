@@ -49,5 +49,9 @@ set clock_tap_middle_y     70.0
 set clock_band_south       50.0
 set clock_band_north       115.0
 set clock_south_gates      {u_internal.u_value_gate.u_icg}
+# A leaf cluster 40 um across left 31 sinks on 69 um of M2 and M3, with
+# 71.8 ps at its far sinks at TT against the kit's 60 ps (run tile-12).
+# The tighter diameter splits such sparse clusters, at the cost of more
+# leaf buffers.
 set clock_cluster_size     30
-set clock_cluster_diameter 40
+set clock_cluster_diameter 25
