@@ -69,20 +69,19 @@ set_output_delay {*}$cfg_outside  -min 0    [get_ports {scan_out[8]}]
 # -----------------------------------------------------------------------------
 # Test mode controls
 # -----------------------------------------------------------------------------
-# Mission mode ties scan_en and test_mode low; they change only under the
-# 250 MHz test clock, which the shift mode times. Holding them here keeps
-# the scan enable tree, which reaches every flop, out of the core clock's
-# paths without a multicycle exception.
+# Mission mode ties scan_en and test_mode low. scan_en changes only under
+# the 250 MHz test clock, and the shift mode times its tree to every SE
+# pin against that clock. Holding both here keeps the tree out of the
+# core clock's paths without a multicycle exception.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # -----------------------------------------------------------------------------
 # Asynchronous resets
 # -----------------------------------------------------------------------------
-# Both resets assert asynchronously and are released through their own
-# synchronizers, so no clock times them. The bound keeps the assertion,
-# and in test mode the bypass, within one core clock period of every
-# register; their hold checks have no meaning.
+# Both resets pass their own synchronizers on assertion and release, so no
+# clock times the ports. The bound keeps each port within one core clock
+# period of its synchronizer; their hold checks have no meaning.
 set_input_delay  {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay  {*}$cfg_outside  0 [get_ports cfg_rst_n]
 set_max_delay 941 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]

@@ -16,10 +16,10 @@ set_clock_uncertainty -hold  8   [get_clocks {core_clk cfg_clk}]
 # -----------------------------------------------------------------------------
 # Mode
 # -----------------------------------------------------------------------------
-# The tester holds scan_en and test_mode high for the whole shift, which
-# selects every SI input, opens every clock gate and bypasses the reset
-# synchronizers.
-set_case_analysis 1 [get_ports scan_en]
+# The tester holds test_mode high for the whole test, which opens every
+# clock gate and bypasses the reset synchronizers. scan_en is timed below,
+# since the capture after a shift needs the scan enable tree settled at
+# every SE pin.
 set_case_analysis 1 [get_ports test_mode]
 
 # -----------------------------------------------------------------------------
@@ -58,6 +58,18 @@ set_input_delay  {*}$cfg_outside  -max 2000 [get_ports {scan_in[8]}]
 set_input_delay  {*}$cfg_outside  -min 0    [get_ports {scan_in[8]}]
 set_output_delay {*}$cfg_outside  -max 2000 [get_ports {scan_out[8]}]
 set_output_delay {*}$cfg_outside  -min 0    [get_ports {scan_out[8]}]
+
+# Scan enable
+# The tester changes scan_en between 1.0 and 2.0 ns after an edge of the
+# test clock. Each register's SE pin is timed against its own clock's
+# window, so the pairing of one clock's window with the other's registers
+# is not a path.
+set_input_delay  {*}$core_outside -max 2000 [get_ports scan_en]
+set_input_delay  {*}$core_outside -min 1000 [get_ports scan_en]
+set_input_delay  {*}$cfg_outside  -max 2000 [get_ports scan_en] -add_delay
+set_input_delay  {*}$cfg_outside  -min 1000 [get_ports scan_en] -add_delay
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks cfg_clk]
+set_false_path -from [get_clocks cfg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 
 # Functional ports keep their mission-mode budgets, so that every input
 # and output stays constrained in this mode.

@@ -98,10 +98,12 @@ Shift       TT      ``monal_fst_tt.lib``  ``monal_fst_shift.sdc``  +488.4 ps  +2
 Shift       FF      ``monal_fst_ff.lib``  ``monal_fst_shift.sdc``  +598.9 ps  +19.3 ps
 ==========  ======  ====================  =======================  =========  ========
 
-Setup is judged at SS and hold at FF. The Liberty views are written in the
-functional mode only, with ``scan_en`` and ``test_mode`` low. The shift mode
-is signed off inside the macro with its own constraints, and the chip's shift
-timing reads the arcs of ``scan_in`` and ``scan_out`` in the same views.
+Setup is judged at SS and hold at FF. The Liberty views are written from the
+functional constraints with ``test_mode`` low and ``scan_en`` left free, so
+they carry the checks of ``scan_en`` as well as the arcs of ``scan_in`` and
+``scan_out``, which the chip's shift timing reads. The shift mode is signed off
+inside the macro with its own constraints. Run top-13 held ``scan_en`` high in
+shift, so its shift figures above contain no check of ``scan_en``.
 
 4. Port timing
 ==============
@@ -324,28 +326,32 @@ its own run (run top-13, 337 mW in all), 1.75% over both levels.
 250 MHz (4.0 ns). The two are asynchronous, and every crossing between them is
 inside the macro.
 
-``core_rst_n`` and ``cfg_rst_n`` are active low and asynchronous. Each is
-synchronized into its own domain on assertion as well as on release, and
-every register resets synchronously, because the scan flop ``SDFHx1`` has no
-asynchronous reset. Both clocks must therefore run while a reset is asserted.
+``core_rst_n`` and ``cfg_rst_n`` are active low. Each is synchronized into its
+own domain on assertion as well as on release, and every register resets
+synchronously, because the scan flop ``SDFHx1`` has no asynchronous reset.
+Both clocks must therefore run while a reset is asserted.
 Either reset may be asserted and released at any time relative to the other
-and to either clock. The minimum lengths and the delays are given below.
+and to either clock. Outside a reset either clock may stop for any time, and a
+command or register access under way waits for it. The minimum lengths and
+the delays are given below.
 
-==========================  ==========================  =========================================
-Reset                       Minimum low                 Logic in reset from
-==========================  ==========================  =========================================
-``core_rst_n``              32 ``core_clk`` cycles      4th or 5th ``core_clk`` edge after the fall
-``cfg_rst_n``               4 ``cfg_clk`` cycles        3rd or 4th ``cfg_clk`` edge after the fall
-Tile ``core_rst_n``         1 edge of the tile clock    The first edge at which it is low
-==========================  ==========================  =========================================
+==========================  ==========================================  =========================================
+Reset                       Minimum low                                 Logic in reset from
+==========================  ==========================================  =========================================
+``core_rst_n``              32 ``core_clk`` cycles                      4th or 5th ``core_clk`` edge after the fall
+``cfg_rst_n``               4 ``cfg_clk`` plus 4 ``core_clk`` cycles    3rd or 4th ``cfg_clk`` edge after the fall
+Tile ``core_rst_n``         1 edge of the tile clock                    The first edge at which it is low
+==========================  ==========================================  =========================================
 
 At power-up both clocks are started, both resets are asserted and held for at
 least their minimum, and they are released in either order. ``cmd_ready`` is
 high in the first cycle after the core logic leaves reset, and a command taken
-then may wait in execution until the tiles have left their reset.
-``reg_ack`` is low during ``cfg_rst_n``, and a register request made while the
-core is still in reset waits for it. The outputs during a reset are described
-in the MONAL-FST Interface Specification, section 8.
+then may wait in execution until the tiles have left their reset. The
+register port's logic takes its reset at the edge given for ``cfg_rst_n``
+above, and ``reg_ack`` is low in the cycle that ends at that edge and while
+the reset lasts. A register request made while the core is still in reset
+waits for it. The outputs during a reset are described in the MONAL-FST
+Interface Specification, section 8.
 
 The synchronized core reset reaches every tile through a pipeline of three
 registers, and every root clock gate is held open while it is asserted and for
@@ -382,13 +388,18 @@ Every flip-flop of the netlist is on a chain, 8,572 in each tile and 1,744 in
 the top. No chain changes clock, so none needs a lockup latch. The longest
 chain takes 17,144 shift cycles, which is 68.6 us at 250 MHz.
 
-In shift both clocks run at 250 MHz with ``scan_en`` and ``test_mode`` high.
-``test_mode`` makes every root and bank clock gate transparent and bypasses
-both reset synchronizers, so the test controller drives both resets directly
-during capture. The tile reset still passes its three-register pipeline in
-this mode. In functional operation ``scan_en`` and ``test_mode`` must be held
-low. The shift simulation passes on every chain of run top-13 (34,544 shift
-cycles, no mismatch).
+During test both clocks run at 250 MHz, and ``test_mode`` is held high for
+the whole test. ``test_mode`` makes every root and bank clock gate transparent
+and bypasses both reset synchronizers, so the test controller drives both
+resets directly during capture. The tile reset still passes its
+three-register pipeline in this mode. ``scan_en`` switches between shift and
+capture, and the test controller must change it only between 1.0 and 2.0 ns
+after a rising edge of the test clock, counted from the mean clock arrival as
+every port budget is (section 4). It is then settled 2.0 ns before the next
+edge, and that time is left to the macro's scan enable tree, which reaches the
+``SE`` pin of every flip-flop. In functional operation ``scan_en`` and
+``test_mode`` must be held low. The shift simulation passes on every chain of
+run top-13 (34,544 shift cycles, no mismatch).
 
 9. Clock gating and idle power
 ==============================

@@ -20,8 +20,8 @@ has the parameter ``TILES`` (even, 12 to 16, 16 by default).
 ============
 
 The ports of ``monal_fst`` are listed below. A budget is the delay outside the
-macro, counted from the mean clock arrival at the port registers, and the
-minimum outside delay is 0 ps.
+macro, counted from the mean clock arrival at the port registers. The minimum
+outside delay is 0 ps where the budget gives no range.
 
 .. list-table::
    :header-rows: 1
@@ -162,9 +162,9 @@ minimum outside delay is 0 ps.
    * - ``scan_en``
      - in
      - 1
-     - static
+     - core, cfg
      - west
-     - None (constant in each mode)
+     - 1.0 to 2.0 ns in ``shift``
    * - ``test_mode``
      - in
      - 1
@@ -185,8 +185,12 @@ minimum outside delay is 0 ps.
      - 2.0 ns in ``shift`` (``scan_out[8]`` on cfg)
 
 In the functional mode ``scan_en`` and ``test_mode`` are low. In the
-``shift`` mode both clocks run at 250 MHz, ``scan_en`` and ``test_mode`` are
-high, and the scan budgets apply.
+``shift`` mode both clocks run at 250 MHz as the test clock, ``test_mode`` is
+high, and the scan budgets apply. The test controller then changes
+``scan_en`` only within its budget, between 1.0 and 2.0 ns after a rising
+edge of the test clock. It is thus settled 2.0 ns before the next edge, and the
+macro's scan enable tree, which reaches the ``SE`` pin of every flip-flop
+(8,572 in each tile and 1,744 in the top), settles in the remainder.
 
 3. Stream handshake
 ===================
@@ -203,6 +207,8 @@ ready are both high. The rules below hold for the four streaming interfaces.
 - ``cmd_ready`` is high only while the sequencer is idle and out of reset.
 - ``cmt_ready`` is high only while an ``OBSERVE_COMMITMENT`` waits for its next
   commitment.
+- ``cmd_ready`` and ``cmt_ready`` are high at most every other cycle, since a
+  cycle with ready is always followed by one without.
 - A command that sends outputs ends when its last output has been transferred,
   and ``cmd_ready`` stays low until then.
 
@@ -349,16 +355,23 @@ Release  Base-layer revision  Metal revision  ``CONFIG``
 2.0      1                    0               0x00010010
 =======  ===================  ==============  ============
 
-The bits of ``STATUS`` are defined below. Bits 2 and 3 change only when a grind
-ends, and exactly one of them is then set.
+The bits of ``STATUS`` are defined below. Bits 2 and 3 take a grind's outcome
+when it is decided, together with ``GRIND_NONCE`` on success and at the latest
+when bit 1 falls. Exactly one of them is then set.
 
 ====  ===========  ===========================================================
 Bit   Name         Meaning
 ====  ===========  ===========================================================
-0     busy         A command executes, from its transfer until it ends.
-1     grinding     A ``GRIND`` executes.
-2     found        The last grind that ended found a nonce.
-3     exhausted    The last grind that ended exhausted the nonce space.
+0     busy         Set from the first ``core_clk`` edge after the command's
+                   transfer until the edge at which ``cmd_ready`` rises at its
+                   end. ``NOP``, ``RESET_TRANSCRIPT``, a reserved opcode and
+                   ``SAMPLE_QUERIES`` with k outside 1 to 30 end at that first
+                   edge and do not set it.
+1     grinding     Set from the first ``core_clk`` edge after a ``GRIND``'s
+                   transfer until the edge at which ``cmd_ready`` rises at its
+                   end.
+2     found        The last grind decided found a nonce.
+3     exhausted    The last grind decided exhausted the nonce space.
 ====  ===========  ===========================================================
 
 The bits of ``ERROR`` are set by the sequencer and stay set until the host
@@ -377,22 +390,25 @@ Bit   Set by
 8. Reset
 ========
 
-``core_rst_n`` and ``cfg_rst_n`` are active low and asynchronous. Each is
-synchronized into its own domain on assertion as well as on release. In the
-functional mode the logic behind a port takes its reset at the fourth or
-fifth rising edge of ``core_clk`` after ``core_rst_n`` falls, or at the third
-or fourth rising edge of ``cfg_clk`` after ``cfg_rst_n`` falls, and leaves it
-likewise after the input rises. Each reset must be held for at least its minimum length,
-which is 32 ``core_clk`` cycles for ``core_rst_n`` and 4 ``cfg_clk`` cycles for
-``cfg_rst_n`` (MONAL-FST Specification, section 11.3). Either reset may be
+``core_rst_n`` and ``cfg_rst_n`` are active low. Each is synchronized into its
+own domain on assertion as well as on release. In the functional mode the
+logic behind a port takes its reset at the fourth or fifth rising edge of
+``core_clk`` after ``core_rst_n`` falls, or at the third or fourth rising edge
+of ``cfg_clk`` after ``cfg_rst_n`` falls, and leaves it likewise after the
+input rises. Each reset must be held for at least its minimum length, which
+is 32 ``core_clk`` cycles for ``core_rst_n`` and 4 ``cfg_clk`` cycles plus 4
+``core_clk`` cycles for ``cfg_rst_n``, with both clocks running (MONAL-FST Specification, section 11.3). Either reset may be
 asserted and released at any time relative to the other and to either clock.
+Outside a reset either clock may stop for any time, and a command or register
+access under way waits for it.
 
 Let E be the first rising edge at which the logic behind a port is in reset.
 ``cmt_ready``, ``cmd_ready``, ``chl_valid`` and ``qry_valid`` are low in the
 cycle that ends at E and stay low while the reset lasts, so no transfer takes
 place at E or during the reset. Transfers at earlier edges are taken and are
-then cleared with the rest of the state. ``reg_ack`` is low during
-``cfg_rst_n``.
+then cleared with the rest of the state. For the register port E is an edge
+of ``cfg_clk``, and ``reg_ack`` is low in the cycle that ends at that edge and
+while the reset lasts.
 
 In the first cycle after the logic leaves reset, ``cmd_ready`` is high and a
 command offered in that cycle is taken at its end. A register request raised
@@ -419,17 +435,18 @@ resource, and for every error case.
      - Outcome
    * - Write to ``GRIND_START`` during a grind
      - The register takes the value at once, and the running grind keeps its
-       start. The value applies to the next grind. A write that reaches the
-       core domain in the cycle in which a grind starts also applies to the
-       next grind.
+       start. A grind reads ``GRIND_START`` at the first ``core_clk`` edge
+       after its transfer. A write acknowledged before the transfer applies to
+       it, and one whose ``reg_req`` rises after the transfer applies to the
+       next grind. One in between may apply to either.
    * - Write of 1 to an ``ERROR`` bit in the cycle in which the sequencer
        sets it
      - The set wins and the bit stays 1. Other bits are cleared as written.
    * - Read of ``ERROR`` in the cycle in which a bit is set
      - The order is free. The read returns the bit before or after the set.
    * - Read of ``STATUS`` during a grind
-     - Bits 0 and 1 read 1, and bits 2 and 3 hold the outcome of the
-       previous grind.
+     - Bits 0 and 1 read 1. Bits 2 and 3 hold the previous grind's outcome
+       until this grind is decided, and its own after that.
    * - Read of ``GRIND_NONCE`` during a grind
      - The nonce of the previous successful grind, until the winning-nonce
        register is loaded. That can happen before ``STATUS[1]`` falls, so the
@@ -446,24 +463,29 @@ resource, and for every error case.
        from before, or after the reset on the reset state. Which one is
        free.
    * - Register access that meets a configuration reset
-     - No ``reg_ack`` is given during the reset. A request still high after
-       it is a new access and is carried out again.
+     - A ``reg_ack`` can be seen only before E (section 8). A request still
+       high after the reset is a new access and is carried out again.
    * - Both resets at once
      - Each domain resets as it would alone. The order in which they leave
        reset is free, and a request made while the core is still in reset
        waits for it.
    * - ``SAMPLE_QUERIES`` with k outside 1 to 30
-     - ``ERROR[1]`` is set, nothing is squeezed or sent, and the command
-       ends.
+     - ``ERROR[1]`` is set at the edge at which the command ends, and nothing
+       is squeezed or sent.
    * - ``GRIND`` with ``GRIND_START`` at or above p
-     - The grind ends at once as exhausted. ``ERROR[2]`` and ``STATUS[3]``
-       are set, ``STATUS[2]`` is cleared, no tile runs, and the transcript
-       and ``GRIND_NONCE`` are unchanged.
+     - The grind ends at once as exhausted, and ``cmd_ready`` is high again
+       within four ``core_clk`` cycles of the transfer. ``ERROR[2]`` and
+       ``STATUS[3]`` are set and ``STATUS[2]`` is cleared at the edge at
+       which ``STATUS[0]`` and ``STATUS[1]`` fall. No tile runs, and the
+       transcript and ``GRIND_NONCE`` are unchanged.
    * - ``GRIND`` with no passing nonce below p
-     - As above, after every nonce from the start up to p - 1 has been
-       tested.
+     - ``ERROR[2]`` and ``STATUS[3]`` are set and ``STATUS[2]`` is cleared
+       when the grind is decided, after every nonce from the start up to
+       p - 1 has been tested. The transcript and ``GRIND_NONCE`` are
+       unchanged.
    * - Reserved opcode
-     - ``ERROR[0]`` is set and the command ends with no other effect.
+     - ``ERROR[0]`` is set at the edge at which the command ends, and the
+       command has no other effect.
 
 10. Tile ports
 ==============

@@ -485,19 +485,26 @@ The budget is B <= 768 (one permutation per 192 cycles), which L and L_E of at
 most 12 meet with B = 760. The first placement of the tile missed 941 ps by
 about 100 ps with L = 10 and L_E = 11, so both were raised to the budget of 12
 to register the context store's write data and the internal layer's carry-save
-sum. A transcript permutation uses the same batch with one live context. The
-values of the RTL are given below.
+sum. A transcript permutation uses the same batch with one live context.
 
-================================================  ===============================
-Quantity                                          Value
-================================================  ===============================
-L                                                 12
-L_E                                               12
-B                                                 760
-Cycles per permutation, B/4                       190
-Cycles from ``START_GRIND`` to the slot 0 packet  765
-Cycles between the packets of one batch           16
-================================================  ===============================
+A grind reaches tile 0 a fixed time after its command. Counted from the edge of
+the ``GRIND``'s transfer to the edge at which tile 0 takes ``START_GRIND``, the
+command register and the start check take one cycle each, the clock lead two,
+the ``STATE`` words 16 and ``SETUP`` one. ``START_GRIND`` then passes the
+sequencer's job register, the dispatch's row register and the tile's job
+register in three more. The values of the RTL are given below.
+
+=================================================================  ===============================
+Quantity                                                           Value
+=================================================================  ===============================
+L                                                                  12
+L_E                                                                12
+B                                                                  760
+Cycles per permutation, B/4                                        190
+Cycles from a ``GRIND``'s transfer to ``START_GRIND`` at tile 0    24
+Cycles from ``START_GRIND`` to the slot 0 packet                   765
+Cycles between the packets of one batch                            16
+=================================================================  ===============================
 
 9. Registers
 ============
@@ -507,10 +514,10 @@ An access crosses from ``cfg_clk`` by a level handshake with two-flop
 synchronizers in each direction. The data registers of the crossing (address,
 write data and read data) have no reset and load only on a request, so an
 access under way when one domain resets completes with its value from before
-the reset. The sequencer sets ``STATUS`` and the sticky ``ERROR`` bits, the
-dispatch reads ``GRIND_START`` when a grind starts, and ``GRIND_NONCE`` is the
-winning-nonce register. The register map is given in the MONAL-FST Interface
-Specification, section 7.
+the reset. The sequencer sets ``STATUS`` and the sticky ``ERROR`` bits and
+reads ``GRIND_START`` for each grind, and ``GRIND_NONCE`` is the winning-nonce
+register. The register map is given in the MONAL-FST Interface Specification,
+section 7.
 
 10. Clock gating
 ================
@@ -586,9 +593,8 @@ Each reset acts on its own domain as described below.
        once, either before it with the value from before, or after it on the
        reset state.
    * - ``cfg_rst_n``
-     - Only the register-port handshake is reset. ``reg_ack`` is low during
-       the reset and the registers keep their values. A request still high
-       after the reset is a new access.
+     - Only the register-port handshake is reset, and the registers keep
+       their values. A request still high after the reset is a new access.
 
 11.3 Minimum lengths
 --------------------
@@ -612,9 +618,25 @@ Forced-open cycles after release       2
 Total, at most 32                      17
 =====================================  ======================
 
-``cfg_rst_n`` must be held low for at least 4 ``cfg_clk`` cycles. One cycle
-captures the asynchronous edge, two pass the synchronizer, and in the fourth
-the handshake registers and ``reg_ack`` are cleared.
+``cfg_rst_n`` must be held low for at least 4 ``cfg_clk`` cycles plus 4
+``core_clk`` cycles, with both clocks running. The reset clears only the
+``cfg_clk`` half of the register crossing. The core half, which is the request
+synchronizer, the core acknowledge and the acknowledge's return synchronizer,
+clears only on ``core_clk`` edges once the synchronized request has been seen
+to fall. The stages are listed below.
+
+=========================================  ==================================================
+Stage                                      Edges
+=========================================  ==================================================
+Capture of the asynchronous edge           1st or 2nd ``cfg_clk`` edge after the fall
+Synchronizer's second stage                2nd or 3rd ``cfg_clk`` edge after the fall
+Handshake registers cleared                3rd or 4th ``cfg_clk`` edge after the fall, with
+                                           ``reg_ack`` low in the cycle that ends there
+Request synchronizer in the core           Up to 3 ``core_clk`` edges after that
+Core acknowledge cleared                   1 ``core_clk`` edge more
+Return synchronizer of the acknowledge     While the ``cfg_clk`` logic leaves reset, before
+                                           it can start the first new access
+=========================================  ==================================================
 
 The tile's own reset must be low at one rising edge of its clock at least.
 Every tile register with a reset takes it synchronously from the tile's pin
@@ -641,10 +663,11 @@ Chain   Contents
 ======  =====================================================================
 
 The flow stitches the top's own chains as well. In the ``shift`` mode both
-clocks run at 250 MHz and ``scan_en`` is high. ``test_mode`` makes every clock
-gate transparent and bypasses the reset synchronizers, so both resets come
-straight from their ports. The chain lengths below were traced by the scan
-shift simulation in the netlists of runs tile-05 and top-04.
+clocks run at 250 MHz, ``test_mode`` is high and ``scan_en`` selects shift or
+capture. ``test_mode`` makes every clock gate transparent and bypasses the
+reset synchronizers, so both resets come straight from their ports. The chain
+lengths below were traced by the scan shift simulation in the netlists of runs
+tile-05 and top-04.
 
 ======  ===========  ==========================================
 Chain   Flip-flops   Polarity at ``scan_out``
@@ -1038,7 +1061,12 @@ leave 80 + 15 + 638 = 733 ps before the next edge at the launching tile. Hold
 needs 80 + 8 = 88 ps beyond the flip-flop's hold time, shared as 40 ps in the
 launching tile and 48 ps in the receiving one. The south ports come from the
 strip over up to 60 um of buffered wire, budgeted at 90 ps in place of the
-channel's 15, so their inputs arrive at 350 ps. The values are given below.
+channel's 15, so their inputs arrive at 350 ps. In the shift mode ``scan_en``
+is a tester input instead. The tester changes it 1.0 to 2.0 ns after the test
+clock's mean arrival at the top, the strip adds up to 0.8 ns and the tile's
+clock arrives from 0.2 ns before to 0.5 ns after that mean, so ``scan_en``
+reaches the tile 0.5 to 3.0 ns after its own clock and leaves 972 ps of the
+4 ns period for the tile's scan enable tree. The values are given below.
 
 =====================================  ===============================  ===============================
 Ports                                  Maximum delay outside the tile   Minimum delay outside the tile
@@ -1046,7 +1074,9 @@ Ports                                  Maximum delay outside the tile   Minimum 
 ``chain_in_*`` (input)                 275 ps                           -40 ps
 ``chain_out_*`` (output)               733 ps                           -32 ps
 ``core_rst_n`` (input)                 350 ps                           -40 ps
-``scan_en``, ``scan_in`` (input)       350 ps                           -40 ps
+``scan_en`` (input), functional       350 ps                           -40 ps
+``scan_en`` (input), shift             3.0 ns                           0.5 ns
+``scan_in`` (input)                    350 ps                           -40 ps
 ``scan_out`` (output)                  733 ps                           -32 ps
 =====================================  ===============================  ===============================
 

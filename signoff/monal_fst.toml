@@ -57,6 +57,15 @@ output_ns = [0.0, 0.376]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10
 
+# The tester changes scan_en between 1.0 and 2.0 ns after an edge of the
+# test clock, timed in the shift constraints against each clock
+[[timing.port]]
+name      = "scan_en"
+modes     = ["shift"]
+input_ns  = [1.0, 2.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
 [[timing.port]]
 name      = ["scan_*", "test_mode"]
 modes     = ["shift"]
@@ -118,18 +127,18 @@ reason = "request and acknowledge of the four-phase handshake, each through a tw
 scheme = "reset"
 from   = ["core_rst_n"]
 to     = ["u_reset_control.u_core_sync.meta"]
-reason = "asserted asynchronously, released through its own synchronizer"
+reason = "synchronized on assertion and on release by its own synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from   = ["cfg_rst_n"]
 to     = ["u_reset_control.u_cfg_sync.meta"]
-reason = "asserted asynchronously, released through its own synchronizer"
+reason = "synchronized on assertion and on release by its own synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_register_port.cross_write_q", "u_register_port.cross_word_q", "u_register_port.cross_wdata_q"]
-reason = "held on cfg_clk from the request until the acknowledge, and read on core_clk only while the synchronized request is high"
+reason = "held on cfg_clk from the request until the acknowledge, and read on core_clk only while the synchronized request is high, for a configuration reset of at least 4 cfg_clk and 4 core_clk cycles with both clocks running"
 
 [[crossing]]
 scheme = "qualified"
