@@ -1074,7 +1074,7 @@ Ports                                  Maximum delay outside the tile   Minimum 
 ``chain_in_*`` (input)                 275 ps                           -40 ps
 ``chain_out_*`` (output)               733 ps                           -32 ps
 ``core_rst_n`` (input)                 350 ps                           -40 ps
-``scan_en`` (input), functional       350 ps                           -40 ps
+``scan_en`` (input), functional        350 ps                           -40 ps
 ``scan_en`` (input), shift             3.0 ns                           0.5 ns
 ``scan_in`` (input)                    350 ps                           -40 ps
 ``scan_out`` (output)                  733 ps                           -32 ps

@@ -723,34 +723,28 @@ module fst_sequencer #(
 
   logic query_setup_q;
   logic grind_begin_q;
-  logic grind_start_exhausted_q;
-  logic error_illegal_q;
-  logic error_query_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      query_setup_q           <= 1'b0;
-      grind_begin_q           <= 1'b0;
-      grind_start_exhausted_q <= 1'b0;
-      error_illegal_q         <= 1'b0;
-      error_query_q           <= 1'b0;
+      query_setup_q <= 1'b0;
+      grind_begin_q <= 1'b0;
     end else begin
-      query_setup_q           <= (state_q == IDLE) & cmd_taken & (opcode == OP_SAMPLE_QUERIES) & query_k_legal;
-      error_illegal_q         <= (state_q == IDLE) & cmd_taken & command_reserved;
-      error_query_q           <= (state_q == IDLE) & cmd_taken & (opcode == OP_SAMPLE_QUERIES) & ~query_k_legal;
-      grind_begin_q           <= (state_q == GRIND_CHECK) & start_legal;
-      grind_start_exhausted_q <= (state_q == GRIND_CHECK) & ~start_legal;
+      query_setup_q <= (state_q == IDLE) & cmd_taken & (opcode == OP_SAMPLE_QUERIES) & query_k_legal;
+      grind_begin_q <= (state_q == GRIND_CHECK) & start_legal;
     end
   end
+
+  // A command that ends without a job sets its register bits at the edge at
+  // which it ends, so the outcome is in place when STATUS shows it idle
+  assign grind_start_exhausted = (state_q == GRIND_CHECK) & ~start_legal;
+  assign error_illegal_command = (state_q == IDLE) & cmd_taken & command_reserved;
+  assign error_query_range     = (state_q == IDLE) & cmd_taken & (opcode == OP_SAMPLE_QUERIES) & ~query_k_legal;
 
   assign cmd_ready             = cmd_ready_q & port_enable;
   assign cmt_ready             = cmt_ready_q & port_enable;
   assign query_setup           = query_setup_q;
   assign grind_begin           = grind_begin_q;
   assign grind_start_nonce     = nonce_start_q;
-  assign grind_start_exhausted = grind_start_exhausted_q;
-  assign error_illegal_command = error_illegal_q;
-  assign error_query_range     = error_query_q;
   assign busy                  = state_q != IDLE;
   assign grinding              = grind_command_q;
 
