@@ -56,6 +56,7 @@ step constants_current bash -c 'python3 model/gen_constants.py --stdout | cmp - 
   failures=""
   signoff_step top_function signoff/monal_fst.toml --only lock,design,bench,coverage,mutants
   step sampler_bench env BENCH_JOBS=2 BUILD=$CI_DIR/tb_sampler bash tb/run_sampler.sh
+  step status_bench env BENCH_JOBS=2 BUILD=$CI_DIR/tb_status bash tb/run_status.sh
   step nonce_latency_selftest scripts/check_nonce_latency.sh --selftest
   step nonce_latency scripts/check_nonce_latency.sh
   echo "$passed $failed$failures" > "$CI_DIR/function.result"

@@ -262,7 +262,7 @@ Yosys 0.69 with `read_slang`, Verilator 5, Icarus Verilog and Python 3.11.
 | `make -j3 signoff-1.0`, `make -j3 signoff-1.1` | Release 1.0 or 1.1 built and signed off by `make signoff` at its own commit, in a worktree beside this checkout |
 | `python3 scripts/area_breakdown.py NETLIST` | Cell area of a tile netlist by unit and by kind |
 | `scripts/compare_builds.sh DIR_A DIR_B` | Two build folders compared file by file, SPEF without its date line |
-| `bash tb/run_tile.sh`, `bash tb/run_top.sh`, `bash tb/run_sampler.sh` | The benches alone |
+| `bash tb/run_tile.sh`, `bash tb/run_top.sh`, `bash tb/run_sampler.sh`, `bash tb/run_status.sh` | The benches alone (the last reads STATUS and ERROR around commands that end at once, at core_clk 20 and 40 ns) |
 | `scripts/boundary_latency.sh build/flow/monal_fst` | Clock arrival at the port budgets' reference registers, one corner a session, for the integration notes |
 | `python3 scripts/pin_table.py build/flow/monal_fst/monal_fst.lef --into doc/integration.rst` | The pin tables of the integration notes, from the top's LEF |
 | `signoff run signoff/fst_tile.toml --only bench` | One sign-off check |
