@@ -12,15 +12,20 @@ flow_load_db $block_dir/$stage.odb
 
 # The view is written without the ports' driving cell and load, which
 # write_timing_model would otherwise add into every arc, and without the
-# clock uncertainty, which the top applies at its own checks. scan_en is
-# left free, so that the view carries its checks for the top's shift mode.
+# clock uncertainty, which the top applies at its own checks. The tile's
+# scan_en is left free, so that its view carries the checks that the top's
+# shift mode reads. The top's scan_en reaches registers of both clocks, and
+# the check tables below take one clock an arc, so the top's view keeps it
+# held low.
 set channel [open $::env(SDC_FILE)]
 set constraints [read $channel]
 close $channel
 regsub -all -line {^set_driving_cell .*$} $constraints {} constraints
 regsub -all -line {^set_load .*$} $constraints {} constraints
 regsub -all -line {^set_clock_uncertainty .*$} $constraints {} constraints
-regsub -all -line {^set_case_analysis \S+ \[get_ports scan_en\]$} $constraints {} constraints
+if {$design eq "fst_tile"} {
+  regsub -all -line {^set_case_analysis \S+ \[get_ports scan_en\]$} $constraints {} constraints
+}
 set view_sdc $view_dir/${design}_$corner.sdc
 set channel [open $view_sdc w]
 puts $channel $constraints
