@@ -99,11 +99,14 @@ Shift       FF      ``monal_fst_ff.lib``  ``monal_fst_shift.sdc``  +598.9 ps  +1
 ==========  ======  ====================  =======================  =========  ========
 
 Setup is judged at SS and hold at FF. The Liberty views are written from the
-functional constraints with ``test_mode`` low and ``scan_en`` left free, so
-they carry the checks of ``scan_en`` as well as the arcs of ``scan_in`` and
-``scan_out``, which the chip's shift timing reads. The shift mode is signed off
-inside the macro with its own constraints. Run top-13 held ``scan_en`` high in
-shift, so its shift figures above contain no check of ``scan_en``.
+functional constraints with ``scan_en`` and ``test_mode`` low, and carry the
+arcs of ``scan_in`` and ``scan_out``, which the chip's shift timing reads.
+The tile's views leave ``scan_en`` free, so the top's shift mode reads its
+checks at every tile. The top's own ``scan_en`` reaches registers of both
+clocks, and its views keep it low, so the chip times it through the
+budget of section 8. The shift mode is signed off inside the macro with its
+own constraints. Run top-13 held ``scan_en`` high in shift, so its shift
+figures above contain no check of ``scan_en``.
 
 4. Port timing
 ==============

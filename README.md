@@ -91,23 +91,23 @@ derates and the specification's uncertainty.
 | Flat against Liberty timing | within 10 ps | 0 of 4,928 tile-pin checks apart, worst 6.61 ps at SS setup and 4.38 ps at FF hold | top-eco-2 |
 
 The second table holds release 2.0's figures so far, from the flow's own
-reports unless a row names a check. None of them is signed off. The top's
-figures are those of run top-16, which stands on the tile of run tile-12's
-first ECO trial (seven faster flavours), not on a signed-off tile.
+reports unless a row names a check. None of them is signed off. The tile's
+figures are those of run tile-13 and the top's those of run top-17, built on
+tile-13's views, at commits ``08b82a6`` and ``43e31a2``.
 
 | Target | Limit | Release 1.0 | Release 2.0 so far | Run |
 |---|---|---|---|---|
-| Die area (own check) | <= 250,300 um2 | 278,125 um2 | 236,555 um2 (698.112 x 338.850 um), check PASS on the routed top | top-16 |
+| Die area (own check) | <= 250,300 um2 | 278,125 um2 | 236,555 um2 (698.112 x 338.850 um), check PASS on the routed top | top-17 |
 | Tile shape | 1:2, 60% start | 88.56 x 177.12 um, 59.8% | 81.216 x 162.540 um, 59.8% | tile-12 |
 | Tile cell area after synthesis, scan flops counted | sets the outline | 9,065 um2, 65,958 cells | 7,585 um2, 69,202 cells | tile-12 |
-| Tile cells after routing (no fill) | not a target | 9,586 um2 | 8,496 um2, 78,908 cells | tile-12 |
-| Top's own cells | synthesis <= 36,000 | 8,371 synthesized | 8,376 synthesized, 12,024 routed (1,594 um2) | top-16 |
+| Tile cells after routing (no fill) | not a target | 9,586 um2 | 8,516 um2, 78,965 cells | tile-13 |
+| Top's own cells | synthesis <= 36,000 | 8,371 synthesized | 8,312 synthesized, 11,913 routed | top-17 |
 | Strip | not a target | 30 rows, 8.10 um | 32 rows, 8.64 um | top-15 |
-| Tile setup and hold, routed | >= 0 | +18.7 ps, +6.0 ps (sign-off) | -10.4 ps setup in sign-off before the ECO stage; +5.2 ps, +1.8 ps in the flow after seven faster flavours | tile-12 |
-| Top setup and hold, routed | >= 0 | +6.7 ps, +19.3 ps (sign-off) | +5.25 ps, +1.47 ps (sign-off's slack check alone, on the tile's views) | top-16 |
-| Tile slew, clock slew, routing rules (sign-off) | <= 320 ps, <= 60 ps at TT, none | pass | fail: `test_mode` at three clock gates' SE 337.8 ps; 11 sinks up to 71.8 ps; 2 M1 spacing markers | tile-12 |
-| SLVT share | <= 32% | tile 21.1%, flat 21.0% | tile 29.2% routed, flat 29.04% (own check PASS) | tile-12, top-16 |
-| Routed trunk (own check) | no piece below M6 but the via stacks at its pins | six jogs, 3.0 um | three nets below M6, 40.9 um of M4 on the port net | top-16 |
+| Tile setup and hold, routed | >= 0 | +18.7 ps, +6.0 ps (sign-off) | functional +1.52 ps, +4.80 ps (sign-off, after 22 faster flavours); shift setup of `scan_en` -1,008.5 ps at SS (fail) | tile-13 |
+| Top setup and hold, routed | >= 0 | +6.7 ps, +19.3 ps (sign-off) | +5.5 ps, +17.6 ps in the flow after five faster flavours; sign-off not run | top-17 |
+| Tile slew, clock slew, routing rules (sign-off) | <= 320 ps, <= 60 ps at TT, none | pass | slew fail: 13 pins of one net up to 333.4 ps; clock slew and routing rules pass | tile-13 |
+| SLVT share | <= 32% | tile 21.1%, flat 21.0% | tile 29.26% routed, flat 29.13% (own check PASS) | tile-13, top-17 |
+| Routed trunk (own check) | no piece below M6 but the via stacks at its pins | six jogs, 3.0 um | three nets below M6, 85.8 um of M4 on the port net | top-17 |
 | `CONFIG` | reads the layout revision | 0x0000_0010 (1.1: 0x0000_0110) | 0x0001_0010 in RTL, model and top bench | top bench in CI |
 
 The whole macro is about 2.6 times the planned cell count, because the tile
@@ -134,7 +134,7 @@ release bars. What stands so far, at the commit that carries this README:
   and the changes it justified (run tile-11); the tile's outline of 81.216 x
   162.540 um from 7,585 um2 of synthesized cells; the die of 698.112 x
   338.850 um, 236,555 um2, which the die-area check passes on the routed
-  top (run top-16) and fails on release 1.0's top; `CONFIG` at 0x0001_0010
+  top (run top-17) and fails on release 1.0's top; `CONFIG` at 0x0001_0010
   with its revision gates kept by synthesis, through the model, the top
   bench and sign-off's `design` and `bench` checks; spare flip-flops on
   the scan chains at both levels; the metal-only stage on 2.0's databases
@@ -142,33 +142,36 @@ release bars. What stands so far, at the commit that carries this README:
   GDS written without time stamps and mirroring in database order; `make
   signoff-1.0` and `make signoff-1.1` from their commits; coverage and
   mutants on the changed RTL at the bars of release 1.x.
-- Routed: the tile routes with no violation (run tile-12) and its
-  sign-off, without the release bars, passes 23 checks, among them drc,
-  lvs, equiv, ir, power and gatesim. It fails five: a setup miss of -10.4
-  ps (the ECO stage's faster flavours meet it, +5.2 ps in the flow), the
-  slew of `test_mode` at three clock gates' SE pins (337.8 ps against 320),
-  the clock slew of 11 sinks at TT (up to 71.8 ps against 60, on two leaf
-  nets that the global router keeps on M2 and M3), two M1 spacing markers
-  that the router's own check does not report, and the record, which
-  still holds release 1.x's figures. The top routes with no violation on
-  the tile's first ECO trial (run top-16): sign-off's slack check passes
-  (+5.25 ps, +1.47 ps), the SLVT check passes (flat 29.04%), and the
-  routed-trunk check fails on three nets below M6.
-- The ECO stage gained setup by faster flavours (no layout change), a
-  buffer beside a test port, named nets and clock leaf nets routed again,
-  and a held route of the round's nets shared with the metal-only stage
-  (run tile-12, section 3). The tile's rounds have not yet routed clean:
-  the incremental detailed route left 18 shorts, and a double-width rule
-  for the leaf nets breaks the kit's M2 and M3 width rules. A held route
-  of the buffer's and the M1 pair's nets was running at this commit.
-- Open: a tile that passes sign-off (then the top again on its views), the
-  sign-off of both levels with the release bars, grinding and idle power,
-  IR of both levels, flat timing, scan shift and the clock-tree checks on
-  2.0's routed levels, the spare flip-flop controls through the stage, two
-  full builds compared file by file (a second tile build was byte-identical
-  to the first through placement, and its route was stopped by the system
-  at 33 GB while it shared the machine), the clean-checkout release run,
-  the release note and the integration notes' 2.0 outline and pins.
+- Routed and signed off without a pass (run tile-13, commit `08b82a6`):
+  the tile routes with no violation, and `signoff` with the release bars
+  passes 25 checks, among them clocks, routing, drc, lvs, equiv, ir,
+  power, gatesim and mutants, with functional setup +1.52 ps and hold
+  +4.80 ps. It fails three: the shift mode's setup of `scan_en`, -1,008.5
+  ps at SS, because the flow buffers the scan enable tree for slew only;
+  the slew of one net (13 pins up to 333.4 ps) and the missing buffer at
+  the `scan_en` port; and the record, which still holds release 1.x's
+  figures. The clock slew at TT, the slew of `test_mode` at the clock
+  gates and the M1 spacing pair of run tile-12 are gone.
+- The top routes with no violation on tile-13's views (run top-17, RTL at
+  `43e31a2`), with +5.5 ps of setup and +17.6 ps of hold in the flow after
+  five faster flavours; the die-area and SLVT checks pass and the
+  routed-trunk check fails on three nets. Its sign-off and the other own
+  checks have not been run on this layout.
+- The ECO stage's settings that routed again named nets of run tile-12
+  (`eco_reroute_nets {_027295_ _000058_}`, the clock leaf reroute of
+  `flow/common/eco_clock_slew.tcl` and the held route of their round) run
+  at commit `ac89823`; the scripts stay in the tree and the tile's
+  settings no longer use them.
+- Open: the scan enable tree's timing in the tile (then the tile and the
+  top built again), the sign-off of both levels with the release bars,
+  grinding and idle power, IR of the top, flat timing, scan shift and the
+  clock-tree checks on 2.0's routed levels, the spare flip-flop controls
+  through the stage, two full builds compared file by file, the
+  clean-checkout release run, the release note and the integration
+  notes' 2.0 outline and pins. The top's Liberty views keep `scan_en`
+  held low, since its checks there relate to both clocks and the view
+  writer takes one clock an arc; only the tile's views carry `scan_en`'s
+  checks.
 - CI ran on a clean clone of `248530a` with an empty HOME in 27 min 17 s
   (14 passed) while the tile's route and two sign-off runs shared the
   machine; on an idle machine it ran in 19 min at release 1.1.
