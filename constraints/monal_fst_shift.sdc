@@ -61,15 +61,17 @@ set_output_delay {*}$cfg_outside  -min 0    [get_ports {scan_out[8]}]
 
 # Scan enable
 # The tester changes scan_en between 1.0 and 2.0 ns after an edge of the
-# test clock. Each register's SE pin is timed against its own clock's
-# window, so the pairing of one clock's window with the other's registers
-# is not a path.
+# test clock, which drives both clock ports. The window is given against
+# each clock, and where it meets the other clock's registers the crossing
+# bound of this mode's period replaces the functional one below. The
+# cfg_clk registers' SE pins exist only after scan insertion, so the bound
+# to them matches no path in the synthesized netlist.
 set_input_delay  {*}$core_outside -max 2000 [get_ports scan_en]
 set_input_delay  {*}$core_outside -min 1000 [get_ports scan_en]
 set_input_delay  {*}$cfg_outside  -max 2000 [get_ports scan_en] -add_delay
 set_input_delay  {*}$cfg_outside  -min 1000 [get_ports scan_en] -add_delay
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks cfg_clk]
-set_false_path -from [get_clocks cfg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+set_max_delay 4000 -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks cfg_clk]
+set_max_delay 4000 -ignore_clock_latency -from [get_clocks cfg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 
 # Functional ports keep their mission-mode budgets, so that every input
 # and output stays constrained in this mode.
