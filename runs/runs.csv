@@ -38,4 +38,4 @@ top-trunk-1,2026-12-28,40a32d4,monal_fst,route stage trial on release 1.0 5_cts 
 tile-12,2026-12-29,dac1eb5,fst_tile,revision 1 tile with one job-word gate: synthesis 7585 um2 with scan flops; detailed route 0 violations; final -9.9/+1.8 ps; sign-off without the release bars fails electrical (test_mode SE slew 337.8 ps) slack (-10.4 ps) clocks (71.8 ps TT clock slew at 11 sinks) routing (2 M1 spacing) and record; ECO trial 1 met setup by 7 faster flavours (+5.2 ps) but its round was dropped at 18 shorts,5.2,0.0,1.8,0,0,8496.0,78908
 top-16,2026-12-29,28dc3f1,monal_fst,top on the tile-12 ECO trial 1 views: die 698.112 x 338.850 um (236555 um2; die check PASS); detailed route 0 violations; ECO 16 faster flavours; sign-off slack check PASS (+5.25/+1.47 ps); SLVT flat 29.04%; routed trunk FAIL (3 nets below M6); other checks not run,5.2,0.0,1.5,0,0,1594.4,12024
 tile-13,2026-12-29,08b82a6,fst_tile,scan_en timed in shift and clock leaf clusters of 25 um: detailed route 0 violations; ECO 22 faster flavours; sign-off FAIL 25 passed and 3 failed (shift setup of scan_en -1008.5 ps at SS; slew of one net 333.4 ps at 13 pins and no buffer at the scan_en port; record); clock slew and routing rules now pass,1.5,0.0,4.8,0,0,8515.6,78965
-top-17,2026-12-30,43e31a2,monal_fst,top with the STATUS fix on the tile-13 views: detailed route 0 violations; ECO 5 faster flavours; die check PASS 236555 um2; SLVT flat 29.13%; routed trunk FAIL (3 nets below M6); sign-off not run,5.5,0.0,17.6,0,0,,11913
+top-17,2026-12-30,43e31a2,monal_fst,top with the STATUS fix on the tile-13 views: detailed route 0 violations; ECO 5 faster flavours; die check PASS 236555 um2; SLVT flat 29.13%; routed trunk FAIL (3 nets below M6); slack check alone FAIL on shift setup of scan_en (-3534.5 ps at SS) with the functional mode passing; other sign-off checks not run,5.5,0.0,17.6,0,0,,11913

@@ -59,11 +59,24 @@ tile's view leaves it free.
   85.76 um from x 49.5 um), ``clock_trunk_1_net`` (M5 1.74 um at x 277.7
   um) and ``clock_trunk_2_net`` (M5 0.26 um at x 286.2 um).
 
+- Sign-off's slack check alone (``signoff run signoff/monal_fst.toml
+  --only slack``, timed by the tile's Liberty views, with the shift
+  constraints of commit ``0b34371``): FAIL, 27 of 30 items. Every item of
+  the functional mode passes. The shift mode's setup misses on
+  ``scan_en``::
+
+      fail setup/shift/SS: -3.5345 ns (at least 0), scan_en to gen_tile[7].u_tile/scan_en;
+           760 of 6539 endpoints miss, by 823.2 ns in all
+      fail setup/shift/TT: -2.2174 ns; fail setup/shift/FF: -1.4681 ns
+
+  The check at each tile's ``scan_en`` pin is the tile's own tree, which
+  misses by about 1 ns inside the tile (run tile-13). The later change of
+  those constraints (commit ``b228059``) bounds only the pairing of one
+  clock's window with the other clock's registers, so this path is timed
+  the same under it.
+
 3. Not run
 ==========
 
-The top's sign-off, power and idle power, IR, flat timing, scan shift,
-four-state and clock-tree checks were not run on this layout. Its shift
-timing of ``scan_en`` through the tile's views is therefore not judged
-here. The tile's own ``scan_en`` check misses by about 1 ns at SS (run
-tile-13), so the top's will miss as well until the tile is built again.
+The top's sign-off other than its slack check, power and idle power, IR, flat timing, scan shift,
+four-state and clock-tree checks were not run on this layout.

@@ -104,7 +104,7 @@ tile-13's views, at commits ``08b82a6`` and ``43e31a2``.
 | Top's own cells | synthesis <= 36,000 | 8,371 synthesized | 8,312 synthesized, 11,913 routed | top-17 |
 | Strip | not a target | 30 rows, 8.10 um | 32 rows, 8.64 um | top-15 |
 | Tile setup and hold, routed | >= 0 | +18.7 ps, +6.0 ps (sign-off) | functional +1.52 ps, +4.80 ps (sign-off, after 22 faster flavours); shift setup of `scan_en` -1,008.5 ps at SS (fail) | tile-13 |
-| Top setup and hold, routed | >= 0 | +6.7 ps, +19.3 ps (sign-off) | +5.5 ps, +17.6 ps in the flow after five faster flavours; sign-off not run | top-17 |
+| Top setup and hold, routed | >= 0 | +6.7 ps, +19.3 ps (sign-off) | functional mode passes (sign-off's slack check alone; +5.5 ps, +17.6 ps in the flow); shift setup of `scan_en` -3,534.5 ps at SS (fail) | top-17 |
 | Tile slew, clock slew, routing rules (sign-off) | <= 320 ps, <= 60 ps at TT, none | pass | slew fail: 13 pins of one net up to 333.4 ps; clock slew and routing rules pass | tile-13 |
 | SLVT share | <= 32% | tile 21.1%, flat 21.0% | tile 29.26% routed, flat 29.13% (own check PASS) | tile-13, top-17 |
 | Routed trunk (own check) | no piece below M6 but the via stacks at its pins | six jogs, 3.0 um | three nets below M6, 85.8 um of M4 on the port net | top-17 |
@@ -155,8 +155,11 @@ release bars. What stands so far, at the commit that carries this README:
 - The top routes with no violation on tile-13's views (run top-17, RTL at
   `43e31a2`), with +5.5 ps of setup and +17.6 ps of hold in the flow after
   five faster flavours; the die-area and SLVT checks pass and the
-  routed-trunk check fails on three nets. Its sign-off and the other own
-  checks have not been run on this layout.
+  routed-trunk check fails on three nets. Sign-off's slack check alone
+  passes the functional mode and fails the shift mode's setup of
+  `scan_en` at every tile (-3,534.5 ps at SS), which carries the tile's
+  miss. Its other sign-off checks and own checks have not been run on
+  this layout.
 - The ECO stage's settings that routed again named nets of run tile-12
   (`eco_reroute_nets {_027295_ _000058_}`, the clock leaf reroute of
   `flow/common/eco_clock_slew.tcl` and the held route of their round) run
