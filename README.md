@@ -175,9 +175,9 @@ release bars. What stands so far, at the commit that carries this README:
   held low, since its checks there relate to both clocks and the view
   writer takes one clock an arc; only the tile's views carry `scan_en`'s
   checks.
-- CI ran on a clean clone of `248530a` with an empty HOME in 27 min 17 s
-  (14 passed) while the tile's route and two sign-off runs shared the
-  machine; on an idle machine it ran in 19 min at release 1.1.
+- CI ran on a clean clone of `b228059` with an empty environment in
+  about 19 min (16 passed, the STATUS and ERROR bench among them) on an
+  otherwise idle machine.
 
 Release 1.0 (runs tile-10 and top-14): a clean clone ran `make -j3
 signoff NUM_CORES=8`, started at commit `85561ab` and completed at
