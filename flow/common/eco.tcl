@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/common/platform.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/common/repair.tcl
 source $::env(FLOW_DIR)/common/held_route.tcl
+source $::env(FLOW_DIR)/common/enable_tree.tcl
 source $::env(FLOW_DIR)/$::env(BLOCK)/settings.tcl
 set block_dir $::env(BLOCK_DIR)
 set reports   $block_dir/reports
@@ -26,6 +27,7 @@ foreach {name value} {
   eco_setup_swap       1
   eco_port_buffers     {}
   eco_port_buffer_cell BUFx6f_ASAP7_75t_R
+  eco_split_nets       0
   eco_clock_slew_limit {}
   eco_route_held       0
   eco_held_rounds      5
@@ -349,6 +351,97 @@ proc eco_port_buffers {ports master} {
   }
   set_case_analysis 0 $test_ports
   return $inserted
+}
+
+# A copy of the driver of each net whose loads break the slew limit
+# Repair judges these nets on their global routes and finds them within
+# the limit (run tile-13: a BUFx24 with 75 loads came out at 333.4 ps at
+# FF after detailed routing). The copy takes the driver's inputs and the
+# half of the loads further from it, split by place, so that no path gets
+# another stage.
+proc eco_split_slew_nets {report} {
+  set block [ord::get_db_block]
+  set test_ports [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_ports
+  report_check_types -max_slew -violators -digits 1 > $report
+  set_case_analysis 0 $test_ports
+
+  # Nets of the pins over the limit
+  set nets [dict create]
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $line -> name pin]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco split: no instance $name in $report"
+    }
+    set net [[$inst findITerm $pin] getNet]
+    dict set nets [$net getName] $net
+  }
+  close $channel
+
+  set count 0
+  dict for {name net} $nets {
+    set driver ""
+    set items {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lassign [$iterm getAvgXY] found x y
+        lappend items [list $iterm $x $y]
+      }
+    }
+    if {$driver eq "" || [llength $items] < 2} {
+      puts "eco split: $name has no driving cell or a single load, left as it is"
+      continue
+    }
+    set original [$driver getInst]
+    set master   [$original getMaster]
+    if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]]} {
+      puts "eco split: $name is driven by a register or clock gate, left as it is"
+      continue
+    }
+
+    # The half further from the driver moves to the copy
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set halves [enable_tree_groups $items [expr {([llength $items] + 1) / 2}]]
+    set distances {}
+    foreach half $halves {
+      lassign [enable_tree_centre $half] x y
+      lappend distances [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    }
+    set far [expr {[lindex $distances 0] > [lindex $distances 1] ? 0 : 1}]
+    set half [lindex $halves $far]
+    lassign [enable_tree_centre $half] x y
+
+    set copy [odb::dbInst_create $block $master eco_split_$count]
+    foreach iterm [$original getITerms] {
+      set input_net [$iterm getNet]
+      if {[$iterm isInputSignal] && $input_net ne "NULL"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $input_net
+      }
+    }
+    set output [odb::dbNet_create $block eco_split_${count}_net]
+    [$copy findITerm [[$driver getMTerm] getName]] connect $output
+    foreach item $half {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    set width [$master getWidth]
+    $copy setLocation [expr {$x - $width / 2}] [expr {$y - [$master getHeight] / 2}]
+    $copy setPlacementStatus PLACED
+    puts [format "eco split: %s, %s with %d loads, %d moved to a copy at (%.3f, %.3f)" $name [$master getName] \
+      [llength $items] [llength $half] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr count
+  }
+  return $count
 }
 
 # Clock nets whose sinks break the clock slew limit at TT
@@ -952,6 +1045,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # Electrical
   if {$electrical > 0 && $eco_port_buffers ne {}} {
     eco_port_buffers $eco_port_buffers $eco_port_buffer_cell
+  }
+  if {$electrical > 0 && $eco_split_nets} {
+    eco_split_slew_nets $reports/7_eco_split.txt
   }
   if {$electrical > 0} {
     unset_case_analysis [get_ports test_mode]

@@ -83,7 +83,7 @@ $$($(1)_DIR)/3_pdn.odb: $$($(1)_DIR)/3_pdn.stamp
 $$($(1)_DIR)/4_place.stamp: $$($(1)_DIR)/3_pdn.odb FORCE
 	@$(STAMP) $$@ $$($(1)_DIR)/3_pdn.odb $$($(1)_VIEW_FILES) $$($(1)_SDC) $(COMMON_TCL) \
 	  flow/$(1)/settings.tcl flow/common/spares.tcl flow/common/place_finish.tcl flow/common/mirror.tcl \
-	  flow/$(1)/place.tcl
+	  flow/common/enable_tree.tcl flow/$(1)/place.tcl
 
 $$($(1)_DIR)/4_place.odb: $$($(1)_DIR)/4_place.stamp
 	@$(RUN) $$($(1)_DIR) 4_place env $$($(1)_ENV) $(OPENROAD) flow/$(1)/place.tcl
@@ -119,7 +119,7 @@ $$($(1)_DIR)/7_eco.stamp: $$($(1)_DIR)/6_route.odb FORCE
 	@$(STAMP) $$@ $$($(1)_DIR)/6_route.odb $$($(1)_VIEW_FILES) $$($(1)_SDC) $(COMMON_TCL) \
 	  flow/$(1)/settings.tcl flow/common/repair.tcl flow/common/eco.tcl flow/common/eco_wires.py flow/common/eco_clock_slew.tcl \
 	  flow/common/held_route.tcl flow/common/metal_route.tcl flow/common/metal_check.tcl \
-	  $$(wildcard flow/$(1)/eco_settings.tcl)
+	  flow/common/enable_tree.tcl $$(wildcard flow/$(1)/eco_settings.tcl)
 
 $$($(1)_DIR)/7_eco.odb: $$($(1)_DIR)/7_eco.stamp
 	@$(RUN) $$($(1)_DIR) 7_eco env $$($(1)_ENV) $(OPENROAD) flow/common/eco.tcl

@@ -12,11 +12,14 @@
 # (flow/common/eco_wires.py). The held route's router counts hundreds of
 # markers between held nets that it cannot move, so its passes are bounded
 # at four and the stage's check of the spliced database judges the new
-# wires.
+# wires. A net whose loads break the slew limit after detailed routing
+# gets a copy of its driver for the further half of them
+# (eco_split_slew_nets).
 set eco_repair           1
 set eco_rounds           1
 set eco_droute_end_iter  30
 set eco_lift_rules       {CTS_NDR_*}
 set eco_port_buffers     {test_mode}
+set eco_split_nets       1
 set eco_route_held       1
 set eco_held_end_iter    4

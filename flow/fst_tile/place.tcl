@@ -36,6 +36,13 @@ scan_stitch_chains [scan_order_columns $scan_chains] {} $block_dir/reports/4_pla
 flow_check_constraints
 
 # -----------------------------------------------------------------------------
+# Scan enable tree
+# -----------------------------------------------------------------------------
+# Leaves of 24 SE pins, branches of 12, the root beside the port
+source $::env(FLOW_DIR)/common/enable_tree.tcl
+enable_tree_build scan_en 24 12 BUFx4f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+
+# -----------------------------------------------------------------------------
 # Ports and electrical repair
 # -----------------------------------------------------------------------------
 buffer_ports

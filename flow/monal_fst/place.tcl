@@ -199,6 +199,14 @@ foreach chain [dict keys $members] {
 flow_check_constraints
 
 # -----------------------------------------------------------------------------
+# Scan enable tree
+# -----------------------------------------------------------------------------
+# Branches of four along the 700 um strip, so that each level halves the
+# longest wire from the west port instead of fanning out from it.
+source $::env(FLOW_DIR)/common/enable_tree.tcl
+enable_tree_build scan_en 24 4 BUFx4f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+
+# -----------------------------------------------------------------------------
 # Electrical repair
 # -----------------------------------------------------------------------------
 estimate_parasitics -placement
