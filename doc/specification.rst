@@ -707,6 +707,14 @@ The polarity of a tile chain follows the parity of its length, since every
 ``SDFHx1`` inverts. A build whose tile chains come out odd inverts them as
 release 1.0 does, and the chains at the top stay as shifted in.
 
+The flow builds each level's scan enable tree once the chains are stitched.
+The ``SE`` pins are grouped by place, 24 to a leaf buffer, and the leaf
+buffers are grouped again into branches, 12 to a branch in the tile and 4
+along the top's strip, so that each level of the top's tree halves the
+longest wire from its west port. A root buffer beside the ``scan_en`` port
+drives the highest branches. Electrical repair later buffers only the nets
+of this tree that exceed the slew limit.
+
 13. Floorplan
 =============
 
