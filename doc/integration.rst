@@ -85,17 +85,18 @@ the FF view is optimistic.
 
 The macro is timed in two modes at three corners. The table below gives the
 view that the chip's timing reads at each corner, the macro's own constraints
-that its figures come from, and the worst slack of run top-13's sign-off.
+that its figures come from, and the worst slack of the sign-off's slack
+check on run top-18, built on the views of run tile-14.
 
 ==========  ======  ====================  =======================  =========  ========
 Mode        Corner  Liberty view          Macro constraints        Setup      Hold
 ==========  ======  ====================  =======================  =========  ========
-Functional  SS      ``monal_fst_ss.lib``  ``monal_fst.sdc``        +6.7 ps    +28.3 ps
-Functional  TT      ``monal_fst_tt.lib``  ``monal_fst.sdc``        +164.0 ps  +26.9 ps
-Functional  FF      ``monal_fst_ff.lib``  ``monal_fst.sdc``        +246.5 ps  +19.3 ps
-Shift       SS      ``monal_fst_ss.lib``  ``monal_fst_shift.sdc``  +286.4 ps  +28.3 ps
-Shift       TT      ``monal_fst_tt.lib``  ``monal_fst_shift.sdc``  +488.4 ps  +26.9 ps
-Shift       FF      ``monal_fst_ff.lib``  ``monal_fst_shift.sdc``  +598.9 ps  +19.3 ps
+Functional  SS      ``monal_fst_ss.lib``  ``monal_fst.sdc``        +5.9 ps    +18.7 ps
+Functional  TT      ``monal_fst_tt.lib``  ``monal_fst.sdc``        +176.0 ps  +16.2 ps
+Functional  FF      ``monal_fst_ff.lib``  ``monal_fst.sdc``        +240.0 ps  +16.1 ps
+Shift       SS      ``monal_fst_ss.lib``  ``monal_fst_shift.sdc``  +417.0 ps  +18.7 ps
+Shift       TT      ``monal_fst_tt.lib``  ``monal_fst_shift.sdc``  +575.2 ps  +16.2 ps
+Shift       FF      ``monal_fst_ff.lib``  ``monal_fst_shift.sdc``  +664.4 ps  +16.1 ps
 ==========  ======  ====================  =======================  =========  ========
 
 Setup is judged at SS and hold at FF. The Liberty views are written from the
@@ -105,8 +106,10 @@ The tile's views leave ``scan_en`` free, so the top's shift mode reads its
 checks at every tile. The top's own ``scan_en`` reaches registers of both
 clocks, and its views keep it low, so the chip times it through the
 budget of section 8. The shift mode is signed off inside the macro with its
-own constraints. Run top-13 held ``scan_en`` high in shift, so its shift
-figures above contain no check of ``scan_en``.
+own constraints, which time ``scan_en`` from the port to every ``SE`` pin
+and tile pin. In run top-18 it reaches the pin of tile 13, the tile pin
+with the least slack (+873.6 ps), 673.5 ps after the port at SS, within the
+strip's 0.8 ns.
 
 4. Port timing
 ==============
@@ -402,7 +405,7 @@ every port budget is (section 4). It is then settled 2.0 ns before the next
 edge, and that time is left to the macro's scan enable tree, which reaches the
 ``SE`` pin of every flip-flop. In functional operation ``scan_en`` and
 ``test_mode`` must be held low. The shift simulation passes on every chain of
-run top-13 (34,544 shift cycles, no mismatch).
+run top-18 (34,608 shift cycles, no mismatch).
 
 9. Clock gating and idle power
 ==============================

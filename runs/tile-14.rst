@@ -95,7 +95,9 @@ at TT and +722.3 ps at FF. Its worst path takes 252.6 ps from the port to
 the SE pin through the root, two branches and a leaf. Every slew and
 capacitance is within its limit, and the port drives the root buffer
 alone. The two rows of ``signoff/pending`` that covered these misses were
-removed after this run. The timing of the functional mode passes at every
+removed after this run, and ``signoff run signoff/fst_tile.toml -D
+tile=build/flow/fst_tile --only slack,electrical`` then passed both checks
+(30 and 13 items, 306 s). The timing of the functional mode passes at every
 corner, with setup +5.6 ps at SS and hold +5.5 ps at FF, as in the flow.
 
 ============================  =====================  =====================
