@@ -74,7 +74,7 @@ Slew misses before the ECO      14                      0
 SS setup before the ECO stage   -40.2 ps                -3.3 ps
 ECO stage                       22 faster flavours      8 faster flavours
 SS setup, FF hold after it      +1.5 ps, +4.8 ps        +5.6 ps, +5.5 ps
-SLVT (flow report)              29.26%                  29.91%
+SLVT (own check)                29.26%                  29.16%
 ==============================  ======================  ======================
 
 3. Sign-off

@@ -8,7 +8,7 @@ width 16, four interleaved contexts) test nonces in parallel, and the top
 dispatches grinding jobs, reports the lowest passing nonce and emits
 challenges and query indices.
 
-![Routed top, run top-14: 756.9 x 367.5 um, 16 tiles in two rows, M1 to M7](runs/top-14.png)
+![Routed top, run top-18: 698.1 x 338.9 um, 16 tiles in two rows, M1 to M7](runs/top-18.png)
 
 Release 2.0, base-layer revision 1, is being built from this tree and is not
 signed off. It recovers area at the same clock and targets: the tile maps
@@ -90,24 +90,29 @@ derates and the specification's uncertainty.
 | Idle power | <= 15% of grinding | 2.71%: 9.18 mW idle against 338.4 mW grinding at TT | top-eco-2 |
 | Flat against Liberty timing | within 10 ps | 0 of 4,928 tile-pin checks apart, worst 6.61 ps at SS setup and 4.38 ps at FF hold | top-eco-2 |
 
-The second table holds release 2.0's figures so far, from the flow's own
-reports unless a row names a check. None of them is signed off. The tile's
-figures are those of run tile-13 and the top's those of run top-17, built on
-tile-13's views, at commits ``08b82a6`` and ``43e31a2``.
+The second table holds release 2.0's figures so far, from sign-off and the
+project's own checks unless a row names the flow. None of them is signed
+off. The tile's figures are those of run tile-14 and the top's those of run
+top-18, built on tile-14's views in one `make -j3 signoff` at commit
+`20a87fd`.
 
 | Target | Limit | Release 1.0 | Release 2.0 so far | Run |
 |---|---|---|---|---|
-| Die area (own check) | <= 250,300 um2 | 278,125 um2 | 236,555 um2 (698.112 x 338.850 um), check PASS on the routed top | top-17 |
+| Die area (own check) | <= 250,300 um2 | 278,125 um2 | 236,555 um2 (698.112 x 338.850 um), PASS | top-18 |
 | Tile shape | 1:2, 60% start | 88.56 x 177.12 um, 59.8% | 81.216 x 162.540 um, 59.8% | tile-12 |
 | Tile cell area after synthesis, scan flops counted | sets the outline | 9,065 um2, 65,958 cells | 7,585 um2, 69,202 cells | tile-12 |
-| Tile cells after routing (no fill) | not a target | 9,586 um2 | 8,516 um2, 78,965 cells | tile-13 |
-| Top's own cells | synthesis <= 36,000 | 8,371 synthesized | 8,312 synthesized, 11,913 routed | top-17 |
+| Tile cells after routing (no fill) | not a target | 9,586 um2 | 8,462 um2, 79,161 cells | tile-14 |
+| Top's own cells | synthesis <= 36,000 | 8,371 synthesized | 8,312 synthesized, 11,919 routed | top-18 |
 | Strip | not a target | 30 rows, 8.10 um | 32 rows, 8.64 um | top-15 |
-| Tile setup and hold, routed | >= 0 | +18.7 ps, +6.0 ps (sign-off) | functional +1.52 ps, +4.80 ps (sign-off, after 22 faster flavours); shift setup of `scan_en` -1,008.5 ps at SS (fail) | tile-13 |
-| Top setup and hold, routed | >= 0 | +6.7 ps, +19.3 ps (sign-off) | functional mode passes (sign-off's slack check alone; +5.5 ps, +17.6 ps in the flow); shift setup of `scan_en` -3,534.5 ps at SS (fail) | top-17 |
-| Tile slew, clock slew, routing rules (sign-off) | <= 320 ps, <= 60 ps at TT, none | pass | slew fail: 13 pins of one net up to 333.4 ps; clock slew and routing rules pass | tile-13 |
-| SLVT share | <= 32% | tile 21.1%, flat 21.0% | tile 29.26% routed, flat 29.13% (own check PASS) | tile-13, top-17 |
-| Routed trunk (own check) | no piece below M6 but the via stacks at its pins | six jogs, 3.0 um | three nets below M6, 85.8 um of M4 on the port net | top-17 |
+| Tile setup and hold (sign-off, every mode and corner) | >= 0 | +18.7 ps, +6.0 ps | +5.57 ps, +5.47 ps; shift setup of `scan_en` +594.5 ps at SS | tile-14 |
+| Top setup and hold (sign-off, every mode and corner) | >= 0 | +6.7 ps, +19.3 ps | +5.9 ps, +16.1 ps; shift setup +417.0 ps at SS, `scan_en` at the tile pins +873.6 ps | top-18 |
+| Tile slew and capacitance (sign-off) | <= 320 ps | pass | pass | tile-14 |
+| Tile clock slew at TT (sign-off) | <= 60 ps | pass | fail: 8 sinks of one leaf net up to 62.8 ps | tile-14 |
+| Tile insertion and skew (SS, own check) | <= 350 ps, 80 ps | 214.6 ps, 56.0 ps | 249.1 ps, skew 106.0 ps (fail) | tile-14 |
+| Top insertion and skew (SS, own check) | <= 595 ps, 100 ps | 505.0 ps, 36.3 ps | 498.6 ps, 15.7 ps | top-18 |
+| SLVT share (own check) | <= 32% | tile 21.1%, flat 21.0% | tile 29.16%, flat 29.03% | tile-14, top-18 |
+| Scan chains (own check) | every chain returns its pattern | pass | tile 4 chains and top 10 chains pass (34,608 shift cycles) | tile-14, top-18 |
+| Routed trunk (own check) | no piece below M6 but the via stacks at its pins | six jogs, 3.0 um | four nets leave M6 and M7, 0.1 to 2.9 um a jog | top-18 |
 | `CONFIG` | reads the layout revision | 0x0000_0010 (1.1: 0x0000_0110) | 0x0001_0010 in RTL, model and top bench | top bench in CI |
 
 The whole macro is about 2.6 times the planned cell count, because the tile
@@ -134,42 +139,45 @@ release bars. What stands so far, at the commit that carries this README:
   and the changes it justified (run tile-11); the tile's outline of 81.216 x
   162.540 um from 7,585 um2 of synthesized cells; the die of 698.112 x
   338.850 um, 236,555 um2, which the die-area check passes on the routed
-  top (run top-17) and fails on release 1.0's top; `CONFIG` at 0x0001_0010
+  top (runs top-17 and top-18) and fails on release 1.0's top; `CONFIG` at 0x0001_0010
   with its revision gates kept by synthesis, through the model, the top
   bench and sign-off's `design` and `bench` checks; spare flip-flops on
   the scan chains at both levels; the metal-only stage on 2.0's databases
   with the spare flip-flop control patches, whose reader test runs in CI;
   GDS written without time stamps and mirroring in database order; `make
   signoff-1.0` and `make signoff-1.1` from their commits; coverage and
-  mutants on the changed RTL at the bars of release 1.x.
-- Routed and signed off without a pass (run tile-13, commit `08b82a6`):
-  the tile routes with no violation, and `signoff` with the release bars
-  passes 25 checks, among them clocks, routing, drc, lvs, equiv, ir,
-  power, gatesim and mutants, with functional setup +1.52 ps and hold
-  +4.80 ps. It fails three: the shift mode's setup of `scan_en`, -1,008.5
-  ps at SS, because the flow buffers the scan enable tree for slew only;
-  the slew of one net (13 pins up to 333.4 ps) and the missing buffer at
-  the `scan_en` port; and the record, which still holds release 1.x's
-  figures. The clock slew at TT, the slew of `test_mode` at the clock
-  gates and the M1 spacing pair of run tile-12 are gone.
-- The top routes with no violation on tile-13's views (run top-17, RTL at
-  `43e31a2`), with +5.5 ps of setup and +17.6 ps of hold in the flow after
-  five faster flavours; the die-area and SLVT checks pass and the
-  routed-trunk check fails on three nets. Sign-off's slack check alone
-  passes the functional mode and fails the shift mode's setup of
-  `scan_en` at every tile (-3,534.5 ps at SS), which carries the tile's
-  miss. Its other sign-off checks and own checks have not been run on
-  this layout.
+  mutants on the changed RTL at the bars of release 1.x; the STATUS and
+  ERROR bits of a command that ends at once (`tb/run_status.sh`); the
+  scan enable timed in the shift mode at both levels.
+- Routed and signed off without a pass (run tile-14, commit `20a87fd`):
+  the tile routes with no violation, and its scan enable is now a
+  balanced tree that the flow builds (`flow/common/enable_tree.tcl`).
+  `signoff` with the release bars passes 24 checks and leaves two open:
+  the clock slew at TT, 8 sinks of one leaf net at up to 62.8 ps against
+  60 ps, and the record, which still holds release 1.x's figures. Its
+  slack and electrical checks, which the run failed only on the pending
+  rows of their tile-13 misses, pass alone once those rows are gone. The
+  shift setup of `scan_en` is met by +594.5 ps at SS, and every slew is
+  within its limit. The own clock-tree check fails on skew, 106.0 ps
+  against 80 ps at SS.
+- The top routes with no violation on tile-14's views (run top-18), and
+  sign-off's slack check passes both modes at every corner (setup +5.9
+  ps at SS, hold +16.1 ps at FF; the shift setup of `scan_en` +417.0 ps,
+  +873.6 ps at the tile pins). The own checks of die area, SLVT, scan
+  shift, four-state reset and the top's clock tree pass; flat timing fails
+  on skew (105.7 ps against 100 ps) and the routed trunk on four nets. The
+  top's sign-off with the release bars and the idle-power and
+  winning-nonce checks have not run to completion on this layout.
 - The ECO stage's settings that routed again named nets of run tile-12
   (`eco_reroute_nets {_027295_ _000058_}`, the clock leaf reroute of
   `flow/common/eco_clock_slew.tcl` and the held route of their round) run
   at commit `ac89823`; the scripts stay in the tree and the tile's
-  settings no longer use them.
-- Open: the scan enable tree's timing in the tile (then the tile and the
-  top built again), the sign-off of both levels with the release bars,
-  grinding and idle power, IR of the top, flat timing, scan shift and the
-  clock-tree checks on 2.0's routed levels, the spare flip-flop controls
-  through the stage, two full builds compared file by file, the
+  settings no longer use them. The ECO stage's split of a net over the
+  slew limit (`eco_split_nets`) was tried on run tile-13's database and
+  dropped, because its held route left 16 markers; tile-14 needs it not.
+- Open: the tile's clock slew at TT and its skew (both need the tile's
+  tree rebuilt and the tile and the top routed again), the record of both
+  levels, the routed trunk, two full builds compared file by file, the
   clean-checkout release run, the release note and the integration
   notes' 2.0 outline and pins. The top's Liberty views keep `scan_en`
   held low, since its checks there relate to both clocks and the view
