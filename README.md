@@ -116,11 +116,12 @@ top-18, built on tile-14's views in one `make -j3 signoff` at commit
 | `CONFIG` | reads the layout revision | 0x0000_0010 (1.1: 0x0000_0110) | 0x0001_0010 in RTL, model and top bench | top bench in CI |
 
 The whole macro is about 2.6 times the planned cell count, because the tile
-maps to about 66,000 cells against the 26,000 of the plan (its 8,572 flip-flops
-and the delay-oriented mapping that 941 ps needs). `TILES` stays at 16, since
+maps to about 66,000 to 69,000 cells against the 26,000 of the plan (its 8,572
+flip-flops and the delay-oriented mapping that 941 ps needs). `TILES` stays at 16, since
 twelve tiles would test a nonce only every 15.8 cycles against the 12-cycle
-target. The larger tile also makes the die 757 um wide, so the clock trunk to
-the far column is about 700 um. The trunk is one repeated line from the
+target. The larger tile also makes the die 757 um wide in release 1.0 and 698 um
+in release 2.0, so the clock trunk to the far column is about 700 um and
+650 um. The trunk is one repeated line from the
 west port with a tap at each column, and the tile's own tree starts from a
 spine over its clock pin, which brings the far tile pins from about 400 ps
 to about 300 ps (specification, section 14).
@@ -174,7 +175,9 @@ release bars. What stands so far, at the commit that carries this README:
   at commit `ac89823`; the scripts stay in the tree and the tile's
   settings no longer use them. The ECO stage's split of a net over the
   slew limit (`eco_split_nets`) was tried on run tile-13's database and
-  dropped, because its held route left 16 markers; tile-14 needs it not.
+  dropped there, because its held route left 16 markers. The step stays
+  on in both levels' settings and did nothing in tile-14 and top-18, which
+  had no slew miss after routing.
 - Open: the tile's clock slew at TT and its skew (both need the tile's
   tree rebuilt and the tile and the top routed again), the record of both
   levels, the routed trunk, two full builds compared file by file, the
