@@ -120,8 +120,24 @@ a BUFx24 60.7 ps, so sizing alone does not meet it. The net must be routed
 again or its cluster split, and either routes the tile again. It stands in
 ``signoff/pending``. The record still holds release 1.x's figures.
 
+The tile was built again from an empty build folder at commit
+``b4f2415``, whose flow files are this run's, in one ``make -j3 signoff
+NUM_CORES=8`` (placement 818 s, clock tree 731 s and routing 6,613 s,
+beside other work). The enable tree (358, 30 and 3 buffers), the router's
+0 violations and the ECO stage's log (-3.3 ps before, 8 faster flavours,
++5.6 ps and +5.5 ps after) came out the same. Its sign-off with the
+release bars (1,124 s) ended::
+
+    FAIL  clocks       8 of 10 items passed
+            fail slew/func/TT: 62.823 ps (at most 60), u_sbox.value_q[1][26]$_DFF_P_/CLK; 8 of 8587 pins over
+            fail slew/shift/TT: 62.823 ps (at most 60), u_sbox.value_q[1][26]$_DFF_P_/CLK; 8 of 8587 pins over
+    FAIL  record       7 of 15 items passed
+    SIGNOFF FAIL fst_tile (not signed off): 26 passed; failed: clocks, record
+
 4. Not run
 ==========
 
 The tile's own checks run in the same make on the routed tile, and are
-reported with run top-18. A second build for comparison was not made.
+reported with run top-18. The files of the first build were not kept, so
+the two builds were compared by their logs and sign-off figures, not file
+by file.

@@ -153,12 +153,11 @@ release bars. What stands so far, at the commit that carries this README:
 - Routed and signed off without a pass (run tile-14, commit `20a87fd`):
   the tile routes with no violation, and its scan enable is now a
   balanced tree that the flow builds (`flow/common/enable_tree.tcl`).
-  `signoff` with the release bars passes 24 checks and leaves two open:
-  the clock slew at TT, 8 sinks of one leaf net at up to 62.8 ps against
-  60 ps, and the record, which still holds release 1.x's figures. Its
-  slack and electrical checks, which the run failed only on the pending
-  rows of their tile-13 misses, pass alone once those rows are gone. The
-  shift setup of `scan_en` is met by +594.5 ps at SS, and every slew is
+  `signoff` with the release bars, on the tile built again from an empty
+  build folder at commit `b4f2415` with the same figures, passes 26 checks
+  and fails two: the clock slew at TT, 8 sinks of one leaf net at up to
+  62.8 ps against 60 ps, and the record, which still holds release 1.x's
+  figures. The shift setup of `scan_en` is met by +594.5 ps at SS, and every slew is
   within its limit. The own clock-tree check fails on skew, 106.0 ps
   against 80 ps at SS.
 - The top routes with no violation on tile-14's views (run top-18), and
