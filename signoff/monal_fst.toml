@@ -136,6 +136,12 @@ to     = ["u_reset_control.u_cfg_sync.meta"]
 reason = "synchronized on assertion and on release by its own synchronizer"
 
 [[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["core_rst_n", "cfg_rst_n"]
+reason = "test_mode bypasses both reset synchronizers, so in the test modes the test controller drives each reset straight to its own domain's registers (integration notes, scan and test); the shift constraints time each reset port against its own test clock within one 4000 ps period"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_register_port.cross_write_q", "u_register_port.cross_word_q", "u_register_port.cross_wdata_q"]
 reason = "held on cfg_clk from the request until the acknowledge, and read on core_clk only while the synchronized request is high, for a configuration reset of at least 4 cfg_clk and 4 core_clk cycles with both clocks running"
