@@ -39,3 +39,5 @@ tile-12,2026-12-29,dac1eb5,fst_tile,revision 1 tile with one job-word gate: synt
 top-16,2026-12-29,28dc3f1,monal_fst,top on the tile-12 ECO trial 1 views: die 698.112 x 338.850 um (236555 um2; die check PASS); detailed route 0 violations; ECO 16 faster flavours; sign-off slack check PASS (+5.25/+1.47 ps); SLVT flat 29.04%; routed trunk FAIL (3 nets below M6); other checks not run,5.2,0.0,1.5,0,0,1594.4,12024
 tile-13,2026-12-29,08b82a6,fst_tile,scan_en timed in shift and clock leaf clusters of 25 um: detailed route 0 violations; ECO 22 faster flavours; sign-off FAIL 25 passed and 3 failed (shift setup of scan_en -1008.5 ps at SS; slew of one net 333.4 ps at 13 pins and no buffer at the scan_en port; record); clock slew and routing rules now pass,1.5,0.0,4.8,0,0,8515.6,78965
 top-17,2026-12-30,43e31a2,monal_fst,top with the STATUS fix on the tile-13 views: detailed route 0 violations; ECO 5 faster flavours; die check PASS 236555 um2; SLVT flat 29.13%; routed trunk FAIL (3 nets below M6); slack check alone FAIL on shift setup of scan_en (-3534.5 ps at SS) with the functional mode passing; other sign-off checks not run,5.5,0.0,17.6,0,0,,11913
+tile-14,2026-12-30,20a87fd,fst_tile,balanced scan enable tree: detailed route 0 violations; ECO 8 faster flavours; sign-off with the release bars FAIL 26 passed (built again at b4f2415 with the same figures) and 2 failed (clock slew at TT 62.8 ps at 8 sinks; record); shift setup of scan_en +594.5 ps at SS; own clock-tree check FAIL (skew 106.0 ps),5.6,0.0,5.5,0,0,8462.3,79161
+top-18,2026-12-30,20a87fd,monal_fst,top on the tile-14 views with the balanced scan enable tree: detailed route 0 violations; ECO nothing to repair; sign-off with the release bars FAIL 27 passed and 3 failed (crossings on the shift mode's reset bypass (listed since at 1b7055b; crossings alone PASS) levels and record); slack +5.9/+16.1 ps; idle power 3.23%; flat timing FAIL (skew 105.7 ps); routed trunk FAIL (4 nets),6.9,0.0,16.1,0,0,,11919

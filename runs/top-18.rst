@@ -86,5 +86,58 @@ Shift       TT      +575.2 ps  +16.2 ps
 Shift       FF      +664.4 ps  +16.1 ps
 ==========  ======  =========  ========
 
-The top's sign-off with the release bars, and the idle-power and
-winning-nonce checks, have not run to completion on this layout.
+The top was built again from an empty build folder at commit ``b4f2415``,
+whose flow files are this run's, on run tile-14's rebuilt views, in one
+``make -j3 signoff NUM_CORES=8`` (routing 2,544 s). The enable tree, the
+router's 0 violations and the ECO stage's log above came out the same.
+Its sign-off with the release bars (``--release -j 10``; drc alone 6,228
+s) ended::
+
+    FAIL  crossings    8 of 9 items passed
+            fail unlisted/shift: 719 crossings with no [[crossing]] entry: cfg_rst_n (asynchronous) to u_register_port.request_in_q (cfg_clk), core_rst_n (asynchronous) to u_sequencer.state_q[4] (core_clk)
+    FAIL  levels       0 of 1 items passed
+            fail fst_tile: build/signoff/fst_tile/report.json says FAIL
+    FAIL  record       13 of 20 items passed
+    SIGNOFF FAIL monal_fst (not signed off): 27 passed; failed: crossings, levels, record
+
+Slack, clocks, electrical, drc, lvs, equiv, rtl, gatesim, mutants, ir and
+power pass. The crossings miss comes from the shift mode: it no longer
+holds ``scan_en`` high, so the search now follows the functional paths
+there, and with ``test_mode`` high each reset port reaches its domain's
+registers through the synchronizers' bypass. The configuration now lists
+that bypass as a crossing of the shift mode with its reason (commit
+``1b7055b``), and ``signoff run signoff/monal_fst.toml -D
+top=build/flow/monal_fst -D views=build/flow/fst_tile --only crossings``
+then passed (9 of 9). The levels check fails because the tile's run
+fails (clock slew at TT and record, run tile-14), and the record still
+holds release 1.x's figures (die 236,560 um2 against 278,120, power
+267.03 mW against 337.44 mW). The full release run was not repeated with
+the new entry.
+
+4. Own checks
+=============
+
+The project's own checks ran in the same make on the routed levels
+(``build/signoff/checks-2.0``):
+
+==================  ======  ==================================================
+Check               Result  Figure
+==================  ======  ==================================================
+scan_shift_tile     PASS    4 chains return their pattern
+scan_shift_top      PASS    10 chains, 34,608 shift cycles, no mismatch
+four_state_tile     PASS
+four_state_top      PASS
+clock_tree_tile     FAIL    insertion 249.1 ps, skew 106.0 ps against 80 ps
+clock_tree_top      PASS    insertion 498.6 ps, skew 15.7 ps
+trunk_layers        FAIL    4 of 11 items missed, jogs of 0.1 to 2.9 um
+                            below M6
+die_area            PASS    236,555 um2 against 250,300 um2
+slvt_tile           PASS    29.16%
+slvt_top            PASS    flat 29.03%, top's own cells 15.16%
+flat_timing         FAIL    skew 105.7 ps against 100 ps; the tile-pin
+                            correlation passes (0 of 4,928 checks apart)
+idle_power          PASS    idle 8.652 mW against grinding 267.663 mW, 3.23%
+nonce_latency       PASS    6 reports, 3 to 10 cycles against 24
+==================  ======  ==================================================
+
+The three misses stand in ``signoff/pending`` with their figures.

@@ -94,7 +94,7 @@ The second table holds release 2.0's figures so far, from sign-off and the
 project's own checks unless a row names the flow. None of them is signed
 off. The tile's figures are those of run tile-14 and the top's those of run
 top-18, built on tile-14's views in one `make -j3 signoff` at commit
-`20a87fd`.
+`20a87fd` and again, with the same figures, at `b4f2415`.
 
 | Target | Limit | Release 1.0 | Release 2.0 so far | Run |
 |---|---|---|---|---|
@@ -113,6 +113,9 @@ top-18, built on tile-14's views in one `make -j3 signoff` at commit
 | SLVT share (own check) | <= 32% | tile 21.1%, flat 21.0% | tile 29.16%, flat 29.03% | tile-14, top-18 |
 | Scan chains (own check) | every chain returns its pattern | pass | tile 4 chains and top 10 chains pass (34,608 shift cycles) | tile-14, top-18 |
 | Routed trunk (own check) | no piece below M6 but the via stacks at its pins | six jogs, 3.0 um | four nets leave M6 and M7, 0.1 to 2.9 um a jog | top-18 |
+| Idle power (own check) | <= 15% of grinding | 2.71% | 3.23%: 8.652 mW idle against 267.663 mW grinding at TT | top-18 |
+| Winning-nonce report (own check) | <= 24 cycles | 10 | 3 to 10 cycles, 6 reports | top-18 |
+| Top sign-off with the release bars | SIGNOFF PASS | pass | FAIL: 27 passed; crossings (listed since), levels, record | top-18 |
 | `CONFIG` | reads the layout revision | 0x0000_0010 (1.1: 0x0000_0110) | 0x0001_0010 in RTL, model and top bench | top bench in CI |
 
 The whole macro is about 2.6 times the planned cell count, because the tile
@@ -160,14 +163,19 @@ release bars. What stands so far, at the commit that carries this README:
   figures. The shift setup of `scan_en` is met by +594.5 ps at SS, and every slew is
   within its limit. The own clock-tree check fails on skew, 106.0 ps
   against 80 ps at SS.
-- The top routes with no violation on tile-14's views (run top-18), and
-  sign-off's slack check passes both modes at every corner (setup +5.9
-  ps at SS, hold +16.1 ps at FF; the shift setup of `scan_en` +417.0 ps,
-  +873.6 ps at the tile pins). The own checks of die area, SLVT, scan
-  shift, four-state reset and the top's clock tree pass; flat timing fails
-  on skew (105.7 ps against 100 ps) and the routed trunk on four nets. The
-  top's sign-off with the release bars and the idle-power and
-  winning-nonce checks have not run to completion on this layout.
+- The top routes with no violation on tile-14's views (run top-18, built
+  again from an empty build folder at `b4f2415` with the same figures).
+  `signoff` with the release bars passes 27 checks, among them slack
+  (setup +5.9 ps at SS, hold +16.1 ps at FF; the shift setup of `scan_en`
+  +417.0 ps, +873.6 ps at the tile pins), clocks, electrical, drc, lvs,
+  equiv, ir and power, and fails three: crossings, on the reset ports'
+  test-mode bypass in the shift mode, which the configuration now lists
+  (commit `1b7055b`; the crossings check alone then passes, the full run
+  was not repeated); levels, because the tile's run fails; and the
+  record. The own checks of die area, SLVT, scan shift, four-state reset,
+  the top's clock tree, idle power (3.23%) and winning-nonce latency pass;
+  flat timing fails on skew (105.7 ps against 100 ps) and the routed trunk
+  on four nets.
 - The ECO stage's settings that routed again named nets of run tile-12
   (`eco_reroute_nets {_027295_ _000058_}`, the clock leaf reroute of
   `flow/common/eco_clock_slew.tcl` and the held route of their round) run
@@ -177,17 +185,21 @@ release bars. What stands so far, at the commit that carries this README:
   dropped there, because its held route left 16 markers. The step stays
   on in both levels' settings and did nothing in tile-14 and top-18, which
   had no slew miss after routing.
-- Open: the tile's clock slew at TT and its skew (both need the tile's
-  tree rebuilt and the tile and the top routed again), the record of both
-  levels, the routed trunk, two full builds compared file by file, the
+- Open: the tile's clock slew at TT, its skew and the flat skew (all need
+  the tile's tree rebuilt and the tile and the top routed again), the
+  record of both levels, the top's release run repeated with the shift
+  mode's reset crossing listed, the routed trunk, two full builds compared file by file, the
   clean-checkout release run, the release note and the integration
   notes' 2.0 outline and pins. The top's Liberty views keep `scan_en`
   held low, since its checks there relate to both clocks and the view
   writer takes one clock an arc; only the tile's views carry `scan_en`'s
   checks.
-- CI ran on a clean clone of `b228059` with an empty environment in
-  about 19 min (16 passed, the STATUS and ERROR bench among them) on an
-  otherwise idle machine.
+- CI ran on a clean clone of `b4f2415` with an empty environment (16
+  passed, the STATUS and ERROR bench among them) beside the tile's flow.
+  The later commits change documents, run records, pending rows and the
+  top's crossing list, which no CI step reads; the top's early sign-off,
+  run alone with that list, ended SIGNOFF PARTIAL with only its listed
+  pending row open.
 
 Release 1.0 (runs tile-10 and top-14): a clean clone ran `make -j3
 signoff NUM_CORES=8`, started at commit `85561ab` and completed at
