@@ -197,7 +197,8 @@ release bars. What stands so far, at the commit that carries this README:
 - CI ran on a clean clone of `b4f2415` with an empty environment (16
   passed, the STATUS and ERROR bench among them) beside the tile's flow.
   The later commits change documents, run records, pending rows and the
-  top's crossing list, which no CI step reads; the top's early sign-off,
+  top's crossing list, which CI reads but does not judge, since the early
+  sign-off runs no crossings check; the top's early sign-off,
   run alone with that list, ended SIGNOFF PARTIAL with only its listed
   pending row open.
 
