@@ -194,13 +194,9 @@ release bars. What stands so far, at the commit that carries this README:
   held low, since its checks there relate to both clocks and the view
   writer takes one clock an arc; only the tile's views carry `scan_en`'s
   checks.
-- CI ran on a clean clone of `b4f2415` with an empty environment (16
-  passed, the STATUS and ERROR bench among them) beside the tile's flow.
-  The later commits change documents, run records, pending rows and the
-  top's crossing list, which CI reads but does not judge, since the early
-  sign-off runs no crossings check; the top's early sign-off,
-  run alone with that list, ended SIGNOFF PARTIAL with only its listed
-  pending row open.
+- CI ran on a clean clone of `cda0b2c` with an empty environment in
+  about 24 min (16 passed, the STATUS and ERROR bench among them); the
+  later commit changes only this line.
 
 Release 1.0 (runs tile-10 and top-14): a clean clone ran `make -j3
 signoff NUM_CORES=8`, started at commit `85561ab` and completed at
